@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below is a concrete case that
+the plan as first written failed, the fix taken into the specification, and the test or run that covers it. Bench runs
+are named by their plusargs. Findings R12 to R15 come from a second reading of the plan, made after the first fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 34 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - 64 entries of one connection: the first batch takes eight, a later arrival is eligible at once and overtakes the remaining 56
+     - The select takes the whole connection in its cycle (with a bypass for an entry inserted then). The next cycle keeps the eight oldest and returns the rest, so the next batch forms while the first drains
+     - ``test=order``
+   * - R2
+     - high
+     - A miss evicts connection V; C's entry is eligible while its line is filling and issues V's context
+     - An entry is eligible only once its line's fill has been written (state ``FILL`` until ``FILL_DONE``)
+     - ``test=fill``
+   * - R3
+     - high
+     - A lookup at every insert plus one pin and one release per batch need more tag read cycles than there are, so issue falls to 667 per 1,000 cycles
+     - Lookups only for a connection's first entry; the lookup takes the first batch's pin; later pins and releases are single-way operations in a merging queue; fills are masked writes
+     - ``test=workload``
+   * - R4
+     - high
+     - A registered ``iss_ready`` loses beat B2 when ready goes 1, 0, 1 on three edges
+     - The incoming ready drives only the output register's clock-gate enable and a two-entry skid buffer
+     - ``test=backpressure``, placed timing of the ready paths
+   * - R5
+     - high
+     - Two batches of one connection two cycles apart: the second reads the macro before the first has written its state back
+     - The write-back table holds each batch's final state and answers reads at assembly time
+     - ``test=order``
+   * - R6
+     - high
+     - Reset in mid-traffic leaves a gated valid flop set (a ghost entry); ``desc_ready`` falls one edge late
+     - Every clock-gate enable is ORed with reset; readies are reset from the first reset stage
+     - ``test=reset``, four-state simulation after reset
+   * - R7
+     - medium
+     - A release with count 2 on a line with one pin wraps the count to 255 and the block stops
+     - A release checks tag and valid; an over-count leaves zero; both are counted in status registers
+     - ``test=pins``
+   * - R8
+     - medium
+     - Lowest-way-first allocation puts every first line in way 0, whose single port then saturates
+     - The way search starts at ``qpn[9:8]``; reads come first and write-backs wait in the table
+     - ``test=workload`` (batches per way), ``test=crowd``
+   * - R9
+     - medium
+     - The west half holds most of the logic at about 57 to 66% while the east half is 15% used
+     - The scan unit is centred and runs east under the hot- state row; the context port takes a south strip
+     - first placement run record
+   * - R10
+     - medium
+     - Static IR drop over the two-port macro rows reaches about 3.5 to 3.8% with one feed point per bump
+     - Closer M8 and M9 straps over both rows; each bump is several feed points along the straps under its pad
+     - static IR check of the first full pass
+   * - R11
+     - medium
+     - Shift-mode hold is never repaired when the flow times with the shift SDC, because the ICG test enable stops the clock in OpenSTA
+     - The flow times and repairs with one SDC that leaves ``scan_en`` free; the sign-off modes set it by case analysis
+     - shift-mode hold at the fast corner in the first full run
+   * - R12
+     - high
+     - A1, B1 and A2 accepted at edges 0, 1 and 3: A2's read is issued before A1's state is in any buffer, so A2 repeats A1's sequence numbers
+     - The forwarding decision is made at assembly from the write-back table, which also keeps written states for four cycles after their macro write
+     - ``test=order``
+   * - R13
+     - medium
+     - A zero-length send gives a packet count of 0, so the next message repeats its sequence number
+     - The packet count is max(1, ceil(length / MTU))
+     - ``test=order``, model tests
+   * - R14
+     - high
+     - A zero-pin line is evicted in the cycle in which a later batch of its connection is selected; the batch would issue with the new connection's context
+     - A later batch's pin checks tag, valid and filling, and the batch enters the issue queue only on success; otherwise its entries return and look up again
+     - ``test=fill``
+   * - R15
+     - high
+     - After an eviction the waiting entries of the evicted connection lose their resident flag and nothing looks the connection up again, so it hangs
+     - The eviction sends the entries to ``NEED`` and the lookup scheduler looks the connection up again, oldest ``NEED`` entry first
+     - ``test=fill``

@@ -1,0 +1,234 @@
+Nantes-TXS specification
+========================
+
+Nantes-TXS is the transmit descriptor scheduler with connection-context cache of a 400 Gb/s RDMA NIC. It is one flat
+block of about 50,000 cells and twelve SRAM macros in ASAP7, clocked at 937.5 MHz at the slow corner (SS, 0.63 V,
+100 C). Its ports and their behaviour are specified in the interface document (*Nantes-TXS interface*). This document
+specifies how the block is built: units, pipeline, memories, clocking, reset, scan, floorplan and power.
+
+Sizes and budgets
+-----------------
+
+================================ ================= ===================================================================
+item                             value             derivation
+================================ ================= ===================================================================
+clock period                     1066.6 ps         937.56 MHz, no slower than the required 937.5 MHz
+setup budget for logic           about 880 ps      period less 30 ps uncertainty, about 60 ps register overhead, 5% OCV
+window                           256 descriptors   two banks of 128 words, a head macro and a handle macro each
+scan set (``SCAN_DEPTH``)        64 entries        planned size; 48 to 96 accepted in steps of 8
+context cache                    4 ways x 256 sets 1,024 contexts; set ``qpn[7:0]``, tag ``qpn[23:8]``
+tag word                         64 bits           two sets of 32 bits each, written under the bit mask
+hot-state word                   128 bits          one context per set and way
+batch                            1 to 8 beats      one connection
+arrival to issue on a hit        7 edges           8 required, see the pipeline table
+================================ ================= ===================================================================
+
+Tag read-port budget. Each tag macro has one read port and one write port. A lookup reads all four ways. A single-way
+operation (a later batch's pin or a release) reads one way. Lookups and single-way operations do not share a cycle, so
+the tag pipeline does one of them each cycle. In the sustained workload each batch of two descriptors needs one lookup
+(a new connection) or one pin (a connection that already had a batch), and one release: two operations in two cycles,
+which is the whole budget at an average batch of exactly two. Longer batches leave room.
+
+Hot-state port budget. Each hot-state macro is single-port. A batch reads its line once, at its first beat, and writes
+its final state back once. With lines spread over the four ways by starting the way search at ``qpn[9:8]``, each macro
+sees about a quarter of the batches, so about half a port-cycle in four is used at an average batch of two.
+
+Pipeline
+--------
+
+A descriptor transferred at edge 0 on a context hit, in an otherwise idle block, is issued at edge 7. Work in cycle k
+lies between edge k-1 and edge k.
+
+===== ============================================================================================================
+cycle work
+===== ============================================================================================================
+1     ingress register holds the descriptor; window write; scan insert with its compares; lookup address to the tag
+      macros
+2     tag read data, compare, way select; the lookup's write takes the pin; the lookup result reaches the scan set
+      at edge 2
+3     select of the oldest eligible entry; its connection leaves the eligible set
+4     the batch's members are chosen; the batch enters the empty issue queue; handle and hot-state read addresses
+5     macro read data registered beside each macro
+6     way select, context forwarding and beat assembly into the issue output register
+7     beat on ``iss_data``; transferred at edge 7 with ``iss_ready`` high
+===== ============================================================================================================
+
+Units
+-----
+
+================== =====================================================================================================
+module             contents
+================== =====================================================================================================
+``txs``            top level; instances and wiring only
+``txs_ingress``    reset registers, input register and two-entry buffer, opcode decode, configuration registers and
+                   counters, configuration execution
+``txs_window``     four window macros, free-slot list, arrival-order queue of unscanned slots, scan-set refill, handle
+                   reads for issue
+``txs_scan``       ``SCAN_DEPTH`` entries, age matrix, same-connection matrix, entry states, broadcast comparators,
+                   lookup requests, oldest-eligible select, batch formation and member choice, batch order queue
+``txs_ctx_tags``   four tag macros, lookup, single-way operation queue with merging and forwarding, pin and release
+                   read-modify-write, replacement, flush, tag clearing after reset, the event buses
+``txs_ctx_data``   four hot-state macros, port arbitration, write-back table with forwarding, eviction writebacks, fill
+                   writes, fill and writeback requests
+``txs_ctx_port``   request queue and output skid buffer, fill input register, writeback buffer and output skid buffer,
+                   outstanding-fill queue
+``txs_release``    release input register and queue into the tag pipeline
+``txs_issue``      batch queue, member drain, handle and context reads, beat assembly and context update, output
+                   register and skid buffer, configuration responses
+wrappers           ``txs_sram_1rw_256x128``, ``txs_sram_2p_128x64``, ``txs_clock_gate``
+================== =====================================================================================================
+
+Macro instance names are ``u_ctx_data.g_way[W].u_hot.u_macro`` (hot state, W = 0 to 3),
+``u_ctx_tags.g_way[W].u_tag.u_macro`` (tags), ``u_window.g_bank[B].u_head.u_macro`` and
+``u_window.g_bank[B].u_handle.u_macro`` (window, B = 0 and 1).
+
+Entry states
+~~~~~~~~~~~~
+
+Every scan entry carries the state of its connection's cache line. All entries of one connection always hold the same
+state, because a new entry copies the state of an existing entry of its connection (after this cycle's events) and
+every event is applied to all entries that match it.
+
+=========== =======================================================================================================
+state       meaning
+=========== =======================================================================================================
+``NEED``    the connection needs a lookup and none is in flight
+``LOOK``    a lookup is in flight; the next lookup result for this ``qpn`` settles it
+``FILL``    a line was allocated in ``way`` and its fill is outstanding
+``BLOCK``   the lookup found no replaceable way in set ``qpn[7:0]``
+``RES``     the line is resident and filled in ``way``
+=========== =======================================================================================================
+
+Two flags go with the state. ``at_limit`` is set while the line holds ``PIN_LIMIT`` pins or more. ``prepinned`` is set
+while the line holds a pin that a lookup took for the connection's next batch.
+
+An entry is eligible when it is valid, in ``RES``, not in a batch, and either ``prepinned`` or not ``at_limit``.
+
+Events from the tag pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag pipeline drives three event buses to the scan set. Each is registered at its source, carries at most one event
+per cycle and has the same latency, so events reach the scan set in the order in which the tag pipeline made them.
+
+========== ============================================== ==========================================================
+bus        event and key                                  effect on matching entries
+========== ============================================== ==========================================================
+lookup     ``HIT(qpn, way, at_limit, pinned)``            ``LOOK`` becomes ``RES``; flags from the event
+lookup     ``ALLOC(qpn, way)``                            ``LOOK`` becomes ``FILL``; ``prepinned`` set
+lookup     ``BLOCKED(qpn)``                               ``LOOK`` becomes ``BLOCK``
+lookup     victim ``EVICT(set, way)``                     ``RES`` in that set and way becomes ``NEED``
+line       ``LIMIT(set, way, value)``                     ``RES`` in that set and way takes ``at_limit``
+line       ``SET_FREE(set)``                              ``BLOCK`` in that set becomes ``NEED``
+line       ``EVICT(set, way)`` (flush)                    ``RES`` in that set and way becomes ``NEED``
+line       ``PIN(batch, code)``                           the batch's pin result: ``OK``, ``GONE`` or ``LIMIT``
+fill       ``FILL_DONE(set, way)``                        ``FILL`` in that set and way becomes ``RES``
+========== ============================================== ==========================================================
+
+Lookup results match by ``qpn`` (24-bit compare). Line events match by set and way, a 10-bit compare, because an entry in
+``FILL`` or ``RES`` knows its way. A lookup and a single-way operation never share a cycle, so the lookup bus and the
+line bus are never valid together.
+
+Select and batches
+~~~~~~~~~~~~~~~~~~
+
+Each cycle the select takes the oldest eligible entry (age matrix) as a batch leader, if a batch number is free. In the
+same cycle every entry of the leader's connection (same-connection matrix row, plus an entry being inserted with the
+same ``qpn``) is marked as taken. In the next cycle the eight oldest taken entries become the batch's members, each
+with its member index 0 to 7 in age order, and the other taken entries return to the eligible set. A batch number
+(0 to 3) is held from formation until the issue unit has drained the batch or the batch is cancelled.
+
+A batch formed while its connection is ``prepinned`` uses that pin, and ``prepinned`` is cleared for the connection. Any
+other batch sends a pin operation to the tag pipeline and waits for its ``PIN`` result. ``OK``: the batch is ready.
+``GONE`` (tag mismatch, invalid or filling line): the batch is cancelled, its members return, and every entry of the
+connection goes to ``NEED``. ``LIMIT``: the batch is cancelled, its members return, and the connection takes
+``at_limit``. Batches pass to the issue unit in formation order: a ready batch waits behind an older one whose pin
+result is still out.
+
+The lookup scheduler sends one lookup per cycle at most, when the tag pipeline's registered ``lookup_ready`` is high. It
+takes the oldest entry in ``NEED`` that is not in a batch; with none, the entry being inserted, if its connection has no
+entry. The chosen connection's entries go to ``LOOK``. An inserted entry that cannot send its lookup in its insert cycle
+starts in ``NEED``. A lookup hit takes a pin when the line is below ``PIN_LIMIT`` (``pinned`` in the event). An
+allocation always takes one pin.
+
+Tag pipeline
+~~~~~~~~~~~~
+
+A tag word holds sets ``2n`` and ``2n+1``; bits 31:0 belong to the even set. A set's 32 bits are ``{spare[3:0],
+recent, filling, dirty, valid, pins[7:0], tag[15:0]}`` from bit 31 down.
+
+Lookups read all four ways. On a hit the line's pins increase by one if below ``PIN_LIMIT``, ``dirty`` is set and
+``recent`` is set. On a miss, the way is taken from the invalid ways, else from valid ways with no pins that are not
+filling, searching from way ``qpn[9:8]`` upwards and preferring a way whose ``recent`` bit is clear. The new line is
+written valid, filling, dirty, with one pin. A dirty victim is written back before the fill is requested. With no such
+way the result is ``BLOCKED``.
+
+Single-way operations (pins of later batches, releases) wait in a queue of four that merges operations on the same line.
+They have priority over lookups, so ``lookup_ready`` is low in a cycle after which the queue is not empty. A read of a
+word that an earlier operation is still writing takes the written value by forwarding from the write stage. A pin
+succeeds when the way is valid, holds the connection's tag, is not filling and holds fewer than ``PIN_LIMIT`` pins. A
+release follows the release table of the interface document. A release that takes a line's pins to zero sends
+``SET_FREE``. A pin or release that moves the line across ``PIN_LIMIT`` sends ``LIMIT``.
+
+Fill completions are masked writes with no read that clear ``filling``. A fill completion whose write collides with
+another write to the same macro waits one cycle. After reset the pipeline writes every tag word to zero (128 cycles,
+the four macros in parallel) before any ready rises.
+
+Context data and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue unit reads a batch's line from its hot-state macro in the cycle of the batch's first member. Issue reads have
+priority on a hot-state macro. Fill writes come next, then eviction reads, then write-backs from the write-back table.
+
+The write-back table holds eight entries, each the final state of a batch with its set, way and ``qpn``. A batch's final
+state is written into the table at its last beat's assembly. A table entry is written to the macro when the port is
+free, and then kept, marked clean, for four more cycles before it can be reused. When the assembly of a batch's first
+beat finds an entry of its line in the table, it takes the table's state in place of the macro's read data. The table
+holds every state that has not yet reached the macro, and also every state written within the read-to-assembly time,
+so a read issued before a write-back reached the macro still gets the newest state. A fill write into a set and way
+removes any table entry of that set and way. An eviction read takes the table's state if it holds the victim's line.
+With no free table entry the issue unit stalls.
+
+Reset, clocks and scan
+----------------------
+
+There is one clock and no crossing. ``rst_n`` passes through two registers in the ingress unit. The first stage resets
+the ready registers, one edge before the rest of the block is reset by the second stage. The reset is synchronous and
+reaches control state only; data registers have none. Every clock gate's enable is ORed with the internal reset, so gated
+control state is reset too.
+
+Every register group with an enable is clocked through ``txs_clock_gate``, whose ICG cell has its test enable on
+``scan_en``. Only registers that load every cycle are ungated. Scan uses 16 chains, stitched after placement from
+``scan_in`` at the west edge to ``scan_out`` at the east edge.
+
+Unit interfaces
+---------------
+
+The top level ``txs`` declares every signal between units, grouped by the pair of units it joins. A signal's name
+begins with the unit that drives it. The rules below hold for every group.
+
+* A valid/ready pair transfers on an edge at which both are high. A ready between units is driven from registers of its
+  own unit only, except ``issue_member_read``, which is answered in the same cycle.
+* Inserts reach the scan set in arrival order. ``scan_insert_ready`` means that one entry is free after this edge.
+* ``tags_lookup_ready`` is registered. A lookup transferred in cycle k reads the tag macros at edge k; its result is on
+  the lookup bus in cycle k+2. Every event bus is registered at its source and valid for one cycle.
+* In the cycle in which an event is on a bus, the scan set applies it at the next edge, and the select in that cycle
+  already sees its effect (a ``HIT`` makes its entries eligible for that cycle's select). An entry inserted in that cycle
+  copies the state of its connection after the event.
+* A batch is offered on ``scan_batch_*`` in the cycle after its select when it is ``prepinned``, else once its ``PIN``
+  result is ``OK``, and in formation order. ``issue_batch_ready`` is registered.
+* ``issue_member_read`` with a batch number and member index returns ``scan_member_*`` in the same cycle, including for
+  the batch offered in that cycle, and frees that entry at the edge. ``issue_batch_done`` frees the batch number after
+  its last member has been read.
+* ``issue_handle_read`` in cycle k reads the handle macro at edge k and frees the slot. ``window_handle_data`` holds the
+  handle in cycle k+2, from the register beside the macro.
+* ``issue_ctx_read`` in cycle k reads the hot-state macro at edge k. ``data_ctx_state`` holds the line's state in cycle
+  k+2, already replaced by the write-back table's state when the table holds the line at that time.
+* ``issue_wb_valid`` writes a batch's final state into the write-back table at the edge. ``data_wb_ready`` is registered
+  and means that at least three table entries are free; the issue unit starts a batch only then.
+* ``tags_alloc_*`` asks the context data unit to write back a dirty victim (or a flushed line) and then, if
+  ``tags_alloc_fill`` is set, to request a fill. ``data_fill_done_*`` pulses once the fill is in the hot-state macro.
+* ``ingress_flush_valid`` is held until ``tags_flush_done`` pulses with the flush status. A flush is made only when the
+  block is idle.
+* The ``*_idle`` outputs are high when the unit holds no descriptor, batch, request or unwritten state. Configuration
+  packets wait for all of them.
+* The ``*_count_*`` outputs pulse once for each event that a status counter counts.
