@@ -135,7 +135,7 @@ case                                                    outcome
 the way of set ``qpn[7:0]`` holds ``qpn`` and is valid   ``count`` pins are returned
 it does not hold ``qpn``, or is invalid                  the release is dropped, ``REL_UNKNOWN`` counts it
 ``count`` is larger than the pins held                   the pins become 0, ``REL_OVERCOUNT`` counts it
-``count`` is 0                                           nothing changes
+``count`` is 0 on a line that holds ``qpn``               nothing changes
 ======================================================= ==========================================================
 
 Releases take effect in the order in which they are accepted. Traffic goes on after a release error.
@@ -149,17 +149,19 @@ them. Fill data returns on ``ctx_fill`` in the order of the fill requests. Write
 writeback requests. A writeback beat may leave before or after its request. The context memory serves requests in
 order, so a fill that follows a writeback of the same connection returns the written data.
 
-A cache line is written back only when it is replaced or flushed and is dirty. A line becomes dirty when its first
-batch is pinned. A reset discards every line without writing it back.
+A cache line is written back when it is replaced or flushed. Every valid line is dirty, because the allocation pins its
+first batch, whose beats update the context. A reset discards every line without writing it back.
 
-The block raises ``ctx_fill_ready`` whenever it is out of reset. A fill beat that arrives with no fill outstanding is
-dropped and counted in ``FILL_UNEXPECTED``.
+``ctx_fill_ready`` is low during reset and the tag clear, and may also fall while the fill buffer is full, for a few
+cycles at a time, because fill writes into the hot-state macros wait for the issue reads. A fill beat that arrives with no
+fill outstanding is dropped and counted in ``FILL_UNEXPECTED``.
 
 Configuration packets
 ---------------------
 
 A configuration packet is an ingress beat with opcode 0xF0 to 0xFF. It is executed once every descriptor accepted
-before it has been issued and the block is idle, and no later beat is accepted until it has been executed. Each
+before it has been issued and the block is idle. Beats behind it wait in the ingress buffer, which can take up to two of
+them, and none is passed on before the packet has been executed. Each
 packet is answered by exactly one beat on the issue port, after the beats of every earlier descriptor. The response
 beat carries the packet in its descriptor field and a response word in its context field.
 
@@ -168,7 +170,7 @@ opcode   name         action
 ======== ============ ====================================================================================
 0xF0     write        writes ``length[31:0]`` into the register at ``addr_handle[15:0]``
 0xF1     read         reads the register at ``addr_handle[15:0]``
-0xF2     flush        writes back (if dirty) and invalidates the line of connection ``qpn``
+0xF2     flush        writes back and invalidates the line of connection ``qpn``
 others   reserved     no action
 ======== ============ ====================================================================================
 
@@ -188,7 +190,6 @@ code   name            meaning
 0x01   ``NO_REG``      no register at that address; a read returns 0, a write changes nothing
 0x02   ``RESERVED_OP`` reserved opcode; nothing done
 0x10   ``ABSENT``      flush: the connection has no line; nothing done
-0x11   ``FLUSHED``     flush: the clean line was invalidated
 0x12   ``WRITTEN``     flush: the dirty line was written back and invalidated
 0x13   ``PINNED``      flush: the line holds pins; nothing done
 ====== =============== ============================================================================
@@ -273,7 +274,7 @@ release and fill of one connection                  a release matches only a val
                                                     release during the line's fill returns pins like any other
 dirty line replaced, then its connection refilled   the fill returns the written-back context
 flush of a pinned line                              ``PINNED``, the line is unchanged
-flush of a dirty, unpinned line                     writeback, then ``WRITTEN``; the next descriptor of the connection
+flush of an unpinned line                           writeback, then ``WRITTEN``; the next descriptor of the connection
                                                     refills it and carries the written context
 two releases of one line                            applied in acceptance order; the pins never go below 0
 configuration write with traffic in flight          executed after every earlier descriptor has been issued; later

@@ -124,6 +124,12 @@ line       ``PIN(batch, code)``                           the batch's pin result
 fill       ``FILL_DONE(set, way)``                        ``FILL`` in that set and way becomes ``RES``
 ========== ============================================== ==========================================================
 
+Encodings: lookup kind 0 ``HIT``, 1 ``ALLOC``, 2 ``BLOCKED``; pin code 0 ``OK``, 1 ``GONE``, 2 ``LIMIT``. A lookup that hits a
+line whose fill is still outstanding is reported as ``ALLOC``, because the line is not usable before its fill is
+written, and its ``pinned`` bit tells whether it took a pin (it takes none at ``PIN_LIMIT``). A flush that invalidates a
+line sends ``SET_FREE`` with its ``EVICT``. A ``FILL_DONE`` also returns ``BLOCK`` entries of its set to ``NEED``, because a
+line whose pins an erroneous release has taken to zero becomes replaceable when its fill lands.
+
 Lookup results match by ``qpn`` (24-bit compare). Line events match by set and way, a 10-bit compare, because an entry in
 ``FILL`` or ``RES`` knows its way. A lookup and a single-way operation never share a cycle, so the lookup bus and the
 line bus are never valid together.
@@ -139,8 +145,9 @@ with its member index 0 to 7 in age order, and the other taken entries return to
 
 A batch formed while its connection is ``prepinned`` uses that pin, and ``prepinned`` is cleared for the connection. Any
 other batch sends a pin operation to the tag pipeline and waits for its ``PIN`` result. ``OK``: the batch is ready.
-``GONE`` (tag mismatch, invalid or filling line): the batch is cancelled, its members return, and every entry of the
-connection goes to ``NEED``. ``LIMIT``: the batch is cancelled, its members return, and the connection takes
+``GONE`` (tag mismatch, invalid or filling line): the batch is cancelled and its members return with the state that
+their connection's entries hold. A ``GONE`` is always preceded on the buses by the ``EVICT`` of the line, so the entries
+are already in ``NEED``, or in ``LOOK`` or ``FILL`` if a new lookup has followed, and that lookup's pin is kept. ``LIMIT``: the batch is cancelled, its members return, and the connection takes
 ``at_limit``. Batches pass to the issue unit in formation order: a ready batch waits behind an older one whose pin
 result is still out.
 

@@ -1,0 +1,632 @@
+module txs_scan #(
+  parameter int SCAN_DEPTH = 64
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        window_insert_valid,
+  input  logic [23:0] window_insert_qpn,
+  input  logic [7:0]  window_insert_opcode,
+  input  logic [31:0] window_insert_length,
+  input  logic [7:0]  window_insert_slot,
+  output logic        scan_insert_ready,
+
+  output logic        scan_lookup_valid,
+  output logic [23:0] scan_lookup_qpn,
+  input  logic        tags_lookup_ready,
+
+  input  logic        tags_lookup_event_valid,
+  input  logic [23:0] tags_lookup_event_qpn,
+  input  logic [1:0]  tags_lookup_event_kind,
+  input  logic [1:0]  tags_lookup_event_way,
+  input  logic        tags_lookup_event_at_limit,
+  input  logic        tags_lookup_event_pinned,
+  input  logic        tags_lookup_evict_valid,
+  input  logic [1:0]  tags_lookup_evict_way,
+
+  input  logic        tags_line_event_valid,
+  input  logic [7:0]  tags_line_event_set,
+  input  logic [1:0]  tags_line_event_way,
+  input  logic        tags_line_event_limit_valid,
+  input  logic        tags_line_event_limit_value,
+  input  logic        tags_line_event_set_free,
+  input  logic        tags_line_event_evict,
+  input  logic        tags_line_event_pin_valid,
+  input  logic [1:0]  tags_line_event_pin_batch,
+  input  logic [1:0]  tags_line_event_pin_code,
+
+  input  logic        tags_fill_event_valid,
+  input  logic [7:0]  tags_fill_event_set,
+  input  logic [1:0]  tags_fill_event_way,
+
+  output logic        scan_pin_valid,
+  output logic [23:0] scan_pin_qpn,
+  output logic [1:0]  scan_pin_way,
+  output logic [1:0]  scan_pin_batch,
+  input  logic        tags_pin_ready,
+
+  output logic        scan_batch_valid,
+  output logic [1:0]  scan_batch_id,
+  output logic [23:0] scan_batch_qpn,
+  output logic [1:0]  scan_batch_way,
+  output logic [3:0]  scan_batch_count,
+  input  logic        issue_batch_ready,
+  input  logic        issue_member_read,
+  input  logic [1:0]  issue_member_batch,
+  input  logic [2:0]  issue_member_index,
+  output logic [7:0]  scan_member_slot,
+  output logic [7:0]  scan_member_opcode,
+  output logic [31:0] scan_member_length,
+  input  logic        issue_batch_done,
+  input  logic [1:0]  issue_batch_done_id,
+
+  output logic        scan_idle
+);
+
+  localparam int DEPTH = SCAN_DEPTH;
+  localparam int INDEX_WIDTH = $clog2(SCAN_DEPTH);
+
+  localparam logic [2:0] STATE_NEED = 3'd0;
+  localparam logic [2:0] STATE_LOOK = 3'd1;
+
+  localparam logic [1:0] PIN_OK = 2'd0;
+  localparam logic [1:0] PIN_LIMIT = 2'd2;
+
+  localparam logic [2:0] STAGE_FORM = 3'd0;
+  localparam logic [2:0] STAGE_PIN_SEND = 3'd1;
+  localparam logic [2:0] STAGE_PIN_WAIT = 3'd2;
+  localparam logic [2:0] STAGE_READY = 3'd3;
+  localparam logic [2:0] STAGE_ISSUE = 3'd4;
+  localparam logic [2:0] STAGE_CANCEL = 3'd5;
+
+  // entry outputs
+  logic [DEPTH-1:0]      entry_valid;
+  logic [DEPTH-1:0]      entry_valid_next;
+  logic [DEPTH-1:0]      entry_match;
+  logic [DEPTH-1:0]      entry_eligible;
+  logic [DEPTH-1:0]      entry_need;
+  logic [DEPTH-1:0]      entry_joined;
+  logic [DEPTH-1:0]      entry_taken_tail;
+  logic [DEPTH-1:0]      entry_read;
+  logic [DEPTH-1:0]      entry_mark;
+  logic [DEPTH-1:0]      entry_insert;
+  logic [DEPTH-1:0]      entry_read_leader;
+  logic [DEPTH-1:0]      entry_prepinned;
+  logic [23:0]           entry_qpn [DEPTH];
+  logic [7:0]            entry_opcode [DEPTH];
+  logic [31:0]           entry_length [DEPTH];
+  logic [7:0]            entry_slot [DEPTH];
+  logic [1:0]            entry_way [DEPTH];
+  logic [INDEX_WIDTH-1:0] entry_rank [DEPTH];
+  logic [2:0]            entry_state_after [DEPTH];
+  logic [1:0]            entry_way_after [DEPTH];
+  logic [DEPTH-1:0]      entry_at_limit_after;
+  logic [DEPTH-1:0]      entry_prepinned_after;
+  logic [DEPTH-1:0]      entry_hold_after;
+  logic [1:0]            entry_conn_batch_after [DEPTH];
+  logic [DEPTH-1:0]      entry_conn_batch_valid_after;
+  logic [1:0]            entry_lookup_id_after [DEPTH];
+  logic [DEPTH-1:0]      entry_tail_open_after;
+  logic [INDEX_WIDTH-1:0] entry_rank_after [DEPTH];
+
+  // insert target, one free entry chosen a cycle ahead
+  logic [DEPTH-1:0] target_q;
+  logic             ready_q;
+  logic             insert_fire;
+  logic [DEPTH-1:0] free_next;
+  logic [DEPTH-1:0] target_next;
+
+  assign insert_fire = window_insert_valid & ready_q;
+  assign entry_insert = target_q & {DEPTH{insert_fire}};
+  assign free_next = ~entry_valid_next;
+
+  always_comb begin
+    target_next = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (free_next[i]) begin
+        target_next = '0;
+        target_next[i] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      target_q <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      target_q <= target_next;
+      ready_q <= |free_next;
+    end
+  end
+
+  assign scan_insert_ready = ready_q;
+
+  // age and same-connection matrices
+  logic [DEPTH*DEPTH-1:0] older;
+  logic [DEPTH*DEPTH-1:0] same;
+
+  txs_scan_matrix #(
+    .DEPTH (DEPTH)
+  ) u_matrix (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .insert  (entry_insert),
+    .match   (entry_match),
+    .older   (older),
+    .same    (same)
+  );
+
+  // mark the connections of last cycle's leader and lookup candidate
+  logic [DEPTH-1:0] leader_q;
+  logic [DEPTH-1:0] candidate_q;
+  logic [DEPTH-1:0] mark_source;
+
+  assign mark_source = leader_q | candidate_q;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_mark
+    assign entry_mark[i] = |(mark_source & same[i*DEPTH +: DEPTH]);
+  end
+
+  // event buses; the victim of an allocation shares the line compare, since the two buses are never valid together
+  logic       victim;
+  logic       line_valid;
+  logic [7:0] line_set;
+  logic [1:0] line_way;
+  logic       line_evict;
+  logic       line_limit_valid;
+  logic       line_set_free;
+  logic       pin_valid;
+  logic       pin_cancel;
+  logic       pin_limit;
+  logic [1:0] pin_batch;
+  logic [3:0] pin_count;
+
+  assign victim = tags_lookup_event_valid & tags_lookup_evict_valid;
+  assign line_valid = victim | tags_line_event_valid;
+  assign line_set = victim ? tags_lookup_event_qpn[7:0] : tags_line_event_set;
+  assign line_way = victim ? tags_lookup_evict_way : tags_line_event_way;
+  assign line_evict = victim | (tags_line_event_valid & tags_line_event_evict);
+  assign line_limit_valid = tags_line_event_valid & tags_line_event_limit_valid;
+  assign line_set_free = tags_line_event_valid & tags_line_event_set_free;
+  assign pin_valid = tags_line_event_valid & tags_line_event_pin_valid;
+  assign pin_batch = tags_line_event_pin_batch;
+  assign pin_cancel = tags_line_event_pin_code != PIN_OK;
+  assign pin_limit = tags_line_event_pin_code == PIN_LIMIT;
+
+  // formation of the batch selected last cycle
+  logic                  form_valid_q;
+  logic [1:0]            form_batch_q;
+  logic [23:0]           leader_qpn;
+  logic [1:0]            leader_way;
+  logic                  leader_prepinned;
+  logic [INDEX_WIDTH-1:0] tail_rank;
+  logic [3:0]            leader_count;
+
+  always_comb begin
+    leader_qpn = '0;
+    leader_way = '0;
+    tail_rank = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      leader_qpn |= entry_qpn[i] & {24{leader_q[i]}};
+      leader_way |= entry_way[i] & {2{leader_q[i]}};
+      tail_rank |= entry_rank[i] & {INDEX_WIDTH{entry_taken_tail[i]}};
+    end
+  end
+
+  // the batch takes the connection's entries up to the tail, at most eight
+  assign leader_prepinned = |(leader_q & entry_prepinned);
+  assign leader_count = (tail_rank > INDEX_WIDTH'(6)) ? 4'd8 : 4'(tail_rank) + 4'd1;
+
+  // lookup scheduler: last cycle's oldest candidate first, else the inserted entry of a new connection
+  logic        candidate_valid_q;
+  logic [23:0] candidate_qpn;
+  logic        has_match;
+  logic        insert_lookup;
+  logic        lookup_sent;
+  logic        insert_lookup_sent;
+
+  always_comb begin
+    candidate_qpn = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      candidate_qpn |= entry_qpn[i] & {24{candidate_q[i]}};
+    end
+  end
+
+  assign has_match = |entry_match;
+  assign insert_lookup = insert_fire & ~has_match;
+  assign lookup_sent = tags_lookup_ready & candidate_valid_q;
+  assign insert_lookup_sent = tags_lookup_ready & ~candidate_valid_q & insert_lookup;
+  assign scan_lookup_valid = tags_lookup_ready & (candidate_valid_q | insert_lookup);
+  assign scan_lookup_qpn = candidate_valid_q ? candidate_qpn : window_insert_qpn;
+
+  // lookup numbers; results return one for each lookup, in order
+  logic [1:0] lookup_sent_id_q;
+  logic [1:0] lookup_result_id_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_sent_id_q <= '0;
+      lookup_result_id_q <= '0;
+    end else begin
+      lookup_sent_id_q <= lookup_sent_id_q + 2'(scan_lookup_valid);
+      lookup_result_id_q <= lookup_result_id_q + 2'(tags_lookup_event_valid);
+    end
+  end
+
+  // state of the new entry's connection after this cycle's events
+  logic [2:0]            copy_state_any;
+  logic [2:0]            copy_state;
+  logic [1:0]            copy_way;
+  logic                  copy_at_limit;
+  logic                  copy_prepinned;
+  logic                  copy_hold;
+  logic [1:0]            copy_conn_batch;
+  logic                  copy_conn_batch_valid;
+  logic [1:0]            copy_lookup_id_any;
+  logic [1:0]            copy_lookup_id;
+  logic [INDEX_WIDTH-1:0] copy_tail_rank;
+  logic                  copy_tail_open;
+  logic [INDEX_WIDTH-1:0] copy_rank;
+
+  always_comb begin
+    copy_state_any = '0;
+    copy_way = '0;
+    copy_conn_batch = '0;
+    copy_lookup_id_any = '0;
+    copy_tail_rank = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      copy_state_any |= entry_state_after[i] & {3{entry_match[i]}};
+      copy_way |= entry_way_after[i] & {2{entry_match[i]}};
+      copy_conn_batch |= entry_conn_batch_after[i] & {2{entry_match[i]}};
+      copy_lookup_id_any |= entry_lookup_id_after[i] & {2{entry_match[i]}};
+      copy_tail_rank |= entry_rank_after[i] & {INDEX_WIDTH{entry_match[i] & entry_tail_open_after[i]}};
+    end
+  end
+
+  assign copy_state = has_match ? copy_state_any : (insert_lookup_sent ? STATE_LOOK : STATE_NEED);
+  assign copy_lookup_id = has_match ? copy_lookup_id_any : lookup_sent_id_q;
+  assign copy_tail_open = |(entry_match & entry_tail_open_after);
+  assign copy_rank = copy_tail_open ? copy_tail_rank + INDEX_WIDTH'(1) : '0;
+  assign copy_at_limit = |(entry_match & entry_at_limit_after);
+  assign copy_prepinned = |(entry_match & entry_prepinned_after);
+  assign copy_hold = |(entry_match & entry_hold_after);
+  assign copy_conn_batch_valid = |(entry_match & entry_conn_batch_valid_after);
+
+  // member read, index 0 of the batch in formation comes from the leader
+  logic read_forming;
+
+  assign read_forming = form_valid_q & (issue_member_batch == form_batch_q) & (issue_member_index == 3'd0);
+  assign entry_read_leader = leader_q & {DEPTH{read_forming}};
+
+  always_comb begin
+    scan_member_slot = '0;
+    scan_member_opcode = '0;
+    scan_member_length = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      scan_member_slot |= entry_slot[i] & {8{entry_read[i]}};
+      scan_member_opcode |= entry_opcode[i] & {8{entry_read[i]}};
+      scan_member_length |= entry_length[i] & {32{entry_read[i]}};
+    end
+  end
+
+  // entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    txs_scan_entry #(
+      .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_entry (
+      .clk                    (clk),
+      .reset                  (reset),
+      .scan_en                (scan_en),
+      .insert                 (entry_insert[i]),
+      .insert_fire            (insert_fire),
+      .insert_qpn             (window_insert_qpn),
+      .insert_opcode          (window_insert_opcode),
+      .insert_length          (window_insert_length),
+      .insert_slot            (window_insert_slot),
+      .copy_state             (copy_state),
+      .copy_way               (copy_way),
+      .copy_at_limit          (copy_at_limit),
+      .copy_prepinned         (copy_prepinned),
+      .copy_hold              (copy_hold),
+      .copy_conn_batch        (copy_conn_batch),
+      .copy_conn_batch_valid  (copy_conn_batch_valid),
+      .copy_lookup_id         (copy_lookup_id),
+      .copy_rank              (copy_rank),
+      .lookup_valid           (tags_lookup_event_valid),
+      .lookup_id              (lookup_result_id_q),
+      .lookup_kind            (tags_lookup_event_kind),
+      .lookup_way             (tags_lookup_event_way),
+      .lookup_at_limit        (tags_lookup_event_at_limit),
+      .lookup_pinned          (tags_lookup_event_pinned),
+      .lookup_sent            (lookup_sent),
+      .lookup_sent_id         (lookup_sent_id_q),
+      .line_valid             (line_valid),
+      .line_set               (line_set),
+      .line_way               (line_way),
+      .line_evict             (line_evict),
+      .line_limit_valid       (line_limit_valid),
+      .line_limit_value       (tags_line_event_limit_value),
+      .line_set_free          (line_set_free),
+      .fill_valid             (tags_fill_event_valid),
+      .fill_set               (tags_fill_event_set),
+      .fill_way               (tags_fill_event_way),
+      .pin_valid              (pin_valid),
+      .pin_batch              (pin_batch),
+      .pin_cancel             (pin_cancel),
+      .pin_limit              (pin_limit),
+      .pin_count              (pin_count),
+      .mark                   (entry_mark[i]),
+      .form_valid             (form_valid_q),
+      .form_batch             (form_batch_q),
+      .form_prepinned         (leader_prepinned),
+      .read_valid             (issue_member_read),
+      .read_batch             (issue_member_batch),
+      .read_index             (issue_member_index),
+      .read_leader            (entry_read_leader[i]),
+      .valid                  (entry_valid[i]),
+      .valid_next             (entry_valid_next[i]),
+      .insert_match           (entry_match[i]),
+      .eligible               (entry_eligible[i]),
+      .need                   (entry_need[i]),
+      .joined                 (entry_joined[i]),
+      .taken_tail             (entry_taken_tail[i]),
+      .read_select            (entry_read[i]),
+      .qpn                    (entry_qpn[i]),
+      .opcode                 (entry_opcode[i]),
+      .length                 (entry_length[i]),
+      .slot                   (entry_slot[i]),
+      .way                    (entry_way[i]),
+      .prepinned              (entry_prepinned[i]),
+      .rank                   (entry_rank[i]),
+      .state_after            (entry_state_after[i]),
+      .way_after              (entry_way_after[i]),
+      .at_limit_after         (entry_at_limit_after[i]),
+      .prepinned_after        (entry_prepinned_after[i]),
+      .hold_after             (entry_hold_after[i]),
+      .conn_batch_after       (entry_conn_batch_after[i]),
+      .conn_batch_valid_after (entry_conn_batch_valid_after[i]),
+      .lookup_id_after        (entry_lookup_id_after[i]),
+      .tail_open_after        (entry_tail_open_after[i]),
+      .rank_after             (entry_rank_after[i])
+    );
+  end
+
+  // oldest eligible entry leads a batch when a batch number is free
+  logic [3:0]       batch_busy_q;
+  logic             select_enable;
+  logic [DEPTH-1:0] leader_next;
+  logic             select_fire;
+  logic [1:0]       free_batch;
+
+  assign select_enable = ~&batch_busy_q;
+
+  txs_scan_oldest #(
+    .DEPTH (DEPTH)
+  ) u_select (
+    .candidate (entry_eligible & {DEPTH{select_enable}}),
+    .older     (older),
+    .oldest    (leader_next)
+  );
+
+  assign select_fire = |leader_next;
+
+  always_comb begin
+    free_batch = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (!batch_busy_q[b]) begin
+        free_batch = 2'(b);
+      end
+    end
+  end
+
+  // oldest entry that waits for a lookup, sent in the next cycle
+  logic [DEPTH-1:0] candidate_next;
+
+  txs_scan_oldest #(
+    .DEPTH (DEPTH)
+  ) u_lookup (
+    .candidate (entry_need),
+    .older     (older),
+    .oldest    (candidate_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leader_q <= '0;
+      form_valid_q <= 1'b0;
+      candidate_q <= '0;
+      candidate_valid_q <= 1'b0;
+    end else begin
+      leader_q <= leader_next;
+      form_valid_q <= select_fire;
+      candidate_q <= candidate_next;
+      candidate_valid_q <= |entry_need;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    form_batch_q <= free_batch;
+  end
+
+  // batch order queue, in formation order
+  logic [1:0] order_q [4];
+  logic [1:0] order_read_q;
+  logic [1:0] order_write_q;
+  logic [2:0] order_count_q;
+  logic [1:0] head;
+  logic       head_valid;
+  logic       head_forming;
+  logic       offer_leader;
+  logic       offer_ready;
+  logic       offer_taken;
+  logic       head_cancel;
+  logic       order_pop;
+
+  logic [2:0]  batch_stage_q [4];
+  logic [23:0] batch_qpn_q [4];
+  logic [1:0]  batch_way_q [4];
+  logic [3:0]  batch_count_q [4];
+
+  assign head = order_q[order_read_q];
+  assign head_valid = order_count_q != 3'd0;
+  assign head_forming = form_valid_q & (head == form_batch_q);
+  assign offer_leader = head_valid & head_forming & leader_prepinned;
+  assign offer_ready = head_valid & (batch_stage_q[head] == STAGE_READY);
+  assign head_cancel = head_valid & (batch_stage_q[head] == STAGE_CANCEL);
+  assign offer_taken = scan_batch_valid & issue_batch_ready;
+  assign order_pop = offer_taken | head_cancel;
+
+  assign scan_batch_valid = offer_leader | offer_ready;
+  assign scan_batch_id = head;
+  assign scan_batch_qpn = offer_leader ? leader_qpn : batch_qpn_q[head];
+  assign scan_batch_way = offer_leader ? leader_way : batch_way_q[head];
+  assign scan_batch_count = offer_leader ? leader_count : batch_count_q[head];
+
+  logic order_clk;
+
+  txs_clock_gate u_gate_order (
+    .clk         (clk),
+    .enable      (reset | select_fire | order_pop),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    if (reset) begin
+      order_read_q <= '0;
+      order_write_q <= '0;
+      order_count_q <= '0;
+    end else begin
+      if (select_fire) begin
+        order_write_q <= order_write_q + 2'd1;
+      end
+      if (order_pop) begin
+        order_read_q <= order_read_q + 2'd1;
+      end
+      order_count_q <= order_count_q + 3'(select_fire) - 3'(order_pop);
+    end
+  end
+
+  always_ff @(posedge order_clk) begin
+    if (select_fire) begin
+      order_q[order_write_q] <= free_batch;
+    end
+  end
+
+  // pin operations of batches without a prepinned line
+  logic [3:0] pin_pending;
+  logic [1:0] pin_send_batch;
+  logic       pin_send_fire;
+
+  for (genvar b = 0; b < 4; b++) begin : g_pin_pending
+    assign pin_pending[b] = batch_busy_q[b] & (batch_stage_q[b] == STAGE_PIN_SEND);
+  end
+
+  always_comb begin
+    pin_send_batch = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (pin_pending[b]) begin
+        pin_send_batch = 2'(b);
+      end
+    end
+  end
+
+  assign scan_pin_valid = |pin_pending;
+  assign scan_pin_batch = pin_send_batch;
+  assign scan_pin_qpn = batch_qpn_q[pin_send_batch];
+  assign scan_pin_way = batch_way_q[pin_send_batch];
+  assign pin_send_fire = scan_pin_valid & tags_pin_ready;
+  assign pin_count = batch_count_q[pin_batch];
+
+  // batch numbers
+  for (genvar b = 0; b < 4; b++) begin : g_batch
+    logic select_here;
+    logic form_here;
+    logic pin_sent_here;
+    logic pin_result_here;
+    logic offer_here;
+    logic cancel_here;
+    logic done_here;
+    logic control_clk;
+    logic data_clk;
+
+    assign select_here = select_fire & (free_batch == 2'(b));
+    assign form_here = form_valid_q & (form_batch_q == 2'(b));
+    assign pin_sent_here = pin_send_fire & (pin_send_batch == 2'(b));
+    assign pin_result_here = pin_valid & (pin_batch == 2'(b));
+    assign offer_here = offer_taken & (head == 2'(b));
+    assign cancel_here = head_cancel & (head == 2'(b));
+    assign done_here = issue_batch_done & (issue_batch_done_id == 2'(b));
+
+    txs_clock_gate u_gate_control (
+      .clk         (clk),
+      .enable      (reset | select_here | form_here | pin_sent_here | pin_result_here | offer_here | cancel_here | done_here),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk)
+    );
+
+    logic        busy_q;
+    logic [2:0]  stage_q;
+    logic [23:0] qpn_q;
+    logic [1:0]  way_q;
+    logic [3:0]  count_q;
+
+    always_ff @(posedge control_clk) begin
+      if (reset) begin
+        busy_q <= 1'b0;
+        stage_q <= STAGE_FORM;
+      end else begin
+        if (select_here) begin
+          busy_q <= 1'b1;
+        end else if (cancel_here | done_here) begin
+          busy_q <= 1'b0;
+        end
+        if (select_here) begin
+          stage_q <= STAGE_FORM;
+        end else if (offer_here) begin
+          stage_q <= STAGE_ISSUE;
+        end else if (form_here) begin
+          stage_q <= leader_prepinned ? STAGE_READY : STAGE_PIN_SEND;
+        end else if (pin_sent_here) begin
+          stage_q <= STAGE_PIN_WAIT;
+        end else if (pin_result_here) begin
+          stage_q <= pin_cancel ? STAGE_CANCEL : STAGE_READY;
+        end
+      end
+    end
+
+    txs_clock_gate u_gate_data (
+      .clk         (clk),
+      .enable      (reset | form_here),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      qpn_q <= leader_qpn;
+      way_q <= leader_way;
+      count_q <= leader_count;
+    end
+
+    assign batch_busy_q[b] = busy_q;
+    assign batch_stage_q[b] = stage_q;
+    assign batch_qpn_q[b] = qpn_q;
+    assign batch_way_q[b] = way_q;
+    assign batch_count_q[b] = count_q;
+  end
+
+  assign scan_idle = ~|entry_valid & ~|batch_busy_q;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(tags_lookup_event_valid && tags_line_event_valid));
+      assert (!pin_valid || batch_stage_q[pin_batch] == STAGE_PIN_WAIT);
+      assert ((entry_read & (entry_read - 1'b1)) == '0);
+    end
+  end
+
+endmodule

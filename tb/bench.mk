@@ -1,0 +1,32 @@
+PYTHON ?= python3
+BENCH_DIR := build/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 1.0666
+BENCH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PLUSARGS := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_BIN := $(BENCH_DIR)/obj/Vtxs_tb
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BIN)
+
+# the clock gate's cell model stands in for the kit cell, which sign-off models from its Liberty
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/txs_tb_icg.sv design.json
+	mkdir -p $(BENCH_DIR)
+	taskset -c 0-$(shell expr $(BENCH_THREADS) - 1) verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+		-Wno-fatal -Wno-lint -Wno-style -Irtl -Isim -Itb --top-module txs_tb -Mdir $(BENCH_DIR)/obj -o Vtxs_tb \
+		tb/txs_tb_icg.sv $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# one run per plusargs entry, judged by its last line
+bench: $(BENCH_BIN)
+	@$(BENCH_PLUSARGS) | { status=0; while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_DIR)/$$name.log; \
+		$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$name"; \
+		else echo "FAIL  $$name: $$(grep -m1 'BENCH FAIL' $$log)"; status=1; fi; \
+		grep '^FIGURE' $$log | sed 's/^/      /'; \
+	done; exit $$status; }

@@ -1,0 +1,1937 @@
+`timescale 1ns/1ps
+
+module txs_tb;
+
+  localparam logic [7:0] OP_WRITE = 8'hF0;
+  localparam logic [7:0] OP_READ = 8'hF1;
+  localparam logic [7:0] OP_FLUSH = 8'hF2;
+
+  localparam logic [7:0] ST_OK = 8'h00;
+  localparam logic [7:0] ST_NO_REG = 8'h01;
+  localparam logic [7:0] ST_RESERVED_OP = 8'h02;
+  localparam logic [7:0] ST_ABSENT = 8'h10;
+  localparam logic [7:0] ST_WRITTEN = 8'h12;
+  localparam logic [7:0] ST_PINNED = 8'h13;
+
+  localparam logic [15:0] REG_MTU_SHIFT = 16'h0000;
+  localparam logic [15:0] REG_PIN_LIMIT = 16'h0001;
+  localparam logic [15:0] REG_DESC_ACCEPTED = 16'h0010;
+  localparam logic [15:0] REG_DESC_ISSUED = 16'h0011;
+  localparam logic [15:0] REG_LOOKUP_HIT = 16'h0012;
+  localparam logic [15:0] REG_LOOKUP_MISS = 16'h0013;
+  localparam logic [15:0] REG_WRITEBACKS = 16'h0014;
+  localparam logic [15:0] REG_REL_UNKNOWN = 16'h0015;
+  localparam logic [15:0] REG_REL_OVERCOUNT = 16'h0016;
+  localparam logic [15:0] REG_FILL_UNEXPECTED = 16'h0017;
+
+  // counter events, indexed by address - 0x10
+  localparam int EV_ACCEPTED = 0;
+  localparam int EV_HIT = 2;
+  localparam int EV_MISS = 3;
+  localparam int EV_WRITEBACK = 4;
+  localparam int EV_REL_UNKNOWN = 5;
+  localparam int EV_REL_OVERCOUNT = 6;
+  localparam int EV_FILL_UNEXPECTED = 7;
+
+  // release kinds
+  localparam int REL_NORMAL = 0;
+  localparam int REL_BAD_LINE = 1;
+  localparam int REL_OVER = 2;
+  localparam int REL_ZERO = 3;
+
+  // ready patterns
+  localparam int RDY_HIGH = 0;
+  localparam int RDY_RANDOM = 1;
+  localparam int RDY_PULSES = 2;
+  localparam int RDY_LOW = 3;
+
+  localparam int PORT_ISS = 0;
+  localparam int PORT_REQ = 1;
+  localparam int PORT_WB = 2;
+
+  // clock
+  real period_ns = 1.0666;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // dut
+  logic rst_n = 1'b0;
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic [127:0] desc_data = '0;
+  logic rel_valid = 1'b0;
+  logic rel_ready;
+  logic [31:0] rel_data = '0;
+  logic iss_valid;
+  logic iss_ready = 1'b0;
+  logic [255:0] iss_data;
+  logic iss_last;
+  logic [1:0] iss_way;
+  logic ctx_req_valid;
+  logic ctx_req_ready = 1'b0;
+  logic [39:0] ctx_req_data;
+  logic ctx_fill_valid = 1'b0;
+  logic ctx_fill_ready;
+  logic [127:0] ctx_fill_data = '0;
+  logic ctx_wb_valid;
+  logic ctx_wb_ready = 1'b0;
+  logic [127:0] ctx_wb_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  txs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_data(rel_data),
+    .iss_valid(iss_valid),
+    .iss_ready(iss_ready),
+    .iss_data(iss_data),
+    .iss_last(iss_last),
+    .iss_way(iss_way),
+    .ctx_req_valid(ctx_req_valid),
+    .ctx_req_ready(ctx_req_ready),
+    .ctx_req_data(ctx_req_data),
+    .ctx_fill_valid(ctx_fill_valid),
+    .ctx_fill_ready(ctx_fill_ready),
+    .ctx_fill_data(ctx_fill_data),
+    .ctx_wb_valid(ctx_wb_valid),
+    .ctx_wb_ready(ctx_wb_ready),
+    .ctx_wb_data(ctx_wb_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // random numbers (own generator, so a seed gives the same run on every simulator)
+  logic [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] rnd();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[63:32];
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(rnd() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  // run state
+  string test_name = "workload";
+  string phase = "start";
+  int edge_count = 0;
+  int errors = 0;
+  int watchdog_edges = 40000;
+  bit trace = 0;
+  logic [3:0] trace_readies = '0;
+
+  function automatic void end_run();
+    if (errors != 0)
+      $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("BENCH FAIL test=%s edge=%0d phase=%s: %s", test_name, edge_count, phase, message);
+  endfunction
+
+  // contexts
+  function automatic logic [127:0] ctx_init(int qpn);
+    logic [31:0] hash_a;
+    logic [31:0] hash_b;
+    logic [23:0] psn;
+    logic [23:0] msn;
+    hash_a = 32'(qpn) * 32'h9E37_79B1 ^ 32'h7F4A_7C15;
+    hash_b = (32'(qpn) ^ 32'h0000_55AA) * 32'h85EB_CA6B;
+    psn = hash_a[23:0];
+    msn = hash_b[31:8];
+    // some connections start close to the sequence number wrap
+    if (qpn[2:0] == 3'd7)
+      psn = 24'hFFFF_F0 + 24'(qpn[6:3]);
+    if (qpn[3:0] == 4'd14)
+      msn = 24'hFFFF_FE;
+    return {qpn[23:8] ^ 16'hA5C3, hash_a ^ hash_b, hash_b[15:0], 16'(qpn) ^ 16'h3C3C, msn, psn};
+  endfunction
+
+  function automatic logic [23:0] packets(logic [31:0] length, int mtu);
+    logic [32:0] count;
+    count = ({1'b0, length} + ((33'd1 << mtu) - 33'd1)) >> mtu;
+    if (count == 0)
+      count = 1;
+    return count[23:0];
+  endfunction
+
+  function automatic logic [127:0] ctx_advance(logic [127:0] ctx, logic [31:0] length, int mtu);
+    logic [23:0] psn;
+    logic [23:0] msn;
+    psn = ctx[23:0] + packets(length, mtu);
+    msn = ctx[47:24] + 24'd1;
+    return {ctx[127:48], msn, psn};
+  endfunction
+
+  // context memory model
+  typedef struct {
+    int op;
+    int qpn;
+    int edge_at;
+    int latency;
+  } request_t;
+
+  logic [127:0] memory[int];
+  request_t request_queue[$];
+  logic [127:0] wb_data_queue[$];
+  logic [127:0] fill_inject_queue[$];
+  int fill_latency_min = 8;
+  int fill_latency_max = 20;
+  bit fill_presenting = 0;
+  bit fill_injected = 0;
+
+  function automatic logic [127:0] memory_read(int qpn);
+    if (memory.exists(qpn))
+      return memory[qpn];
+    return ctx_init(qpn);
+  endfunction
+
+  // scoreboard state
+  typedef struct {
+    logic [127:0] data;
+    longint seq;
+    int mtu;
+    int edge_at;
+  } pending_t;
+
+  typedef struct {
+    logic [127:0] data;
+    longint seq;
+    bit predicted;
+    bit check_value;
+    logic [39:0] word;
+    bit wants_wb;
+    bit wb_seen;
+    bit strict;
+  } config_t;
+
+  pending_t pending[$];
+  config_t config_queue[$];
+  logic [127:0] ctx_expected[int];
+  longint beat_seq = 0;
+  int config_edge = -1000;
+
+  function automatic logic [127:0] ctx_of(int qpn);
+    if (ctx_expected.exists(qpn))
+      return ctx_expected[qpn];
+    return memory_read(qpn);
+  endfunction
+
+  // register model
+  int mtu_shift = 10;
+  int pin_limit = 64;
+  longint totals[8];
+  longint bases[8];
+  bit hit_known = 0;
+
+  // lines and pins as seen at the ports
+  int pins_out[int];
+  int line_way[int];
+  int last_release_edge[int];
+  int holder[1024];
+  bit resident[int];
+  int set_count[256];
+  bit pin_check = 0;
+
+  // batch tracking
+  bit in_batch = 0;
+  int batch_qpn;
+  int batch_way;
+  int batch_length;
+  int last_latency = 0;
+  int track_qpn = -1;
+  int track_edges[$];
+  int issued_descriptors = 0;
+  int issued_batches = 0;
+  int fill_requests = 0;
+  int wb_requests = 0;
+
+  // measurement window
+  bit measure = 0;
+  int measure_edges = 0;
+  int measure_beats = 0;
+  int measure_batches = 0;
+  int measure_way[4];
+  int measure_fills = 0;
+
+  // completion engine
+  typedef struct {
+    int qpn;
+    int way;
+    int due;
+  } pin_t;
+
+  typedef struct {
+    logic [31:0] data;
+    int kind;
+  } release_t;
+
+  pin_t release_queue[$];
+  release_t release_inject_queue[$];
+  int release_delay_min = 4;
+  int release_delay_max = 20;
+  int release_merge_percent = 0;
+  bit release_hold[int];
+  bit release_presenting = 0;
+  release_t release_current;
+  int inject_edge = -1;
+
+  // descriptor source
+  typedef struct {
+    logic [127:0] data;
+    int gap;
+  } source_t;
+
+  source_t source_queue[$];
+  bit source_gap_loaded = 0;
+  int source_gap = 0;
+  int handle_seq = 0;
+
+  // traffic generator
+  bit generate_on = 0;
+  int generate_pool[$];
+  int generate_runs[$];
+  int generate_gap_percent = 0;
+  int generate_gap_max = 3;
+  int generate_config_permille = 0;
+  int generate_qpn = -1;
+  int generate_left = 0;
+
+  // ready patterns
+  int ready_mode[3];
+  int ready_percent[3];
+  int ready_sub[3];
+  int ready_left[3];
+  bit ready_previous[3];
+
+  // reset tracking
+  bit reset_sampled = 0;
+  int reset_edge = -1000;
+  int release_edge = -1000;
+  bit ready_wait = 0;
+  bit all_up = 0;
+  bit ready_late_reported = 0;
+  int first_ready_edge[3];
+  bit reset_flushed = 1;
+  int desc_ready_low_run = 0;
+  int stall_edges = 0;
+
+  // previous outputs, for the valid/ready stability checks
+  bit prev_iss_hold = 0;
+  logic [258:0] prev_iss;
+  bit prev_req_hold = 0;
+  logic [39:0] prev_req;
+  bit prev_wb_hold = 0;
+  logic [127:0] prev_wb;
+
+  function automatic bit ready_next(int port);
+    bit value;
+    case (ready_mode[port])
+      RDY_HIGH: value = 1;
+      RDY_RANDOM: value = chance(ready_percent[port]);
+      RDY_PULSES: begin
+        if (ready_left[port] == 0) begin
+          ready_sub[port] = pick(0, 3);
+          ready_left[port] = pick(16, 48);
+        end
+        ready_left[port]--;
+        case (ready_sub[port])
+          0: value = !ready_previous[port];
+          1: value = !ready_previous[port] ? 1'b1 : !chance(30);
+          2: value = ready_previous[port] ? 1'b0 : chance(30);
+          default: value = chance(50);
+        endcase
+      end
+      default: value = 0;
+    endcase
+    ready_previous[port] = value;
+    return value;
+  endfunction
+
+  // descriptors and configuration packets
+  function automatic logic [127:0] make_desc(int qpn, logic [31:0] length);
+    handle_seq++;
+    return {16'(rnd()) ^ 16'hD5C0, 32'(handle_seq), 16'(rnd()), length, 8'(rnd() % 240), 24'(qpn)};
+  endfunction
+
+  function automatic logic [127:0] make_config(logic [7:0] opcode, logic [15:0] address, logic [31:0] value, int qpn = 0);
+    return {48'h0, address, value, opcode, 24'(qpn)};
+  endfunction
+
+  function automatic logic [31:0] random_length();
+    case (rnd() % 9)
+      0: return 0;
+      1: return rnd() % 1024;
+      2: return (rnd() % 8 + 1) * 1024;
+      3: return (rnd() % 8 + 1) * 1024 + 1;
+      4: return (rnd() % 8 + 1) * 1024 - 1;
+      5: return rnd() % 65536;
+      6: return rnd();
+      default: return 32'(pick(1, 4096));
+    endcase
+  endfunction
+
+  function automatic logic [127:0] random_config();
+    logic [15:0] address;
+    case (rnd() % 10)
+      0, 1: return make_config(OP_WRITE, REG_MTU_SHIFT, 32'(pick(6, 14)));
+      2: return make_config(OP_WRITE, REG_PIN_LIMIT, 32'(pick(2, 64)));
+      3: return make_config(OP_WRITE, 16'h0010 + 16'(pick(0, 7)), rnd());
+      4: return make_config(8'hF3 + 8'(pick(0, 12)), 16'(rnd()), rnd(), int'(rnd() & 32'hFF_FFFF));
+      5: return make_config(OP_READ, 16'(rnd()), rnd());
+      default: begin
+        address = (rnd() % 4 == 0) ? 16'(pick(0, 1)) : 16'h0010 + 16'(pick(0, 7));
+        return make_config(OP_READ, address, rnd());
+      end
+    endcase
+  endfunction
+
+  function automatic void generate_push();
+    source_t beat;
+    int tries;
+    if (generate_config_permille > 0 && int'(rnd() % 1000) < generate_config_permille) begin
+      beat.data = random_config();
+      beat.gap = 0;
+      source_queue.push_back(beat);
+      return;
+    end
+    if (generate_left == 0) begin
+      int previous;
+      previous = generate_qpn;
+      tries = 0;
+      do begin
+        generate_qpn = generate_pool[rnd() % generate_pool.size()];
+        tries++;
+      end while (tries < 16 && generate_qpn == previous);
+      generate_left = generate_runs[rnd() % generate_runs.size()];
+    end
+    generate_left--;
+    beat.data = make_desc(generate_qpn, random_length());
+    beat.gap = chance(generate_gap_percent) ? pick(1, generate_gap_max) : 0;
+    source_queue.push_back(beat);
+  endfunction
+
+  // configuration prediction
+  function automatic int counter_index(logic [15:0] address);
+    if (address >= 16'h0010 && address <= 16'h0017)
+      return int'(address - 16'h0010);
+    return -1;
+  endfunction
+
+  function automatic longint counter_total(int index);
+    if (index == 1)
+      return totals[EV_ACCEPTED];
+    return totals[index];
+  endfunction
+
+  function automatic void predict(int entry);
+    logic [7:0] opcode;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] result;
+    int index;
+    if (config_queue[entry].predicted)
+      return;
+    opcode = config_queue[entry].data[31:24];
+    address = config_queue[entry].data[79:64];
+    value = config_queue[entry].data[63:32];
+    index = counter_index(address);
+    config_queue[entry].predicted = 1;
+    config_queue[entry].check_value = 1;
+    if (opcode == OP_WRITE) begin
+      if (address == REG_MTU_SHIFT) begin
+        mtu_shift = int'(value[3:0]);
+        config_queue[entry].word = {ST_OK, 28'h0, value[3:0]};
+      end else if (address == REG_PIN_LIMIT) begin
+        pin_limit = (value[7:0] == 0) ? 1 : int'(value[7:0]);
+        config_queue[entry].word = {ST_OK, 32'(pin_limit)};
+      end else if (index >= 0) begin
+        bases[index] = counter_total(index);
+        config_queue[entry].word = {ST_OK, 32'h0};
+      end else begin
+        config_queue[entry].word = {ST_NO_REG, 32'h0};
+      end
+    end else if (opcode == OP_READ) begin
+      if (address == REG_MTU_SHIFT) begin
+        config_queue[entry].word = {ST_OK, 32'(mtu_shift)};
+      end else if (address == REG_PIN_LIMIT) begin
+        config_queue[entry].word = {ST_OK, 32'(pin_limit)};
+      end else if (index >= 0) begin
+        result = 32'(counter_total(index) - bases[index]);
+        config_queue[entry].word = {ST_OK, result};
+        if (index == EV_HIT && !hit_known)
+          config_queue[entry].check_value = 0;
+      end else begin
+        config_queue[entry].word = {ST_NO_REG, 32'h0};
+      end
+    end else begin
+      config_queue[entry].word = {ST_RESERVED_OP, 32'h0};
+    end
+  endfunction
+
+  function automatic void predict_all();
+    foreach (config_queue[i])
+      predict(i);
+  endfunction
+
+  // flushes are predicted at acceptance, and tests send them only into a quiet block. A line is dirty from its
+  // allocation on, so FLUSHED is never the expected answer.
+  function automatic void predict_flush(int entry);
+    int qpn;
+    qpn = int'(config_queue[entry].data[23:0]);
+    config_queue[entry].predicted = 1;
+    config_queue[entry].check_value = 1;
+    if (!resident.exists(qpn) || !resident[qpn]) begin
+      config_queue[entry].word = {ST_ABSENT, 32'h0};
+    end else if (pins_out.exists(qpn) && pins_out[qpn] > 0) begin
+      config_queue[entry].word = {ST_PINNED, 32'h0};
+    end else begin
+      config_queue[entry].word = {ST_WRITTEN, 32'h0};
+      config_queue[entry].wants_wb = 1;
+      config_queue[entry].strict = ready_mode[PORT_REQ] == RDY_HIGH;
+    end
+  endfunction
+
+  // issue port
+  function automatic void check_response(logic [127:0] packet, logic [127:0] word);
+    config_t entry;
+    if (config_queue.size() == 0) begin
+      fail($sformatf("response beat for opcode %02h with no configuration packet outstanding", packet[31:24]));
+      return;
+    end
+    predict(0);
+    entry = config_queue.pop_front();
+    if (packet != entry.data)
+      fail($sformatf("response carries packet %032h, expected %032h", packet, entry.data));
+    if (pending.size() != 0 && pending[0].seq < entry.seq)
+      fail($sformatf("response for opcode %02h before earlier descriptor of qpn %06h", packet[31:24], pending[0].data[23:0]));
+    if (!iss_last)
+      fail("response beat without iss_last");
+    if (iss_way != 0)
+      fail($sformatf("response beat with iss_way %0d", iss_way));
+    if (in_batch)
+      fail($sformatf("response beat inside a batch of qpn %06h", batch_qpn));
+    if (word[127:40] != 0)
+      fail($sformatf("response word bits 127:40 not zero: %032h", word));
+    if (word[39:32] != entry.word[39:32])
+      fail($sformatf("response status %02h for packet %032h, expected %02h", word[39:32], packet, entry.word[39:32]));
+    else if (entry.check_value && word[31:0] != entry.word[31:0])
+      fail($sformatf("response value %08h for packet %032h, expected %08h", word[31:0], packet, entry.word[31:0]));
+    if (entry.wants_wb && entry.strict && !entry.wb_seen)
+      fail($sformatf("flush response for qpn %06h before its writeback request", packet[23:0]));
+  endfunction
+
+  function automatic void start_batch(int qpn, int way);
+    int key;
+    int other;
+    key = (qpn & 255) * 4 + way;
+    other = holder[key];
+    if (other >= 0 && other != qpn && pins_out.exists(other) && pins_out[other] > 0 && line_way[other] == way)
+      fail($sformatf("batch of qpn %06h in way %0d while qpn %06h still holds %0d pins there", qpn, way, other, pins_out[other]));
+    if (pins_out.exists(qpn) && pins_out[qpn] > 0 && line_way[qpn] != way)
+      fail($sformatf("batch of qpn %06h in way %0d while its pinned line is in way %0d", qpn, way, line_way[qpn]));
+    if (pin_check && pins_out.exists(qpn) && pins_out[qpn] >= pin_limit
+        && (!last_release_edge.exists(qpn) || edge_count - last_release_edge[qpn] > 40))
+      fail($sformatf("batch of qpn %06h formed while its line holds %0d pins, PIN_LIMIT %0d", qpn, pins_out[qpn], pin_limit));
+    holder[key] = qpn;
+    line_way[qpn] = way;
+    if (!pins_out.exists(qpn))
+      pins_out[qpn] = 0;
+    pins_out[qpn]++;
+    in_batch = 1;
+    batch_qpn = qpn;
+    batch_way = way;
+    batch_length = 0;
+  endfunction
+
+  function automatic void check_descriptor(logic [127:0] descriptor, logic [127:0] ctx);
+    int qpn;
+    int found;
+    logic [127:0] expected;
+    pin_t pin;
+    qpn = int'(descriptor[23:0]);
+    found = -1;
+    foreach (pending[i]) begin
+      if (pending[i].data[23:0] == descriptor[23:0]) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("beat for qpn %06h handle %016h with nothing pending (lost, repeated or stale)", qpn, descriptor[127:64]));
+    end else begin
+      if (pending[found].data != descriptor)
+        fail($sformatf("qpn %06h beat carries %032h, expected %032h (order or data)", qpn, descriptor, pending[found].data));
+      expected = ctx_of(qpn);
+      if (ctx != expected)
+        fail($sformatf("qpn %06h context psn %06h msn %06h rest %020h, expected psn %06h msn %06h rest %020h",
+                       qpn, ctx[23:0], ctx[47:24], ctx[127:48], expected[23:0], expected[47:24], expected[127:48]));
+      ctx_expected[qpn] = ctx_advance(expected, pending[found].data[63:32], pending[found].mtu);
+      last_latency = edge_count - pending[found].edge_at;
+      if (qpn == track_qpn)
+        track_edges.push_back(edge_count);
+      pending.delete(found);
+    end
+
+    if (!in_batch)
+      start_batch(qpn, int'(iss_way));
+    else if (qpn != batch_qpn)
+      fail($sformatf("beat of qpn %06h inside the batch of qpn %06h", qpn, batch_qpn));
+    else if (int'(iss_way) != batch_way)
+      fail($sformatf("iss_way changed from %0d to %0d inside a batch of qpn %06h", batch_way, iss_way, qpn));
+    batch_length++;
+    issued_descriptors++;
+    if (measure)
+      measure_beats++;
+    if (batch_length > 8)
+      fail($sformatf("batch of qpn %06h longer than 8 beats", batch_qpn));
+    if (iss_last) begin
+      in_batch = 0;
+      issued_batches++;
+      if (measure) begin
+        measure_batches++;
+        measure_way[batch_way]++;
+      end
+      pin.qpn = batch_qpn;
+      pin.way = batch_way;
+      pin.due = edge_count + pick(release_delay_min, release_delay_max);
+      release_queue.push_back(pin);
+    end
+  endfunction
+
+  // context request port
+  function automatic void take_request(logic [39:0] request);
+    request_t entry;
+    int qpn;
+    int set;
+    qpn = int'(request[23:0]);
+    set = qpn & 255;
+    if (request[37:24] != 0)
+      fail($sformatf("context request reserved bits %04h", request[37:24]));
+    entry.op = int'(request[39:38]);
+    entry.qpn = qpn;
+    entry.edge_at = edge_count;
+    entry.latency = pick(fill_latency_min, fill_latency_max);
+    if (entry.op == 1) begin
+      fill_requests++;
+      totals[EV_MISS]++;
+      if (measure)
+        measure_fills++;
+      if (resident.exists(qpn) && resident[qpn])
+        fail($sformatf("fill requested for qpn %06h, which already has a line", qpn));
+      else if (set_count[set] >= 4)
+        fail($sformatf("fill requested for qpn %06h while set %02h has four lines and no writeback", qpn, set));
+      else begin
+        resident[qpn] = 1;
+        set_count[set]++;
+      end
+    end else if (entry.op == 2) begin
+      wb_requests++;
+      totals[EV_WRITEBACK]++;
+      if (!resident.exists(qpn) || !resident[qpn])
+        fail($sformatf("writeback requested for qpn %06h, which has no line", qpn));
+      else begin
+        resident[qpn] = 0;
+        set_count[set]--;
+      end
+      if (pins_out.exists(qpn) && pins_out[qpn] > 0)
+        fail($sformatf("writeback of qpn %06h while its line holds %0d pins", qpn, pins_out[qpn]));
+      foreach (config_queue[i])
+        if (config_queue[i].wants_wb && int'(config_queue[i].data[23:0]) == qpn)
+          config_queue[i].wb_seen = 1;
+    end else begin
+      fail($sformatf("context request with op %0d", entry.op));
+      return;
+    end
+    request_queue.push_back(entry);
+  endfunction
+
+  // writebacks complete in request order once their data is in
+  function automatic void serve_memory();
+    while (request_queue.size() != 0) begin
+      if (request_queue[0].op == 2) begin
+        logic [127:0] data;
+        logic [127:0] expected;
+        int qpn;
+        if (wb_data_queue.size() == 0)
+          break;
+        qpn = request_queue[0].qpn;
+        data = wb_data_queue.pop_front();
+        expected = ctx_of(qpn);
+        if (data != expected)
+          fail($sformatf("writeback of qpn %06h carries psn %06h msn %06h rest %020h, expected psn %06h msn %06h rest %020h",
+                         qpn, data[23:0], data[47:24], data[127:48], expected[23:0], expected[47:24], expected[127:48]));
+        memory[qpn] = data;
+        void'(request_queue.pop_front());
+        continue;
+      end
+      break;
+    end
+  endfunction
+
+  // bench state after a reset
+  function automatic void flush_bench();
+    pending.delete();
+    config_queue.delete();
+    ctx_expected.delete();
+    pins_out.delete();
+    line_way.delete();
+    last_release_edge.delete();
+    resident.delete();
+    foreach (set_count[i])
+      set_count[i] = 0;
+    foreach (holder[i])
+      holder[i] = -1;
+    request_queue.delete();
+    wb_data_queue.delete();
+    fill_inject_queue.delete();
+    release_queue.delete();
+    release_inject_queue.delete();
+    source_queue.delete();
+    source_gap_loaded = 0;
+    fill_presenting = 0;
+    release_presenting = 0;
+    release_hold.delete();
+    in_batch = 0;
+    mtu_shift = 10;
+    pin_limit = 64;
+    foreach (totals[i]) begin
+      totals[i] = 0;
+      bases[i] = 0;
+    end
+    generate_left = 0;
+    reset_flushed = 1;
+  endfunction
+
+  // every edge: sample transfers, check, then drive the next cycle
+  always @(posedge clk) begin : step
+    bit desc_x;
+    bit rel_x;
+    bit iss_x;
+    bit req_x;
+    bit fill_x;
+    bit wb_x;
+    bit discard;
+    bit readies_low;
+    bit valids_low;
+
+    edge_count++;
+
+    if (edge_count > watchdog_edges) begin
+      fail($sformatf("watchdog: run longer than %0d edges", watchdog_edges));
+      end_run();
+    end
+
+    desc_x = desc_valid && desc_ready;
+    rel_x = rel_valid && rel_ready;
+    iss_x = iss_valid && iss_ready;
+    req_x = ctx_req_valid && ctx_req_ready;
+    fill_x = ctx_fill_valid && ctx_fill_ready;
+    wb_x = ctx_wb_valid && ctx_wb_ready;
+
+    // reset at the ports
+    if (all_up && !ctx_fill_ready)
+      fail("ctx_fill_ready low out of reset");
+    if (!rst_n && !reset_sampled) begin
+      reset_edge = edge_count;
+      reset_sampled = 1;
+      all_up = 0;
+      reset_flushed = 0;
+    end else if (rst_n && reset_sampled) begin
+      release_edge = edge_count;
+      reset_sampled = 0;
+      ready_wait = 1;
+      ready_late_reported = 0;
+      foreach (first_ready_edge[i])
+        first_ready_edge[i] = -1;
+    end
+    discard = reset_sampled || edge_count <= reset_edge + 1;
+    readies_low = edge_count >= reset_edge + 2 && (reset_sampled || edge_count <= release_edge + 128);
+    valids_low = edge_count >= reset_edge + 3 && (reset_sampled || edge_count <= release_edge + 128);
+    if (readies_low && (desc_ready !== 1'b0 || rel_ready !== 1'b0 || ctx_fill_ready !== 1'b0))
+      fail($sformatf("ready high during reset or tag clear (desc %b rel %b fill %b), reset edge %0d, release edge %0d",
+                     desc_ready, rel_ready, ctx_fill_ready, reset_edge, release_edge));
+    if (valids_low && (iss_valid !== 1'b0 || ctx_req_valid !== 1'b0 || ctx_wb_valid !== 1'b0))
+      fail($sformatf("valid high during reset or tag clear (iss %b req %b wb %b), reset edge %0d",
+                     iss_valid, ctx_req_valid, ctx_wb_valid, reset_edge));
+    if (ready_wait && !reset_sampled && edge_count >= reset_edge + 2) begin
+      if (desc_ready && first_ready_edge[0] < 0)
+        first_ready_edge[0] = edge_count;
+      if (rel_ready && first_ready_edge[1] < 0)
+        first_ready_edge[1] = edge_count;
+      if (ctx_fill_ready && first_ready_edge[2] < 0)
+        first_ready_edge[2] = edge_count;
+      if (first_ready_edge[0] >= 0 && first_ready_edge[1] >= 0 && first_ready_edge[2] >= 0) begin
+        ready_wait = 0;
+        all_up = 1;
+      end else if (edge_count > release_edge + 140 && !ready_late_reported) begin
+        ready_late_reported = 1;
+        fail($sformatf("readies not all high 140 cycles after reset release at edge %0d", release_edge));
+      end
+    end
+    if (edge_count >= 3 && !reset_sampled && $isunknown({desc_ready, rel_ready, ctx_fill_ready, iss_valid, ctx_req_valid, ctx_wb_valid}))
+      fail("unknown value on a control output");
+    if (edge_count >= 3 && !reset_sampled && iss_valid === 1'b1 && $isunknown({iss_last, iss_way}))
+      fail("unknown iss_last or iss_way on a valid beat");
+
+    // valid/ready rules on the outputs
+    if (edge_count < reset_edge + 1 || (!reset_sampled && edge_count > release_edge)) begin
+      if (prev_iss_hold && (!iss_valid || {iss_data, iss_last, iss_way} != prev_iss))
+        fail("issue beat changed or dropped before its transfer");
+      if (prev_req_hold && (!ctx_req_valid || ctx_req_data != prev_req))
+        fail("context request changed or dropped before its transfer");
+      if (prev_wb_hold && (!ctx_wb_valid || ctx_wb_data != prev_wb))
+        fail("writeback beat changed or dropped before its transfer");
+    end
+    prev_iss_hold = iss_valid && !iss_ready;
+    prev_iss = {iss_data, iss_last, iss_way};
+    prev_req_hold = ctx_req_valid && !ctx_req_ready;
+    prev_req = ctx_req_data;
+    prev_wb_hold = ctx_wb_valid && !ctx_wb_ready;
+    prev_wb = ctx_wb_data;
+
+    if (trace) begin
+      if ({rst_n, desc_ready, rel_ready, ctx_fill_ready} != trace_readies)
+        $display("trace %0d rst_n %b desc_ready %b rel_ready %b ctx_fill_ready %b", edge_count, rst_n, desc_ready, rel_ready, ctx_fill_ready);
+      trace_readies = {rst_n, desc_ready, rel_ready, ctx_fill_ready};
+      if (desc_x)
+        $display("trace %0d desc %032h", edge_count, desc_data);
+      if (iss_x)
+        $display("trace %0d iss %032h %032h last %b way %0d", edge_count, iss_data[255:128], iss_data[127:0], iss_last, iss_way);
+      if (req_x)
+        $display("trace %0d req %010h", edge_count, ctx_req_data);
+      if (wb_x)
+        $display("trace %0d wb %032h", edge_count, ctx_wb_data);
+      if (fill_x)
+        $display("trace %0d fill %032h", edge_count, ctx_fill_data);
+      if (rel_x)
+        $display("trace %0d rel %08h", edge_count, rel_data);
+    end
+
+    // counters are taken at the acceptance that follows a configuration packet
+    if (desc_x && !discard)
+      predict_all();
+
+    // a request in the same edge as a flush response counts as before it
+    if (req_x)
+      take_request(ctx_req_data);
+
+    if (iss_x) begin
+      stall_edges = 0;
+      if (iss_data[31:24] >= 8'hF0)
+        check_response(iss_data[127:0], iss_data[255:128]);
+      else
+        check_descriptor(iss_data[127:0], iss_data[255:128]);
+    end
+
+    if (wb_x)
+      wb_data_queue.push_back(ctx_wb_data);
+
+    if (fill_x) begin
+      fill_presenting = 0;
+      if (fill_injected && !discard)
+        totals[EV_FILL_UNEXPECTED]++;
+    end
+
+    if (rel_x) begin
+      int qpn;
+      release_presenting = 0;
+      qpn = int'(release_current.data[23:0]);
+      if (!discard) begin
+        last_release_edge[qpn] = edge_count;
+        if (release_current.kind != REL_NORMAL)
+          inject_edge = edge_count;
+        case (release_current.kind)
+          REL_NORMAL: begin
+            pins_out[qpn] -= int'(release_current.data[31:26]);
+            if (pins_out[qpn] < 0)
+              fail($sformatf("bench returned more pins than qpn %06h held", qpn));
+          end
+          REL_BAD_LINE: totals[EV_REL_UNKNOWN]++;
+          REL_OVER: begin
+            totals[EV_REL_OVERCOUNT]++;
+            pins_out[qpn] = 0;
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    if (desc_x && !discard) begin
+      beat_seq++;
+      // desc_ready is a register, so the beat right behind a configuration packet cannot be refused
+      if (config_queue.size() != 0 && pending.size() != 0 && pending[0].seq < config_queue[config_queue.size() - 1].seq
+          && edge_count != config_edge + 1)
+        fail($sformatf("beat accepted after a configuration packet while qpn %06h from before it is still unissued",
+                       pending[0].data[23:0]));
+      if (desc_data[31:24] >= 8'hF0) begin
+        config_t entry;
+        entry.data = desc_data;
+        entry.seq = beat_seq;
+        entry.predicted = 0;
+        entry.check_value = 1;
+        entry.word = '0;
+        entry.wants_wb = 0;
+        entry.wb_seen = 0;
+        entry.strict = 0;
+        config_queue.push_back(entry);
+        config_edge = edge_count;
+        if (desc_data[31:24] == OP_FLUSH)
+          predict_flush(config_queue.size() - 1);
+      end else begin
+        pending_t entry;
+        entry.data = desc_data;
+        entry.seq = beat_seq;
+        entry.mtu = mtu_shift;
+        entry.edge_at = edge_count;
+        pending.push_back(entry);
+        totals[EV_ACCEPTED]++;
+      end
+    end
+
+    if (desc_ready === 1'b0)
+      desc_ready_low_run++;
+    else
+      desc_ready_low_run = 0;
+
+    // no progress
+    if ((pending.size() != 0 || config_queue.size() != 0) && ready_mode[PORT_ISS] != RDY_LOW && !iss_x)
+      stall_edges++;
+    else if (!iss_x)
+      stall_edges = 0;
+    if (stall_edges > 4000) begin
+      fail($sformatf("no issue for 4000 cycles with %0d descriptors and %0d configuration packets outstanding, oldest qpn %06h",
+                     pending.size(), config_queue.size(), pending.size() != 0 ? pending[0].data[23:0] : 24'h0));
+      end_run();
+    end
+
+    if (measure)
+      measure_edges++;
+
+    if (edge_count == reset_edge + 2)
+      flush_bench();
+
+    // context memory and completion engine
+    serve_memory();
+    if (!fill_presenting) begin
+      bit fill_waiting;
+      fill_waiting = 0;
+      foreach (request_queue[i])
+        if (request_queue[i].op == 1)
+          fill_waiting = 1;
+      if (request_queue.size() != 0 && request_queue[0].op == 1
+          && edge_count >= request_queue[0].edge_at + request_queue[0].latency) begin
+        ctx_fill_data <= memory_read(request_queue[0].qpn);
+        void'(request_queue.pop_front());
+        fill_presenting = 1;
+        fill_injected = 0;
+      end else if (!fill_waiting && fill_inject_queue.size() != 0 && !ctx_req_valid) begin
+        ctx_fill_data <= fill_inject_queue.pop_front();
+        fill_presenting = 1;
+        fill_injected = 1;
+      end
+    end
+    ctx_fill_valid <= fill_presenting;
+
+    if (!release_presenting) begin
+      if (release_inject_queue.size() != 0) begin
+        release_current = release_inject_queue.pop_front();
+        release_presenting = 1;
+      end else begin
+        foreach (release_queue[i]) begin
+          pin_t pin;
+          int count;
+          pin = release_queue[i];
+          if (pin.due > edge_count || release_hold.exists(pin.qpn))
+            continue;
+          release_queue.delete(i);
+          count = 1;
+          if (chance(release_merge_percent)) begin
+            for (int j = release_queue.size() - 1; j >= 0; j--) begin
+              if (release_queue[j].qpn == pin.qpn && release_queue[j].way == pin.way && count < 63) begin
+                release_queue.delete(j);
+                count++;
+              end
+            end
+          end
+          release_current.data = {6'(count), 2'(pin.way), 24'(pin.qpn)};
+          release_current.kind = REL_NORMAL;
+          release_presenting = 1;
+          break;
+        end
+      end
+    end
+    rel_valid <= release_presenting;
+    rel_data <= release_current.data;
+
+    // descriptor source
+    if (desc_x) begin
+      if (source_queue.size() != 0)
+        void'(source_queue.pop_front());
+      source_gap_loaded = 0;
+    end
+    while (generate_on && source_queue.size() < 8)
+      generate_push();
+    if (desc_valid && !desc_x && source_queue.size() != 0) begin
+      desc_valid <= 1;
+    end else if (source_queue.size() != 0) begin
+      if (!source_gap_loaded) begin
+        source_gap = source_queue[0].gap;
+        source_gap_loaded = 1;
+      end
+      if (source_gap > 0) begin
+        source_gap--;
+        desc_valid <= 0;
+      end else begin
+        desc_valid <= 1;
+        desc_data <= source_queue[0].data;
+      end
+    end else begin
+      desc_valid <= 0;
+    end
+
+    iss_ready <= ready_next(PORT_ISS);
+    ctx_req_ready <= ready_next(PORT_REQ);
+    ctx_wb_ready <= ready_next(PORT_WB);
+  end
+
+  // sequencing helpers, all acting at the falling edge
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic send(logic [127:0] data, int gap = 0);
+    source_t beat;
+    beat.data = data;
+    beat.gap = gap;
+    source_queue.push_back(beat);
+  endtask
+
+  task automatic set_readies(int mode, int percent = 70);
+    for (int p = 0; p < 3; p++) begin
+      ready_mode[p] = mode;
+      ready_percent[p] = percent;
+    end
+  endtask
+
+  function automatic bit issued_all();
+    return source_queue.size() == 0 && !desc_valid && pending.size() == 0 && config_queue.size() == 0;
+  endfunction
+
+  function automatic bit released_all();
+    return release_queue.size() == 0 && release_inject_queue.size() == 0 && !release_presenting;
+  endfunction
+
+  function automatic bit memory_idle();
+    return request_queue.size() == 0 && wb_data_queue.size() == 0 && !fill_presenting
+           && !ctx_req_valid && !ctx_wb_valid && !iss_valid;
+  endfunction
+
+  task automatic wait_issued(int limit = 4000);
+    int cycles;
+    cycles = 0;
+    while (!issued_all()) begin
+      tick();
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("timeout: %0d descriptors and %0d configuration packets not issued after %0d cycles",
+                       pending.size(), config_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // all issued, memory idle and, unless pins are held on purpose, every pin returned
+  task automatic wait_quiet(bit releases = 1, int limit = 4000);
+    int cycles;
+    cycles = 0;
+    wait_issued(limit);
+    while (!memory_idle() || (releases && !released_all())) begin
+      tick();
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("timeout waiting for a quiet block: %0d requests, %0d writeback beats, %0d releases outstanding",
+                       request_queue.size(), wb_data_queue.size(), release_queue.size()));
+        return;
+      end
+    end
+    tick(4);
+  endtask
+
+  task automatic wait_up(int limit = 400);
+    int cycles;
+    cycles = 0;
+    while (!all_up) begin
+      tick();
+      cycles++;
+      if (cycles > limit) begin
+        fail("readies never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic apply_reset(int low_cycles);
+    rst_n <= 1'b0;
+    tick(low_cycles);
+    rst_n <= 1'b1;
+    while (!reset_flushed)
+      tick();
+  endtask
+
+  task automatic send_config(logic [7:0] opcode, logic [15:0] address, logic [31:0] value);
+    send(make_config(opcode, address, value));
+  endtask
+
+  task automatic send_flush(int qpn, bit releases = 1);
+    wait_quiet(releases);
+    send(make_config(OP_FLUSH, 16'(rnd()), rnd(), qpn));
+    wait_issued();
+  endtask
+
+  task automatic read_counters();
+    for (int i = 0; i < 8; i++)
+      send_config(OP_READ, 16'h0010 + 16'(i), 0);
+  endtask
+
+  task automatic hold(int qpn);
+    release_hold[qpn] = 1;
+  endtask
+
+  task automatic unhold(int qpn);
+    if (release_hold.exists(qpn))
+      release_hold.delete(qpn);
+  endtask
+
+  function automatic int connection(int set, int tag);
+    return ((tag & 16'h7FFF) << 8) | (set & 255);
+  endfunction
+
+  function automatic int count_pending(int qpn);
+    int count;
+    count = 0;
+    foreach (pending[i])
+      if (int'(pending[i].data[23:0]) == qpn)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void pool_random(int size, bit crowd);
+    bit used[int];
+    int qpn;
+    generate_pool.delete();
+    while (generate_pool.size() < size) begin
+      qpn = int'(rnd() & 32'h7F_FFFF);
+      if (crowd)
+        qpn = qpn & ~32'h300;
+      if (used.exists(qpn))
+        continue;
+      used[qpn] = 1;
+      generate_pool.push_back(qpn);
+    end
+  endfunction
+
+  function automatic void pool_sets(int first_set, int sets, int per_set, int tag_base);
+    generate_pool.delete();
+    for (int s = 0; s < sets; s++)
+      for (int t = 0; t < per_set; t++)
+        generate_pool.push_back(connection(first_set + s * 37, tag_base + t * 5 + s));
+  endfunction
+
+  // make a connection resident, then wait until its pin is back
+  task automatic warm(int qpn);
+    send(make_desc(qpn, random_length()));
+    wait_quiet();
+  endtask
+
+  task automatic end_test();
+    generate_on = 0;
+    set_readies(RDY_HIGH);
+    release_hold.delete();
+    phase = "drain";
+    wait_quiet(1, 8000);
+    tick(20);
+    if (iss_valid || ctx_req_valid || ctx_wb_valid)
+      fail("output valid in an idle block");
+    foreach (pins_out[qpn])
+      if (pins_out[qpn] != 0)
+        fail($sformatf("qpn %06h still holds %0d pins at the end", qpn, pins_out[qpn]));
+    if (wb_data_queue.size() != 0)
+      fail($sformatf("%0d writeback beats without a request", wb_data_queue.size()));
+    $display("txs_tb: test=%s edges=%0d descriptors=%0d batches=%0d fills=%0d writebacks=%0d errors=%0d",
+             test_name, edge_count, issued_descriptors, issued_batches, fill_requests, wb_requests, errors);
+    end_run();
+  endtask
+
+  // sequence arithmetic on the worked example in Nantes-TXS interface, Batches and issue
+  function automatic void check_arithmetic();
+    logic [127:0] ctx;
+    ctx = {80'h0, 24'd7, 24'd100};
+    ctx = ctx_advance(ctx, 32'd0, 10);
+    ctx = ctx_advance(ctx, 32'd2048, 10);
+    ctx = ctx_advance(ctx, 32'd2049, 10);
+    if (ctx[23:0] != 24'd106 || ctx[47:24] != 24'd10)
+      fail($sformatf("bench arithmetic gives psn %0d msn %0d, expected 106 and 10", ctx[23:0], ctx[47:24]));
+    ctx = ctx_advance({80'h0, 24'hFF_FFFF, 24'hFF_FFFE}, 32'd4096, 11);
+    if (ctx[23:0] != 24'd0 || ctx[47:24] != 24'd0)
+      fail("bench arithmetic does not wrap modulo 2**24");
+    if (packets(32'hFFFF_FFFF, 0) != 24'hFF_FFFF || packets(32'd1, 15) != 24'd1 || packets(32'd32769, 15) != 24'd2)
+      fail("bench packet count wrong at the extremes");
+  endfunction
+
+  function automatic void configure_memory(int fill_min, int fill_max, int release_min, int release_max, int merge);
+    fill_latency_min = fill_min;
+    fill_latency_max = fill_max;
+    release_delay_min = release_min;
+    release_delay_max = release_max;
+    release_merge_percent = merge;
+  endfunction
+
+  task automatic wait_for_qpn(int qpn, int remaining = 0, int limit = 2000);
+    int cycles;
+    cycles = 0;
+    while (count_pending(qpn) > remaining || source_has(qpn)) begin
+      tick();
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("timeout: qpn %06h still has %0d descriptors unissued", qpn, count_pending(qpn)));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit source_has(int qpn);
+    foreach (source_queue[i])
+      if (int'(source_queue[i].data[23:0]) == qpn && source_queue[i].data[31:24] < 8'hF0)
+        return 1;
+    return 0;
+  endfunction
+
+  // sustained workload, also the power workload; crowding puts every connection on qpn[9:8] = 0
+  task automatic test_workload(bit crowd);
+    int window;
+    int per_kcycle;
+    int batch_x100;
+    phase = crowd ? "crowding" : "workload";
+    watchdog_edges = 24000;
+    configure_memory(8, 20, 4, 20, 0);
+    set_readies(RDY_HIGH);
+    pool_random(1536, crowd);
+    generate_runs = '{1, 1, 2, 2, 2, 2, 2, 3, 3, 4};
+    generate_gap_percent = 0;
+    generate_config_permille = 0;
+    generate_on = 1;
+    tick(2000);
+
+    window = crowd ? 6000 : 10000;
+    measure_edges = 0;
+    measure_beats = 0;
+    measure_batches = 0;
+    measure_fills = 0;
+    measure_way = '{0, 0, 0, 0};
+    measure = 1;
+    tick(window);
+    measure = 0;
+    generate_on = 0;
+
+    // descriptors per 1,000 cycles and batch size x100, both rounded down
+    per_kcycle = measure_beats * 1000 / measure_edges;
+    batch_x100 = measure_batches != 0 ? measure_beats * 100 / measure_batches : 0;
+    if (!crowd) begin
+      $display("FIGURE issue_per_kcycle %0d", per_kcycle);
+      $display("FIGURE batch_x100 %0d", batch_x100);
+      $display("workload: %0d descriptors and %0d batches in %0d cycles, %0d fills", measure_beats, measure_batches,
+               measure_edges, measure_fills);
+      $display("workload: batches per way %0d %0d %0d %0d", measure_way[0], measure_way[1], measure_way[2], measure_way[3]);
+    end else begin
+      $display("crowding: %0d descriptors per 1000 cycles with every connection on qpn[9:8] = 0 (%0d in %0d cycles, batch_x100 %0d, %0d fills)",
+               per_kcycle, measure_beats, measure_edges, batch_x100, measure_fills);
+      $display("crowding: batches per way %0d %0d %0d %0d", measure_way[0], measure_way[1], measure_way[2], measure_way[3]);
+    end
+  endtask
+
+  // arrival to issue of a hit in an idle block
+  task automatic test_latency();
+    int qpns[4];
+    int worst;
+    phase = "latency";
+    hit_known = 1;
+    configure_memory(2, 6, 2, 6, 0);
+    for (int k = 0; k < 4; k++) begin
+      qpns[k] = connection(16 + 41 * k, 32'h40 + k);
+      warm(qpns[k]);
+    end
+
+    worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      tick(30);
+      totals[EV_HIT]++;
+      send(make_desc(qpns[k], 32'd1000));
+      wait_issued();
+      $display("latency: qpn %06h, line unpinned, %0d edges", qpns[k], last_latency);
+      if (last_latency > worst)
+        worst = last_latency;
+      wait_quiet();
+    end
+
+    // the same with the line still pinned by the previous batch
+    for (int k = 0; k < 4; k++) begin
+      hold(qpns[k]);
+      totals[EV_HIT]++;
+      send(make_desc(qpns[k], 32'd1000));
+      wait_issued();
+      wait_quiet(0);
+      tick(30);
+      totals[EV_HIT]++;
+      send(make_desc(qpns[k], 32'd3000));
+      wait_issued();
+      $display("latency: qpn %06h, line pinned, %0d edges", qpns[k], last_latency);
+      if (last_latency > worst)
+        worst = last_latency;
+      unhold(qpns[k]);
+      wait_quiet();
+    end
+
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 8)
+      fail($sformatf("hit latency %0d edges, at most 8 allowed", worst));
+    read_counters();
+    wait_issued();
+  endtask
+
+  // orders and forwarding on one connection
+  task automatic test_order();
+    int a;
+    int b;
+    int first;
+    int gaps;
+    a = connection(8'h21, 32'h155);
+    b = connection(8'h22, 32'h2AA);
+
+    phase = "order: stream into a miss";
+    configure_memory(30, 30, 1, 6, 0);
+    track_qpn = a;
+    track_edges.delete();
+    for (int i = 0; i < 20; i++)
+      send(make_desc(a, random_length()));
+    first = issued_descriptors;
+    while (issued_descriptors == first)
+      tick();
+    tick(3);
+    send(make_desc(a, random_length()));
+    wait_quiet();
+    if (track_edges.size() != 21)
+      fail($sformatf("stream of 21 descriptors gave %0d beats", track_edges.size()));
+    for (int i = 1; i < track_edges.size(); i++)
+      if (track_edges[i] != track_edges[i - 1] + 1)
+        fail($sformatf("stream beat %0d at edge %0d, previous at %0d: not one beat per cycle", i, track_edges[i], track_edges[i - 1]));
+
+    phase = "order: stream on a resident line";
+    configure_memory(4, 12, 1, 6, 0);
+    track_edges.delete();
+    for (int i = 0; i < 24; i++)
+      send(make_desc(a, random_length()));
+    wait_quiet();
+    gaps = 0;
+    for (int i = 1; i < track_edges.size(); i++)
+      if (track_edges[i] != track_edges[i - 1] + 1)
+        gaps++;
+    $display("order: resident stream of 24 issued with %0d empty edges", gaps);
+    track_qpn = -1;
+
+    phase = "order: back-to-back batches";
+    warm(b);
+    for (int spacing = 0; spacing <= 4; spacing++) begin
+      for (int count = 2; count <= 3; count++) begin
+        configure_memory(4, 12, pick(0, 3), 6, 0);
+        send(make_desc(a, random_length()));
+        for (int i = 1; i < count; i++)
+          send(make_desc(a, random_length()), spacing);
+        wait_quiet();
+      end
+    end
+
+    phase = "order: A1 B1 A2";
+    for (int spacing = 0; spacing <= 3; spacing++) begin
+      send(make_desc(a, random_length()));
+      send(make_desc(b, random_length()));
+      send(make_desc(a, random_length()), spacing);
+      wait_quiet();
+    end
+    // the same with the lines still pinned
+    hold(a);
+    hold(b);
+    for (int spacing = 0; spacing <= 3; spacing++) begin
+      send(make_desc(a, random_length()));
+      send(make_desc(b, random_length()));
+      send(make_desc(a, random_length()), spacing);
+      wait_issued();
+    end
+    unhold(a);
+    unhold(b);
+    wait_quiet();
+
+    phase = "order: packet counts";
+    send(make_desc(a, 32'd0));
+    send(make_desc(a, 32'd2048));
+    send(make_desc(a, 32'd2049));
+    send(make_desc(a, 32'd1));
+    send(make_desc(a, 32'd1023));
+    send(make_desc(a, 32'd1024));
+    send(make_desc(a, 32'd1025));
+    send(make_desc(a, 32'hFFFF_FFFF));
+    send_config(OP_WRITE, REG_MTU_SHIFT, 32'd0);
+    send(make_desc(a, 32'd0));
+    send(make_desc(a, 32'd1));
+    send(make_desc(a, 32'd5));
+    send_config(OP_WRITE, REG_MTU_SHIFT, 32'd15);
+    send(make_desc(a, 32'd32768));
+    send(make_desc(a, 32'd32769));
+    send(make_desc(a, 32'd0));
+    send(make_desc(b, 32'd0));
+    send_config(OP_WRITE, REG_MTU_SHIFT, 32'd10);
+    for (int i = 0; i < 6; i++)
+      send(make_desc(i % 2 == 0 ? a : b, 32'd0), i % 3);
+    wait_quiet();
+  endtask
+
+  // fills into sets whose victims hold other connections, and evictions that race with waiting descriptors
+  task automatic test_fills();
+    int latencies[3];
+    int victims[4];
+    int newcomer;
+    int a;
+    int others[4];
+    int set;
+    latencies = '{0, 1, 35};
+
+    for (int l = 0; l < 3; l++) begin
+      phase = $sformatf("fills: victim replaced, fill after %0d cycles", latencies[l]);
+      configure_memory(latencies[l], latencies[l], 1, 8, 0);
+      set = 8'h40 + 16 * l;
+      for (int v = 0; v < 4; v++) begin
+        victims[v] = connection(set, 32'h10 + 32'h11 * v + l);
+        warm(victims[v]);
+      end
+      newcomer = connection(set, 32'h77 + l);
+      send(make_desc(newcomer, random_length()));
+      send(make_desc(newcomer, random_length()));
+      send(make_desc(newcomer, random_length()), 2);
+      wait_quiet();
+      // every victim comes back with the context it was written back with
+      for (int v = 0; v < 4; v++) begin
+        send(make_desc(victims[v], random_length()));
+        send(make_desc(victims[v], random_length()), 1);
+        wait_quiet();
+      end
+      send(make_desc(newcomer, random_length()));
+      wait_quiet();
+    end
+
+    // a zero-pin line wanted by its own waiting descriptors and by another connection's lookup
+    configure_memory(2, 10, 1, 4, 0);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd1);
+    wait_issued();
+    for (int trial = 0; trial < 6; trial++) begin
+      phase = $sformatf("fills: eviction race, offset %0d", trial);
+      set = 8'h90 + 8 * trial;
+      a = connection(set, 32'h31 + trial);
+      for (int x = 0; x < 4; x++)
+        others[x] = connection(set, 32'h100 + 32'h10 * x + trial);
+      warm(a);
+      for (int x = 0; x < 3; x++) begin
+        hold(others[x]);
+        send(make_desc(others[x], random_length()));
+      end
+      for (int x = 0; x < 3; x++)
+        wait_for_qpn(others[x]);
+      hold(a);
+      send(make_desc(a, random_length()));
+      wait_for_qpn(a);
+      send(make_desc(a, random_length()));
+      send(make_desc(a, random_length()));
+      send(make_desc(others[3], random_length()));
+      send(make_desc(others[3], random_length()));
+      tick(40);
+      if (count_pending(a) != 2)
+        fail($sformatf("qpn %06h issued past PIN_LIMIT 1", a));
+      if (count_pending(others[3]) != 2)
+        fail($sformatf("qpn %06h issued while every way of set %02h was pinned", others[3], set));
+      unhold(a);
+      tick(trial % 3);
+      if (trial >= 3)
+        send(make_desc(a, random_length()));
+      tick(60);
+      for (int x = 0; x < 3; x++)
+        unhold(others[x]);
+      wait_quiet();
+    end
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
+    wait_issued();
+  endtask
+
+  // pin limit, full sets, release errors and unexpected fills
+  task automatic test_pins();
+    int a;
+    int x;
+    int y;
+    int newcomer;
+    int victims[4];
+    int fills_before;
+    release_t bad;
+
+    phase = "pins: PIN_LIMIT 2";
+    configure_memory(2, 10, 2, 8, 0);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd2);
+    wait_issued();
+    pin_check = 1;
+    a = connection(8'h55, 32'h123);
+    warm(a);
+    hold(a);
+    for (int i = 0; i < 6; i++)
+      send(make_desc(a, random_length()), 14);
+    while (source_queue.size() != 0)
+      tick();
+    tick(120);
+    if (pins_out[a] != 2 || count_pending(a) != 4)
+      fail($sformatf("at PIN_LIMIT 2 with no release, qpn %06h issued %0d batches and left %0d waiting, expected 2 and 4",
+                     a, pins_out[a], count_pending(a)));
+    unhold(a);
+    wait_quiet();
+
+    phase = "pins: PIN_LIMIT 1, merged releases";
+    configure_memory(2, 10, 10, 30, 100);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd1);
+    wait_issued();
+    for (int i = 0; i < 8; i++)
+      send(make_desc(a, random_length()), pick(0, 6));
+    wait_quiet();
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
+    send_config(OP_READ, REG_PIN_LIMIT, 32'd0);
+    wait_issued();
+    pin_check = 0;
+
+    phase = "pins: every way pinned";
+    configure_memory(2, 10, 2, 8, 0);
+    for (int v = 0; v < 4; v++) begin
+      victims[v] = connection(8'h66, 32'h21 + 32'h40 * v);
+      hold(victims[v]);
+      send(make_desc(victims[v], random_length()));
+    end
+    wait_issued();
+    newcomer = connection(8'h66, 32'h5A5);
+    send(make_desc(newcomer, random_length()));
+    send(make_desc(newcomer, random_length()));
+    send(make_desc(newcomer, random_length()), 3);
+    tick(150);
+    if (count_pending(newcomer) != 3)
+      fail($sformatf("qpn %06h issued while every way of set 66 was pinned", newcomer));
+    unhold(victims[2]);
+    wait_for_qpn(newcomer);
+    if (line_way[newcomer] != line_way[victims[2]])
+      fail($sformatf("qpn %06h took way %0d, but only way %0d was free", newcomer, line_way[newcomer], line_way[victims[2]]));
+    for (int v = 0; v < 4; v++)
+      unhold(victims[v]);
+    wait_quiet();
+
+    phase = "pins: release errors in traffic";
+    configure_memory(2, 20, 2, 20, 30);
+    pool_sets(8'h05, 6, 4, 32'h300);
+    generate_runs = '{1, 2, 2, 3, 5};
+    generate_gap_percent = 20;
+    generate_config_permille = 0;
+    ready_mode[PORT_ISS] = RDY_RANDOM;
+    ready_percent[PORT_ISS] = 80;
+    generate_on = 1;
+    x = connection(8'h70, 32'h222);
+    y = connection(8'h71, 32'h333);
+    hold(x);
+    hold(y);
+    send(make_desc(x, random_length()));
+    send(make_desc(x, random_length()), 14);
+    send(make_desc(y, random_length()));
+    wait_for_qpn(x);
+    wait_for_qpn(y);
+    tick(20);
+    bad.kind = REL_BAD_LINE;
+    bad.data = {6'd1, 2'd0, 24'h80_0070};
+    release_inject_queue.push_back(bad);
+    bad.data = {6'd1, 2'(line_way[x] ^ 1), 24'(x)};
+    release_inject_queue.push_back(bad);
+    bad.data = {6'd5, 2'(line_way[y] ^ 2), 24'(y)};
+    release_inject_queue.push_back(bad);
+    bad.kind = REL_ZERO;
+    bad.data = {6'd0, 2'(line_way[x]), 24'(x)};
+    release_inject_queue.push_back(bad);
+    tick(40);
+    for (int i = release_queue.size() - 1; i >= 0; i--)
+      if (release_queue[i].qpn == x)
+        release_queue.delete(i);
+    bad.kind = REL_OVER;
+    bad.data = {6'(pins_out[x] + 2), 2'(line_way[x]), 24'(x)};
+    release_inject_queue.push_back(bad);
+    tick(40);
+    unhold(x);
+    unhold(y);
+    send(make_desc(x, random_length()));
+    send(make_desc(y, random_length()));
+    tick(300);
+    generate_on = 0;
+    set_readies(RDY_HIGH);
+    wait_quiet();
+    send_config(OP_READ, REG_REL_UNKNOWN, 32'd0);
+    send_config(OP_READ, REG_REL_OVERCOUNT, 32'd0);
+    send_config(OP_WRITE, REG_REL_UNKNOWN, 32'hFFFF_FFFF);
+    send_config(OP_WRITE, REG_REL_OVERCOUNT, 32'd1);
+    send_config(OP_READ, REG_REL_UNKNOWN, 32'd0);
+    send_config(OP_READ, REG_REL_OVERCOUNT, 32'd0);
+    wait_issued();
+
+    phase = "pins: unexpected fills";
+    configure_memory(2, 10, 2, 8, 0);
+    pool_sets(8'h0C, 8, 1, 32'h400);
+    foreach (generate_pool[i])
+      warm(generate_pool[i]);
+    fills_before = fill_requests;
+    generate_runs = '{1, 2, 3};
+    generate_on = 1;
+    for (int i = 0; i < 3; i++) begin
+      tick(pick(30, 60));
+      fill_inject_queue.push_back({rnd(), rnd(), rnd(), rnd()});
+    end
+    tick(100);
+    generate_on = 0;
+    wait_quiet();
+    if (fill_requests != fills_before)
+      fail("fill requested in a phase where every connection was resident");
+    send_config(OP_READ, REG_FILL_UNEXPECTED, 32'd0);
+    read_counters();
+    wait_issued();
+  endtask
+
+  // registers, reserved opcodes, flushes and configuration writes in traffic
+  task automatic test_config();
+    int no_reg[6];
+    int used[6];
+    int x;
+    int y;
+    int fills_before;
+    phase = "config: reset values";
+    hit_known = 1;
+    configure_memory(2, 12, 2, 10, 0);
+    send_config(OP_READ, REG_MTU_SHIFT, 32'd0);
+    send_config(OP_READ, REG_PIN_LIMIT, 32'd0);
+    read_counters();
+    wait_issued();
+
+    phase = "config: reserved opcodes and missing registers";
+    for (int op = 8'hF3; op <= 8'hFF; op++)
+      send(make_config(8'(op), 16'(rnd()), rnd(), int'(rnd() & 32'hFF_FFFF)));
+    no_reg = '{32'h0002, 32'h000F, 32'h0018, 32'h0100, 32'h8000, 32'hFFFF};
+    foreach (no_reg[i]) begin
+      send_config(OP_READ, 16'(no_reg[i]), rnd());
+      send_config(OP_WRITE, 16'(no_reg[i]), rnd());
+    end
+    wait_issued();
+
+    phase = "config: writes";
+    send_config(OP_WRITE, REG_MTU_SHIFT, 32'd12);
+    send_config(OP_READ, REG_MTU_SHIFT, 32'd0);
+    send_config(OP_WRITE, REG_MTU_SHIFT, 32'hFFFF_FFF3);
+    send_config(OP_READ, REG_MTU_SHIFT, 32'd0);
+    send_config(OP_WRITE, REG_MTU_SHIFT, 32'd10);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd0);
+    send_config(OP_READ, REG_PIN_LIMIT, 32'd0);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'h1FF);
+    send_config(OP_READ, REG_PIN_LIMIT, 32'd0);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
+    // only addr_handle[15:0] selects the register
+    send({48'hDEAD_BEEF_0001, REG_MTU_SHIFT, 32'd0, OP_READ, 24'h12_3456});
+    send({48'h8000_0000_0000, REG_PIN_LIMIT, 32'd0, OP_READ, 24'h00_0001});
+    wait_issued();
+
+    phase = "config: counters";
+    hit_known = 0;
+    for (int i = 0; i < 6; i++)
+      used[i] = connection(8'h33 + (i % 2) * 8'h40, 32'h51 + i * 3);
+    for (int i = 0; i < 30; i++)
+      send(make_desc(used[pick(0, 5)], random_length()), pick(0, 2));
+    wait_quiet();
+    read_counters();
+    for (int i = 0; i < 8; i++)
+      send_config(OP_WRITE, 16'h0010 + 16'(i), rnd());
+    wait_issued();
+    hit_known = 1;
+    read_counters();
+    wait_issued();
+    for (int i = 0; i < 3; i++) begin
+      wait_quiet();
+      tick(10);
+      totals[EV_HIT]++;
+      send(make_desc(used[i], random_length()));
+    end
+    wait_quiet();
+    read_counters();
+    wait_issued();
+
+    phase = "config: flush";
+    x = used[0];
+    y = used[1];
+    send_flush(connection(8'h33, 32'h7777));
+    send_flush(x);
+    send_flush(x);
+    fills_before = fill_requests;
+    send(make_desc(x, random_length()));
+    send(make_desc(x, random_length()));
+    wait_quiet();
+    if (fill_requests != fills_before + 1)
+      fail($sformatf("flushed qpn %06h made %0d fill requests, expected 1", x, fill_requests - fills_before));
+    hold(y);
+    send(make_desc(y, random_length()));
+    wait_issued();
+    send_flush(y, 0);
+    unhold(y);
+    send_flush(y);
+    send_flush(y);
+    send_config(OP_READ, REG_WRITEBACKS, 32'd0);
+    wait_issued();
+
+    phase = "config: writes in traffic";
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        ready_mode[PORT_ISS] = RDY_RANDOM;
+        ready_percent[PORT_ISS] = 60;
+      end
+      for (int i = 0; i < 10; i++)
+        send(make_desc(used[pick(0, 5)], random_length()));
+      send_config(OP_WRITE, REG_MTU_SHIFT, 32'd6);
+      for (int i = 0; i < 10; i++)
+        send(make_desc(used[pick(0, 5)], random_length()));
+      send_config(OP_WRITE, REG_PIN_LIMIT, 32'd3);
+      for (int i = 0; i < 10; i++)
+        send(make_desc(used[pick(0, 5)], random_length()));
+      send_config(OP_WRITE, REG_MTU_SHIFT, 32'd14);
+      send_config(OP_READ, REG_MTU_SHIFT, 32'd0);
+      send_config(OP_READ, REG_DESC_ACCEPTED, 32'd0);
+      for (int i = 0; i < 10; i++)
+        send(make_desc(used[pick(0, 5)], random_length()));
+      send_config(OP_WRITE, REG_MTU_SHIFT, 32'd10);
+      send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
+      send_config(OP_READ, REG_DESC_ISSUED, 32'd0);
+      wait_quiet();
+    end
+    set_readies(RDY_HIGH);
+  endtask
+
+  // post-reset access on every input in the first cycle its ready is high
+  task automatic access_after_reset(int qpn);
+    release_t bad;
+    send(make_desc(qpn, random_length()));
+    bad.kind = REL_BAD_LINE;
+    bad.data = {6'd1, 2'd1, 24'(qpn)};
+    release_inject_queue.push_back(bad);
+    fill_inject_queue.push_back({rnd(), rnd(), rnd(), rnd()});
+    wait_up();
+    wait_quiet();
+    if (inject_edge != first_ready_edge[1])
+      fail($sformatf("release offered during the tag clear taken at edge %0d, rel_ready first high at %0d",
+                     inject_edge, first_ready_edge[1]));
+    send_config(OP_READ, REG_MTU_SHIFT, 32'd0);
+    send_config(OP_READ, REG_PIN_LIMIT, 32'd0);
+    read_counters();
+    wait_issued();
+  endtask
+
+  task automatic test_reset();
+    int limit;
+    watchdog_edges = 30000;
+    configure_memory(2, 30, 2, 20, 20);
+    pool_sets(8'h11, 8, 5, 32'h600);
+    generate_runs = '{1, 2, 3, 4, 8};
+    generate_gap_percent = 10;
+    generate_config_permille = 0;
+
+    phase = "reset: during a batch";
+    send_config(OP_WRITE, REG_MTU_SHIFT, 32'd6);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd9);
+    ready_mode[PORT_ISS] = RDY_RANDOM;
+    ready_percent[PORT_ISS] = 80;
+    generate_on = 1;
+    tick(400);
+    limit = 0;
+    while (!(iss_valid && in_batch) && limit < 2000) begin
+      tick();
+      limit++;
+    end
+    generate_on = 0;
+    apply_reset(2);
+    set_readies(RDY_HIGH);
+    access_after_reset(connection(8'hA1, 32'h1234));
+
+    phase = "reset: during a fill";
+    configure_memory(40, 40, 2, 20, 20);
+    generate_on = 1;
+    tick(200);
+    limit = 0;
+    while (!(request_queue.size() != 0 && request_queue[0].op == 1 && edge_count > request_queue[0].edge_at + 5) && limit < 2000) begin
+      tick();
+      limit++;
+    end
+    generate_on = 0;
+    apply_reset(1);
+    configure_memory(2, 30, 2, 20, 20);
+    access_after_reset(connection(8'hA2, 32'h2345));
+
+    phase = "reset: window full";
+    ready_mode[PORT_ISS] = RDY_LOW;
+    generate_gap_percent = 0;
+    generate_on = 1;
+    limit = 0;
+    while (desc_ready_low_run < 40 && limit < 3000) begin
+      tick();
+      limit++;
+    end
+    $display("reset: window holds %0d descriptors with desc_ready low", pending.size());
+    generate_on = 0;
+    apply_reset(5);
+    set_readies(RDY_HIGH);
+    access_after_reset(connection(8'hA3, 32'h3456));
+
+    phase = "reset: idle";
+    wait_quiet();
+    apply_reset(1);
+    access_after_reset(connection(8'hA4, 32'h4567));
+
+    phase = "reset: during the tag clear";
+    apply_reset(2);
+    tick(60);
+    apply_reset(3);
+    access_after_reset(connection(8'hA5, 32'h5678));
+
+    phase = "reset: traffic after reset";
+    generate_gap_percent = 10;
+    generate_on = 1;
+    tick(600);
+    generate_on = 0;
+  endtask
+
+  // random traffic with back-pressure everywhere, misses, evictions and writebacks
+  task automatic test_random();
+    int other[$];
+    phase = "random";
+    configure_memory(0, 40, 0, 40, 40);
+    pool_sets(8'h13, 3, 5, 32'h200);
+    other = generate_pool;
+    pool_random(12, 0);
+    foreach (other[i])
+      generate_pool.push_back(other[i]);
+    generate_runs = '{1, 1, 2, 3, 4, 6, 8, 9, 12};
+    generate_gap_percent = 30;
+    generate_gap_max = 4;
+    generate_config_permille = 10;
+    generate_on = 1;
+    for (int chunk = 0; chunk < 9; chunk++) begin
+      for (int p = 0; p < 3; p++) begin
+        ready_mode[p] = pick(0, 2);
+        ready_percent[p] = pick(40, 95);
+      end
+      tick(800);
+      if (chunk % 3 == 2) begin
+        phase = "random: flush";
+        generate_on = 0;
+        send_flush(generate_pool[rnd() % generate_pool.size()]);
+        generate_on = 1;
+        phase = "random";
+      end
+    end
+    generate_on = 0;
+  endtask
+
+  // single-cycle pulses on every incoming ready
+  task automatic test_backpressure();
+    phase = "backpressure: pulses";
+    configure_memory(0, 10, 0, 10, 30);
+    pool_sets(8'h30, 4, 6, 32'h300);
+    generate_runs = '{1, 2, 2, 3, 5, 8};
+    generate_gap_percent = 10;
+    generate_config_permille = 4;
+    set_readies(RDY_PULSES);
+    generate_on = 1;
+    tick(4000);
+    phase = "backpressure: random";
+    set_readies(RDY_RANDOM, 50);
+    tick(2000);
+
+    // each output held off long enough to fill the queues behind it
+    for (int p = 0; p < 3; p++) begin
+      phase = $sformatf("backpressure: port %0d held low", p);
+      set_readies(RDY_HIGH);
+      ready_mode[p] = RDY_LOW;
+      tick(p == PORT_ISS ? 500 : 300);
+      set_readies(RDY_PULSES);
+      tick(300);
+    end
+    generate_on = 0;
+  endtask
+
+  // main
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng = rng ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(rnd());
+    foreach (holder[i])
+      holder[i] = -1;
+    set_readies(RDY_HIGH);
+    check_arithmetic();
+
+    rst_n <= 1'b0;
+    tick(4);
+    rst_n <= 1'b1;
+    wait_up();
+    phase = "run";
+
+    case (test_name)
+      "workload": test_workload(0);
+      "crowding": test_workload(1);
+      "latency": test_latency();
+      "random": test_random();
+      "order": test_order();
+      "fills": test_fills();
+      "pins": test_pins();
+      "config": test_config();
+      "reset": test_reset();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_test();
+  end
+
+endmodule
