@@ -32,7 +32,7 @@ are named by their plusargs. Findings R12 to R15 come from a second reading of t
    * - R4
      - high
      - A registered ``iss_ready`` loses beat B2 when ready goes 1, 0, 1 on three edges
-     - The incoming ready drives only the output register's clock-gate enable and a two-entry skid buffer
+     - The incoming ready drives only the output register's clock-gate enable and the skid buffer in front of it (three entries on the issue port, two on the context ports)
      - ``test=backpressure``, placed timing of the ready paths
    * - R5
      - high
@@ -72,7 +72,7 @@ are named by their plusargs. Findings R12 to R15 come from a second reading of t
    * - R12
      - high
      - A1, B1 and A2 accepted at edges 0, 1 and 3: A2's read is issued before A1's state is in any buffer, so A2 repeats A1's sequence numbers
-     - The forwarding decision is made at assembly from the write-back table, which also keeps written states for four cycles after their macro write
+     - Each read is checked against the write-back table one cycle after it is issued, a batch right behind one of the same line takes the assembly stage's running state, and the table holds every state that has not reached the macro
      - ``test=order``
    * - R13
      - medium

@@ -138,7 +138,9 @@ it does not hold ``qpn``, or is invalid                  the release is dropped,
 ``count`` is 0 on a line that holds ``qpn``               nothing changes
 ======================================================= ==========================================================
 
-Releases take effect in the order in which they are accepted. Traffic goes on after a release error.
+Releases take effect in the order in which they are accepted. Traffic goes on after a release error. A release and the
+lookup of a descriptor reach the tag pipeline by different paths, so their order is free when they are accepted within
+eight cycles of each other: a release of a connection that is just being looked up may find the new line, or no line.
 
 Context memory
 --------------

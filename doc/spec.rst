@@ -148,7 +148,9 @@ other batch sends a pin operation to the tag pipeline and waits for its ``PIN`` 
 ``GONE`` (tag mismatch, invalid or filling line): the batch is cancelled and its members return with the state that
 their connection's entries hold. A ``GONE`` is always preceded on the buses by the ``EVICT`` of the line, so the entries
 are already in ``NEED``, or in ``LOOK`` or ``FILL`` if a new lookup has followed, and that lookup's pin is kept. ``LIMIT``: the batch is cancelled, its members return, and the connection takes
-``at_limit``. Batches pass to the issue unit in formation order: a ready batch waits behind an older one whose pin
+``at_limit``. A connection has at most one batch waiting for its pin result, and its entries are not eligible until
+that result has arrived, so a cancelled batch is never overtaken by a later batch of its connection. The protocol
+model proves this rule at its size and found no proof for the looser rule of several waiting batches. Batches pass to the issue unit in formation order: a ready batch waits behind an older one whose pin
 result is still out.
 
 The lookup scheduler sends one lookup per cycle at most, when the tag pipeline's registered ``lookup_ready`` is high. It
@@ -177,7 +179,10 @@ release follows the release table of the interface document. A release that take
 ``SET_FREE``. A pin or release that moves the line across ``PIN_LIMIT`` sends ``LIMIT``.
 
 Fill completions are masked writes with no read that clear ``filling``. A fill completion whose write collides with
-another write to the same macro waits one cycle. After reset the pipeline writes every tag word to zero (128 cycles,
+another write to the same macro waits until that macro has a cycle with no other write, which can take more than one
+cycle when a release and a pin of one way come in consecutive cycles. When a lookup would leave every way of a set with
+``recent`` set, it clears the ``recent`` bit of the other three ways with masked writes, so the preference for a way not
+recently used keeps its meaning. After reset the pipeline writes every tag word to zero (128 cycles,
 the four macros in parallel) before any ready rises.
 
 Context data and forwarding
@@ -186,14 +191,23 @@ Context data and forwarding
 The issue unit reads a batch's line from its hot-state macro in the cycle of the batch's first member. Issue reads have
 priority on a hot-state macro. Fill writes come next, then eviction reads, then write-backs from the write-back table.
 
-The write-back table holds eight entries, each the final state of a batch with its set, way and ``qpn``. A batch's final
-state is written into the table at its last beat's assembly. A table entry is written to the macro when the port is
-free, and then kept, marked clean, for four more cycles before it can be reused. When the assembly of a batch's first
-beat finds an entry of its line in the table, it takes the table's state in place of the macro's read data. The table
-holds every state that has not yet reached the macro, and also every state written within the read-to-assembly time,
-so a read issued before a write-back reached the macro still gets the newest state. A fill write into a set and way
-removes any table entry of that set and way. An eviction read takes the table's state if it holds the victim's line.
-With no free table entry the issue unit stalls.
+The write-back table holds eight entries, each the newest final state of one line with its set and way. A batch's final
+state is written into the table at its last beat's assembly, merging into the entry of its line if there is one. An
+entry is written to its macro when the port is free and is freed at that edge. A read issued in cycle k is checked
+against the table in cycle k+1, and ``data_ctx_state`` in cycle k+2 takes the table's state when the table held the line
+then. A batch that directly follows a batch of the same line takes the issue unit's running state instead, because that
+batch's final state reaches the table only at the end of cycle k+1. Together the two rules give every read the newest
+state: a write-back that reaches the macro before the read is in the macro's data, one that is still in the table is
+taken from the table, and the state of the batch just ahead is taken from the assembly stage.
+
+A fill write into a set and way removes any table entry of that set and way. An eviction read takes the table's state if
+the table holds the victim's line, and the fill request of an allocation is made only after the victim's state has been
+read, so the returning fill cannot overwrite a victim that has not been written back. With fewer than three free table
+entries the issue unit starts no batch.
+
+The issue output is an output register with a three-entry skid buffer in front of it. The drain sees only a registered
+ready, and a beat is two cycles from its member read to its assembly, so the output register plus three entries keep one
+beat per cycle flowing with ``iss_ready`` high and lose nothing when it falls.
 
 Reset, clocks and scan
 ----------------------
@@ -231,7 +245,8 @@ begins with the unit that drives it. The rules below hold for every group.
 * ``issue_ctx_read`` in cycle k reads the hot-state macro at edge k. ``data_ctx_state`` holds the line's state in cycle
   k+2, already replaced by the write-back table's state when the table holds the line at that time.
 * ``issue_wb_valid`` writes a batch's final state into the write-back table at the edge. ``data_wb_ready`` is registered
-  and means that at least three table entries are free; the issue unit starts a batch only then.
+  and means that at least three table entries are free; the issue unit starts a batch only then. The qpn fields of the
+  read and of the write-back are carried for the tag but not needed by the table, which is keyed by set and way.
 * ``tags_alloc_*`` asks the context data unit to write back a dirty victim (or a flushed line) and then, if
   ``tags_alloc_fill`` is set, to request a fill. ``data_fill_done_*`` pulses once the fill is in the hot-state macro.
 * ``ingress_flush_valid`` is held until ``tags_flush_done`` pulses with the flush status. A flush is made only when the
@@ -239,3 +254,14 @@ begins with the unit that drives it. The rules below hold for every group.
 * The ``*_idle`` outputs are high when the unit holds no descriptor, batch, request or unwritten state. Configuration
   packets wait for all of them.
 * The ``*_count_*`` outputs pulse once for each event that a status counter counts.
+
+Model checking
+--------------
+
+The context-cache protocol and the tag pipeline were model-checked in Murphi before their RTL was written (``make
+model``). The models, their sizes, what they leave out, the rules they forced and the bench scenarios made from their
+counterexamples are described in *Context-cache model checking*. The rules that the models forced are part of this
+specification: context forwarding checked after the read (Context data and forwarding), a packet count of at least one,
+the line check on every later batch's pin and one waiting batch per connection (Select and batches), a new lookup after
+an eviction, eviction reads that take the write-back table's state in writeback-request order, fill completions that
+wait for a free tag write port, and forwarding from the tag write stage that covers lookups and fills.
