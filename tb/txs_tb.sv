@@ -26,6 +26,7 @@ module txs_tb;
 
   // counter events, indexed by address - 0x10
   localparam int EV_ACCEPTED = 0;
+  localparam int EV_ISSUED = 1;
   localparam int EV_HIT = 2;
   localparam int EV_MISS = 3;
   localparam int EV_WRITEBACK = 4;
@@ -203,6 +204,11 @@ module txs_tb;
   int fill_latency_max = 20;
   bit fill_presenting = 0;
   bit fill_injected = 0;
+  int fill_refused = 0;
+  int fill_current_qpn = -1;
+  int fill_hold_qpn = -1;
+  int fill_release_edge = -1;
+  int fill_edge = -1;
 
   function automatic logic [127:0] memory_read(int qpn);
     if (memory.exists(qpn))
@@ -227,13 +233,23 @@ module txs_tb;
     bit wants_wb;
     bit wb_seen;
     bit strict;
+    bit offered;
+    int behind;
+    longint accepted_low;
   } config_t;
 
   pending_t pending[$];
   config_t config_queue[$];
+
+  // per descriptor, keyed by the sequence number in its handle
+  int accept_at[int];
+  int issue_at[int];
+  logic [127:0] issue_ctx[int];
+  int issue_way_of[int];
+  bit issue_last_of[int];
+  logic [127:0] last_wb[int];
   logic [127:0] ctx_expected[int];
   longint beat_seq = 0;
-  int config_edge = -1000;
 
   function automatic logic [127:0] ctx_of(int qpn);
     if (ctx_expected.exists(qpn))
@@ -246,6 +262,7 @@ module txs_tb;
   int pin_limit = 64;
   longint totals[8];
   longint bases[8];
+  longint accepted_base_high = 0;
   bit hit_known = 0;
 
   // lines and pins as seen at the ports
@@ -299,6 +316,8 @@ module txs_tb;
   bit release_presenting = 0;
   release_t release_current;
   int inject_edge = -1;
+  int watch_release_qpn = -1;
+  int watch_release_edge = -1;
 
   // descriptor source
   typedef struct {
@@ -443,8 +462,6 @@ module txs_tb;
   endfunction
 
   function automatic longint counter_total(int index);
-    if (index == 1)
-      return totals[EV_ACCEPTED];
     return totals[index];
   endfunction
 
@@ -469,6 +486,9 @@ module txs_tb;
       end else if (address == REG_PIN_LIMIT) begin
         pin_limit = (value[7:0] == 0) ? 1 : int'(value[7:0]);
         config_queue[entry].word = {ST_OK, 32'(pin_limit)};
+      end else if (index == EV_ACCEPTED) begin
+        bases[index] = config_queue[entry].accepted_low;
+        config_queue[entry].word = {ST_OK, 32'h0};
       end else if (index >= 0) begin
         bases[index] = counter_total(index);
         config_queue[entry].word = {ST_OK, 32'h0};
@@ -493,9 +513,16 @@ module txs_tb;
     end
   endfunction
 
-  function automatic void predict_all();
-    foreach (config_queue[i])
-      predict(i);
+  // Counters are taken once every earlier descriptor and packet has been answered. That is before the packet's
+  // execution, and no later descriptor is passed on before it, so only DESC_ACCEPTED is left with a range.
+  function automatic void predict_ready();
+    if (config_queue.size() != 0 && !config_queue[0].predicted
+        && (pending.size() == 0 || pending[0].seq > config_queue[0].seq))
+      predict(0);
+  endfunction
+
+  function automatic bit counter_packet(logic [127:0] packet);
+    return (packet[31:24] == OP_WRITE || packet[31:24] == OP_READ) && counter_index(packet[79:64]) >= 0;
   endfunction
 
   // flushes are predicted at acceptance, and tests send them only into a quiet block. A line is dirty from its
@@ -539,8 +566,18 @@ module txs_tb;
       fail($sformatf("response word bits 127:40 not zero: %032h", word));
     if (word[39:32] != entry.word[39:32])
       fail($sformatf("response status %02h for packet %032h, expected %02h", word[39:32], packet, entry.word[39:32]));
-    else if (entry.check_value && word[31:0] != entry.word[31:0])
+    else if (packet[31:24] == OP_READ && packet[79:64] == REG_DESC_ACCEPTED) begin
+      // beats taken into the ingress buffer behind a read may count or not
+      longint low;
+      longint high;
+      low = entry.accepted_low - accepted_base_high;
+      high = totals[EV_ACCEPTED] - bases[EV_ACCEPTED];
+      if (longint'(word[31:0]) < (low & 32'hFFFF_FFFF) || longint'(word[31:0]) > (high & 32'hFFFF_FFFF))
+        fail($sformatf("DESC_ACCEPTED read %0d, expected %0d to %0d", word[31:0], low, high));
+    end else if (entry.check_value && word[31:0] != entry.word[31:0])
       fail($sformatf("response value %08h for packet %032h, expected %08h", word[31:0], packet, entry.word[31:0]));
+    if (packet[31:24] == OP_WRITE && packet[79:64] == REG_DESC_ACCEPTED)
+      accepted_base_high = totals[EV_ACCEPTED];
     if (entry.wants_wb && entry.strict && !entry.wb_seen)
       fail($sformatf("flush response for qpn %06h before its writeback request", packet[23:0]));
   endfunction
@@ -586,12 +623,19 @@ module txs_tb;
     end else begin
       if (pending[found].data != descriptor)
         fail($sformatf("qpn %06h beat carries %032h, expected %032h (order or data)", qpn, descriptor, pending[found].data));
+      if (config_queue.size() != 0 && pending[found].seq > config_queue[0].seq)
+        fail($sformatf("qpn %06h accepted after configuration packet %032h issued before its response", qpn,
+                       config_queue[0].data));
       expected = ctx_of(qpn);
       if (ctx != expected)
         fail($sformatf("qpn %06h context psn %06h msn %06h rest %020h, expected psn %06h msn %06h rest %020h",
                        qpn, ctx[23:0], ctx[47:24], ctx[127:48], expected[23:0], expected[47:24], expected[127:48]));
       ctx_expected[qpn] = ctx_advance(expected, pending[found].data[63:32], pending[found].mtu);
       last_latency = edge_count - pending[found].edge_at;
+      issue_at[int'(descriptor[111:80])] = edge_count;
+      issue_ctx[int'(descriptor[111:80])] = ctx;
+      issue_way_of[int'(descriptor[111:80])] = int'(iss_way);
+      issue_last_of[int'(descriptor[111:80])] = iss_last;
       if (qpn == track_qpn)
         track_edges.push_back(edge_count);
       pending.delete(found);
@@ -605,6 +649,7 @@ module txs_tb;
       fail($sformatf("iss_way changed from %0d to %0d inside a batch of qpn %06h", batch_way, iss_way, qpn));
     batch_length++;
     issued_descriptors++;
+    totals[EV_ISSUED]++;
     if (measure)
       measure_beats++;
     if (batch_length > 8)
@@ -686,6 +731,7 @@ module txs_tb;
           fail($sformatf("writeback of qpn %06h carries psn %06h msn %06h rest %020h, expected psn %06h msn %06h rest %020h",
                          qpn, data[23:0], data[47:24], data[127:48], expected[23:0], expected[47:24], expected[127:48]));
         memory[qpn] = data;
+        last_wb[qpn] = data;
         void'(request_queue.pop_front());
         continue;
       end
@@ -723,6 +769,8 @@ module txs_tb;
       totals[i] = 0;
       bases[i] = 0;
     end
+    accepted_base_high = 0;
+    fill_hold_qpn = -1;
     generate_left = 0;
     reset_flushed = 1;
   endfunction
@@ -753,9 +801,16 @@ module txs_tb;
     fill_x = ctx_fill_valid && ctx_fill_ready;
     wb_x = ctx_wb_valid && ctx_wb_ready;
 
+    // ctx_fill_ready may fall for a few cycles when the fill buffer is full
+    if (all_up && ctx_fill_valid && !ctx_fill_ready) begin
+      fill_refused++;
+      if (fill_refused == 16)
+        fail("fill beat not accepted within 16 cycles");
+    end else begin
+      fill_refused = 0;
+    end
+
     // reset at the ports
-    if (all_up && !ctx_fill_ready)
-      fail("ctx_fill_ready low out of reset");
     if (!rst_n && !reset_sampled) begin
       reset_edge = edge_count;
       reset_sampled = 1;
@@ -832,9 +887,9 @@ module txs_tb;
         $display("trace %0d rel %08h", edge_count, rel_data);
     end
 
-    // counters are taken at the acceptance that follows a configuration packet
-    if (desc_x && !discard)
-      predict_all();
+    // a response first offered counts as the end of the wait behind its packet
+    if (iss_valid === 1'b1 && iss_data[31:24] >= 8'hF0 && config_queue.size() != 0)
+      config_queue[0].offered = 1;
 
     // a request in the same edge as a flush response counts as before it
     if (req_x)
@@ -853,6 +908,8 @@ module txs_tb;
 
     if (fill_x) begin
       fill_presenting = 0;
+      if (!fill_injected && fill_current_qpn == fill_hold_qpn)
+        fill_edge = edge_count;
       if (fill_injected && !discard)
         totals[EV_FILL_UNEXPECTED]++;
     end
@@ -863,6 +920,8 @@ module txs_tb;
       qpn = int'(release_current.data[23:0]);
       if (!discard) begin
         last_release_edge[qpn] = edge_count;
+        if (qpn == watch_release_qpn && watch_release_edge < 0)
+          watch_release_edge = edge_count;
         if (release_current.kind != REL_NORMAL)
           inject_edge = edge_count;
         case (release_current.kind)
@@ -883,11 +942,15 @@ module txs_tb;
 
     if (desc_x && !discard) begin
       beat_seq++;
-      // desc_ready is a register, so the beat right behind a configuration packet cannot be refused
-      if (config_queue.size() != 0 && pending.size() != 0 && pending[0].seq < config_queue[config_queue.size() - 1].seq
-          && edge_count != config_edge + 1)
-        fail($sformatf("beat accepted after a configuration packet while qpn %06h from before it is still unissued",
-                       pending[0].data[23:0]));
+      // the ingress buffer takes at most two beats behind a packet that waits
+      foreach (config_queue[i]) begin
+        if (!config_queue[i].offered) begin
+          config_queue[i].behind++;
+          if (config_queue[i].behind == 3)
+            fail($sformatf("third beat accepted behind configuration packet %032h before its response",
+                           config_queue[i].data));
+        end
+      end
       if (desc_data[31:24] >= 8'hF0) begin
         config_t entry;
         entry.data = desc_data;
@@ -898,10 +961,14 @@ module txs_tb;
         entry.wants_wb = 0;
         entry.wb_seen = 0;
         entry.strict = 0;
+        entry.offered = 0;
+        entry.behind = 0;
+        entry.accepted_low = totals[EV_ACCEPTED];
         config_queue.push_back(entry);
-        config_edge = edge_count;
         if (desc_data[31:24] == OP_FLUSH)
           predict_flush(config_queue.size() - 1);
+        else if (!counter_packet(desc_data))
+          predict(config_queue.size() - 1);
       end else begin
         pending_t entry;
         entry.data = desc_data;
@@ -910,6 +977,7 @@ module txs_tb;
         entry.edge_at = edge_count;
         pending.push_back(entry);
         totals[EV_ACCEPTED]++;
+        accept_at[int'(desc_data[111:80])] = edge_count;
       end
     end
 
@@ -934,6 +1002,7 @@ module txs_tb;
 
     if (edge_count == reset_edge + 2)
       flush_bench();
+    predict_ready();
 
     // context memory and completion engine
     serve_memory();
@@ -944,8 +1013,10 @@ module txs_tb;
         if (request_queue[i].op == 1)
           fill_waiting = 1;
       if (request_queue.size() != 0 && request_queue[0].op == 1
-          && edge_count >= request_queue[0].edge_at + request_queue[0].latency) begin
+          && edge_count >= request_queue[0].edge_at + request_queue[0].latency
+          && (request_queue[0].qpn != fill_hold_qpn || (fill_release_edge >= 0 && edge_count >= fill_release_edge - 1))) begin
         ctx_fill_data <= memory_read(request_queue[0].qpn);
+        fill_current_qpn = request_queue[0].qpn;
         void'(request_queue.pop_front());
         fill_presenting = 1;
         fill_injected = 0;
@@ -1042,8 +1113,12 @@ module txs_tb;
     return source_queue.size() == 0 && !desc_valid && pending.size() == 0 && config_queue.size() == 0;
   endfunction
 
+  // pins held on purpose are not waited for
   function automatic bit released_all();
-    return release_queue.size() == 0 && release_inject_queue.size() == 0 && !release_presenting;
+    foreach (release_queue[i])
+      if (!release_hold.exists(release_queue[i].qpn))
+        return 0;
+    return release_inject_queue.size() == 0 && !release_presenting;
   endfunction
 
   function automatic bit memory_idle();
@@ -1231,6 +1306,501 @@ module txs_tb;
     return 0;
   endfunction
 
+  // directed scenarios of Context-cache model checking, Testbench scenarios; set 0x05 holds A to E
+  localparam int CONN_A = 32'h0000_0105;
+  localparam int CONN_B = 32'h0000_0205;
+  localparam int CONN_C = 32'h0000_0305;
+  localparam int CONN_D = 32'h0000_0405;
+  localparam int CONN_E = 32'h0000_0505;
+
+  function automatic int handle_of(logic [127:0] data);
+    return int'(data[111:80]);
+  endfunction
+
+  // a beat pushed at the falling edge after edge m is accepted at edge m + 2 while desc_ready stays high
+  task automatic send_at(logic [127:0] data, int at);
+    if (edge_count > at - 2)
+      fail($sformatf("scenario setup: beat for edge %0d pushed at edge %0d", at, edge_count));
+    while (edge_count < at - 2)
+      tick();
+    send(data);
+  endtask
+
+  function automatic void check_accepted(logic [127:0] data, int at, string name);
+    int handle;
+    handle = handle_of(data);
+    if (!accept_at.exists(handle) || accept_at[handle] != at)
+      fail($sformatf("scenario setup: %s accepted at edge %0d, meant %0d", name,
+                     accept_at.exists(handle) ? accept_at[handle] : -1, at));
+  endfunction
+
+  function automatic bit was_issued(logic [127:0] data);
+    return issue_ctx.exists(handle_of(data));
+  endfunction
+
+  function automatic void check_follows(logic [127:0] later, logic [127:0] earlier, string name);
+    logic [127:0] expected;
+    if (!was_issued(later) || !was_issued(earlier)) begin
+      fail($sformatf("%s: beat missing", name));
+      return;
+    end
+    expected = ctx_advance(issue_ctx[handle_of(earlier)], earlier[63:32], 10);
+    if (issue_ctx[handle_of(later)] != expected)
+      fail($sformatf("%s: psn %06h msn %06h, expected psn %06h msn %06h", name, issue_ctx[handle_of(later)][23:0],
+                     issue_ctx[handle_of(later)][47:24], expected[23:0], expected[47:24]));
+  endfunction
+
+  function automatic void expect_way(int qpn, int way, string name);
+    if (!line_way.exists(qpn) || line_way[qpn] != way)
+      fail($sformatf("scenario setup: %s (qpn %06h) in way %0d, meant way %0d", name, qpn,
+                     line_way.exists(qpn) ? line_way[qpn] : -1, way));
+  endfunction
+
+  // every held pin is returned first, so that each line of the set flushes as WRITTEN
+  task automatic clear_set(int set);
+    int lines[$];
+    release_hold.delete();
+    wait_quiet();
+    foreach (resident[qpn])
+      if (resident[qpn] && (qpn & 255) == set)
+        lines.push_back(qpn);
+    foreach (lines[i])
+      send_flush(lines[i]);
+    wait_quiet();
+  endtask
+
+  task automatic set_context(int qpn, int psn, int msn);
+    logic [127:0] ctx;
+    wait_quiet();
+    if (resident.exists(qpn) && resident[qpn])
+      fail($sformatf("scenario setup: qpn %06h still has a line", qpn));
+    ctx = memory_read(qpn);
+    ctx = {ctx[127:48], 24'(msn), 24'(psn)};
+    memory[qpn] = ctx;
+    ctx_expected[qpn] = ctx;
+  endtask
+
+  task automatic pin_lines(int first, int second, int third = -1);
+    hold(first);
+    send(make_desc(first, 32'd1024));
+    hold(second);
+    send(make_desc(second, 32'd1024));
+    if (third >= 0) begin
+      hold(third);
+      send(make_desc(third, 32'd1024));
+    end
+    wait_issued();
+  endtask
+
+  task automatic clear_release_counters();
+    send_config(OP_WRITE, REG_REL_UNKNOWN, 32'd0);
+    send_config(OP_WRITE, REG_REL_OVERCOUNT, 32'd0);
+    wait_issued();
+  endtask
+
+  task automatic read_release_counters();
+    send_config(OP_READ, REG_REL_UNKNOWN, 32'd0);
+    send_config(OP_READ, REG_REL_OVERCOUNT, 32'd0);
+    wait_issued();
+  endtask
+
+  // a: forwarding across a batch of another connection
+  task automatic scenario_forwarding();
+    logic [127:0] a1;
+    logic [127:0] b1;
+    logic [127:0] a2;
+    int base;
+    configure_memory(4, 4, 0, 0, 0);
+    clear_set(8'h05);
+    warm(CONN_A);
+    warm(CONN_B);
+    for (int pinned = 0; pinned < 2; pinned++) begin
+      for (int at = 2; at <= 6; at++) begin
+        phase = $sformatf("order: scenario a, A2 at edge %0d", at);
+        if (pinned)
+          phase = {phase, ", lines pinned"};
+        if (pinned) begin
+          hold(CONN_A);
+          hold(CONN_B);
+        end
+        a1 = make_desc(CONN_A, 32'd1024);
+        b1 = make_desc(CONN_B, 32'd1024);
+        a2 = make_desc(CONN_A, 32'd1024);
+        base = edge_count + 2;
+        send_at(a1, base);
+        send_at(b1, base + 1);
+        send_at(a2, base + at);
+        wait_quiet();
+        check_accepted(a1, base, "A1");
+        check_accepted(b1, base + 1, "B1");
+        check_accepted(a2, base + at, "A2");
+        check_follows(a2, a1, "scenario a: A2");
+      end
+    end
+    unhold(CONN_A);
+    unhold(CONN_B);
+    wait_quiet();
+    read_counters();
+    wait_issued();
+  endtask
+
+  // b: zero-length messages, from the worked example
+  task automatic scenario_zero_length();
+    logic [127:0] beats[3];
+    int lengths[3];
+    int psns[3];
+    logic [127:0] ctx;
+    lengths = '{0, 2048, 2049};
+    psns = '{100, 101, 103};
+    phase = "order: scenario b";
+    configure_memory(4, 4, 0, 0, 0);
+    clear_set(8'h05);
+    set_context(CONN_A, 99, 6);
+    send(make_desc(CONN_A, 32'd1));
+    wait_quiet();
+    for (int i = 0; i < 3; i++) begin
+      beats[i] = make_desc(CONN_A, 32'(lengths[i]));
+      send(beats[i]);
+    end
+    wait_quiet();
+    for (int i = 0; i < 3; i++) begin
+      ctx = was_issued(beats[i]) ? issue_ctx[handle_of(beats[i])] : '0;
+      if (ctx[23:0] != 24'(psns[i]) || ctx[47:24] != 24'(7 + i))
+        fail($sformatf("scenario b: beat %0d carries psn %0d msn %0d, expected %0d and %0d", i, ctx[23:0], ctx[47:24],
+                       psns[i], 7 + i));
+    end
+    if (last_wb.exists(CONN_A))
+      last_wb.delete(CONN_A);
+    send_flush(CONN_A);
+    wait_quiet();
+    if (!last_wb.exists(CONN_A))
+      fail("scenario b: flush of A wrote nothing back");
+    else if (last_wb[CONN_A][23:0] != 24'd106 || last_wb[CONN_A][47:24] != 24'd10)
+      fail($sformatf("scenario b: writeback carries psn %0d msn %0d, expected 106 and 10", last_wb[CONN_A][23:0],
+                     last_wb[CONN_A][47:24]));
+    read_counters();
+    wait_issued();
+  endtask
+
+  // c: eviction between the select and the pin of a later batch; E1 at edge 5 would meet A2 on the port
+  task automatic scenario_evict_before_pin();
+    logic [127:0] a1;
+    logic [127:0] a2;
+    logic [127:0] e1;
+    int base;
+    configure_memory(4, 4, 0, 0, 0);
+    for (int at = 4; at <= 12; at++) begin
+      if (at == 5)
+        continue;
+      phase = $sformatf("fills: scenario c, E1 at edge %0d", at);
+      clear_set(8'h05);
+      clear_release_counters();
+      pin_lines(CONN_B, CONN_C, CONN_D);
+      warm(CONN_A);
+      expect_way(CONN_A, 1, "A");
+      a1 = make_desc(CONN_A, 32'd1024);
+      a2 = make_desc(CONN_A, 32'd1024);
+      e1 = make_desc(CONN_E, 32'd1024);
+      base = edge_count + 2;
+      send_at(a1, base);
+      if (at < 5) begin
+        send_at(e1, base + at);
+        send_at(a2, base + 5);
+      end else begin
+        send_at(a2, base + 5);
+        send_at(e1, base + at);
+      end
+      wait_issued();
+      check_accepted(a1, base, "A1");
+      check_accepted(a2, base + 5, "A2");
+      check_accepted(e1, base + at, "E1");
+      check_follows(a2, a1, "scenario c: A2");
+      // the scenario needs A2's pin operation, so A2 joining A1's batch leaves it unchecked
+      if (was_issued(a1) && !issue_last_of[handle_of(a1)])
+        fail("scenario setup: A2 joined A1's batch");
+      release_hold.delete();
+      wait_quiet();
+      read_release_counters();
+    end
+  endtask
+
+  // d: waiting entries of an evicted connection
+  task automatic scenario_waiting_evicted();
+    logic [127:0] b1;
+    logic [127:0] b2;
+    logic [127:0] e1;
+    int cycles;
+    phase = "fills: scenario d";
+    configure_memory(4, 4, 0, 0, 0);
+    clear_set(8'h05);
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd1);
+    wait_issued();
+    pin_check = 1;
+    pin_lines(CONN_A, CONN_C, CONN_D);
+    b1 = make_desc(CONN_B, 32'd1024);
+    b2 = make_desc(CONN_B, 32'd1024);
+    e1 = make_desc(CONN_E, 32'd1024);
+    hold(CONN_B);
+    send(b1);
+    wait_issued();
+    send(b2);
+    tick(40);
+    if (count_pending(CONN_B) != 1)
+      fail("scenario d: B2 issued while B held PIN_LIMIT 1 pins");
+    send(e1);
+    tick(40);
+    if (count_pending(CONN_E) != 1)
+      fail("scenario d: E1 issued while every way of set 05 was pinned");
+    unhold(CONN_B);
+    cycles = 0;
+    while (!issued_all() && cycles <= 2000) begin
+      tick();
+      cycles++;
+    end
+    if (!issued_all())
+      fail($sformatf("scenario d: watchdog, %0d descriptors unissued 2000 cycles after B1's release", pending.size()));
+    check_follows(b2, b1, "scenario d: B2");
+    release_hold.delete();
+    wait_quiet();
+    pin_check = 0;
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
+    read_counters();
+    wait_issued();
+  endtask
+
+  // e: eviction while the final state is still in the write-back table
+  task automatic scenario_evict_from_table();
+    int streams[8];
+    bit covered[7];
+    logic [127:0] a1;
+    logic [127:0] a2;
+    logic [127:0] e1;
+    int pushed;
+    int next;
+    int issued_edge;
+    int after;
+    int cycles;
+    bit e_sent;
+    int gap;
+    configure_memory(4, 4, 0, 0, 0);
+    phase = "fills: scenario e, setup";
+    clear_set(8'h05);
+    for (int i = 0; i < 8; i++) begin
+      streams[i] = connection(8'hC0 + i, 32'h1 + 4 * i);
+      warm(streams[i]);
+      expect_way(streams[i], 1, "stream connection");
+    end
+    pin_lines(CONN_B, CONN_C, CONN_D);
+    warm(CONN_A);
+    foreach (covered[k])
+      covered[k] = 0;
+    for (int k = 1; k <= 6; k++) begin
+      phase = $sformatf("fills: scenario e, E1 %0d cycles after A1's release", k);
+      expect_way(CONN_A, 1, "A");
+      a1 = make_desc(CONN_A, 32'd1024);
+      e1 = make_desc(CONN_E, 32'd1024);
+      if (last_wb.exists(CONN_A))
+        last_wb.delete(CONN_A);
+      pushed = 0;
+      next = 0;
+      issued_edge = -1;
+      after = 0;
+      cycles = 0;
+      e_sent = 0;
+      // one beat per cycle; A1's release is expected at the edge after its beat
+      while (!(e_sent && after >= 6) && cycles < 300) begin
+        if (pushed == 10) begin
+          send(a1);
+        end else if (!e_sent && issued_edge >= 0 && edge_count == issued_edge + k - 1) begin
+          send(e1);
+          e_sent = 1;
+        end else begin
+          send(make_desc(streams[next % 8], 32'd1024));
+          next++;
+          if (e_sent)
+            after++;
+        end
+        pushed++;
+        tick();
+        cycles++;
+        if (issued_edge < 0 && was_issued(a1))
+          issued_edge = issue_at[handle_of(a1)];
+      end
+      wait_issued();
+      wait_quiet();
+      if (last_release_edge.exists(CONN_A) && accept_at.exists(handle_of(e1))) begin
+        gap = accept_at[handle_of(e1)] - last_release_edge[CONN_A];
+        if (gap >= 1 && gap <= 6)
+          covered[gap] = 1;
+      end
+      if (!last_wb.exists(CONN_A))
+        fail("scenario e: A was not written back");
+      else if (was_issued(a1) && last_wb[CONN_A] != ctx_advance(issue_ctx[handle_of(a1)], 32'd1024, 10))
+        fail($sformatf("scenario e: writeback of A carries psn %06h msn %06h, expected A1's context advanced by one",
+                       last_wb[CONN_A][23:0], last_wb[CONN_A][47:24]));
+      a2 = make_desc(CONN_A, 32'd1024);
+      send(a2);
+      wait_quiet();
+      if (was_issued(a2) && last_wb.exists(CONN_A) && issue_ctx[handle_of(a2)] != last_wb[CONN_A])
+        fail("scenario e: A2 does not carry the written-back context");
+    end
+    phase = "fills: scenario e";
+    for (int k = 1; k <= 6; k++)
+      if (!covered[k])
+        fail($sformatf("scenario setup: E1 never accepted %0d cycles after A1's release", k));
+    release_hold.delete();
+    wait_quiet();
+    read_counters();
+    wait_issued();
+  endtask
+
+  // f and g: fill completion of Y against release and pin writes of X in the same tag macro
+  task automatic scenario_fill_against_writes();
+    int x;
+    int victims[4];
+    int y;
+    logic [127:0] x1;
+    logic [127:0] x2;
+    int base;
+    int reach;
+    int offset;
+    int trial;
+    int cycles;
+    bit covered[7];
+    int spacings[$];
+    int offsets[$];
+    x = connection(8'h04, 32'h04);
+    for (int i = 0; i < 4; i++)
+      victims[i] = connection(8'h08, 32'h20 + i);
+    phase = "pins: scenario f, setup";
+    configure_memory(4, 4, 0, 0, 0);
+    clear_release_counters();
+    warm(x);
+    expect_way(x, 0, "X");
+    warm(victims[0]);
+    expect_way(victims[0], 0, "victim");
+    pin_lines(victims[1], victims[2], victims[3]);
+    for (int i = 1; i < 4; i++)
+      expect_way(victims[i], i, "pinned line");
+
+    // edges from X1 to its release, with no fill held
+    x1 = make_desc(x, 32'd1024);
+    x2 = make_desc(x, 32'd1024);
+    watch_release_qpn = x;
+    watch_release_edge = -1;
+    base = edge_count + 2;
+    send_at(x1, base);
+    send_at(x2, base + 5);
+    wait_quiet();
+    reach = watch_release_edge - base;
+
+    // f sweeps the fill from two cycles before to four after the release; g moves X2's pin around the release
+    for (int off = -2; off <= 4; off++) begin
+      spacings.push_back(5);
+      offsets.push_back(off);
+    end
+    for (int spacing = 3; spacing <= 7; spacing++) begin
+      for (int off = 0; off <= 2; off++) begin
+        spacings.push_back(spacing);
+        offsets.push_back(off);
+      end
+    end
+    foreach (covered[i])
+      covered[i] = 0;
+    foreach (spacings[t]) begin
+      trial = t;
+      phase = $sformatf("pins: scenario f, X2 at edge %0d, fill %0d after the release", spacings[t], offsets[t]);
+      if (t >= 7)
+        phase = $sformatf("pins: scenario g, X2 at edge %0d, fill %0d after the release", spacings[t], offsets[t]);
+      y = connection(8'h08, 32'h100 + 4 * trial);
+      fill_hold_qpn = y;
+      fill_release_edge = -1;
+      fill_edge = -1;
+      send(make_desc(y, 32'd1024));
+      cycles = 0;
+      while (!(resident.exists(y) && resident[y]) && cycles < 200) begin
+        tick();
+        cycles++;
+      end
+      tick(4);
+      x1 = make_desc(x, 32'd1024);
+      x2 = make_desc(x, 32'd1024);
+      watch_release_edge = -1;
+      base = edge_count + 2;
+      fill_release_edge = base + reach + 1 + offsets[t];
+      send_at(x1, base);
+      send_at(x2, base + spacings[t]);
+      wait_issued();
+      check_accepted(x1, base, "X1");
+      check_accepted(x2, base + spacings[t], "X2");
+      offset = fill_edge - watch_release_edge - 1;
+      $display("scenario %s: X2 at edge %0d, Y's fill %0d cycles after the cycle of X's release", t < 7 ? "f" : "g",
+               spacings[t], offset);
+      if (t < 7 && offset >= -2 && offset <= 4)
+        covered[offset + 2] = 1;
+      wait_quiet();
+      fill_hold_qpn = -1;
+    end
+    watch_release_qpn = -1;
+    phase = "pins: scenario f";
+    for (int off = -2; off <= 4; off++)
+      if (!covered[off + 2])
+        fail($sformatf("scenario setup: no fill of Y arrived %0d cycles after X's release", off));
+    release_hold.delete();
+    wait_quiet();
+    read_release_counters();
+    read_counters();
+    wait_issued();
+  endtask
+
+  // h: two lookups in one set on consecutive edges, both searches heading for way 2
+  task automatic scenario_two_lookups();
+    logic [127:0] first;
+    logic [127:0] second;
+    int base;
+    int writebacks;
+    int way_first;
+    int way_second;
+    configure_memory(4, 4, 0, 0, 0);
+    for (int trial = 0; trial < 4; trial++) begin
+      phase = trial % 2 ? "fills: scenario h, B first" : "fills: scenario h, A first";
+      if (trial / 2)
+        phase = {phase, ", lines pinned"};
+      clear_set(8'h05);
+      if (trial / 2) begin
+        pin_lines(CONN_C, CONN_E);
+      end else begin
+        warm(CONN_C);
+        warm(CONN_E);
+      end
+      expect_way(CONN_C, 3, "C");
+      expect_way(CONN_E, 1, "E");
+      writebacks = wb_requests;
+      first = make_desc(trial % 2 ? CONN_B : CONN_A, 32'd1024);
+      second = make_desc(trial % 2 ? CONN_A : CONN_B, 32'd1024);
+      base = edge_count + 2;
+      send_at(first, base);
+      send_at(second, base + 1);
+      wait_issued();
+      check_accepted(first, base, "first");
+      check_accepted(second, base + 1, "second");
+      if (was_issued(first) && was_issued(second)) begin
+        way_first = issue_way_of[handle_of(first)];
+        way_second = issue_way_of[handle_of(second)];
+        if (way_first == way_second)
+          fail($sformatf("scenario h: both lookups took way %0d", way_first));
+        if (way_first % 2 != 0 || way_second % 2 != 0)
+          fail($sformatf("scenario h: lines in ways %0d and %0d, expected the invalid ways 0 and 2", way_first, way_second));
+      end
+      if (wb_requests != writebacks)
+        fail("scenario h: a valid line was replaced while the set had two invalid ways");
+      release_hold.delete();
+      wait_quiet();
+    end
+    read_counters();
+    wait_issued();
+  endtask
+
   // sustained workload, also the power workload; crowding puts every connection on qpn[9:8] = 0
   task automatic test_workload(bit crowd);
     int window;
@@ -1375,25 +1945,7 @@ module txs_tb;
       end
     end
 
-    phase = "order: A1 B1 A2";
-    for (int spacing = 0; spacing <= 3; spacing++) begin
-      send(make_desc(a, random_length()));
-      send(make_desc(b, random_length()));
-      send(make_desc(a, random_length()), spacing);
-      wait_quiet();
-    end
-    // the same with the lines still pinned
-    hold(a);
-    hold(b);
-    for (int spacing = 0; spacing <= 3; spacing++) begin
-      send(make_desc(a, random_length()));
-      send(make_desc(b, random_length()));
-      send(make_desc(a, random_length()), spacing);
-      wait_issued();
-    end
-    unhold(a);
-    unhold(b);
-    wait_quiet();
+    scenario_forwarding();
 
     phase = "order: packet counts";
     send(make_desc(a, 32'd0));
@@ -1417,6 +1969,8 @@ module txs_tb;
     for (int i = 0; i < 6; i++)
       send(make_desc(i % 2 == 0 ? a : b, 32'd0), i % 3);
     wait_quiet();
+
+    scenario_zero_length();
   endtask
 
   // fills into sets whose victims hold other connections, and evictions that race with waiting descriptors
@@ -1492,6 +2046,11 @@ module txs_tb;
     end
     send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
     wait_issued();
+
+    scenario_two_lookups();
+    scenario_evict_before_pin();
+    scenario_waiting_evicted();
+    scenario_evict_from_table();
   endtask
 
   // pin limit, full sets, release errors and unexpected fills
@@ -1558,6 +2117,8 @@ module txs_tb;
       unhold(victims[v]);
     wait_quiet();
 
+    scenario_fill_against_writes();
+
     phase = "pins: release errors in traffic";
     configure_memory(2, 20, 2, 20, 30);
     pool_sets(8'h05, 6, 4, 32'h300);
@@ -1586,6 +2147,11 @@ module txs_tb;
     release_inject_queue.push_back(bad);
     bad.kind = REL_ZERO;
     bad.data = {6'd0, 2'(line_way[x]), 24'(x)};
+    release_inject_queue.push_back(bad);
+    bad.kind = REL_BAD_LINE;
+    bad.data = {6'd0, 2'(line_way[x] ^ 3), 24'(x)};
+    release_inject_queue.push_back(bad);
+    bad.data = {6'd0, 2'd2, 24'h81_0070};
     release_inject_queue.push_back(bad);
     tick(40);
     for (int i = release_queue.size() - 1; i >= 0; i--)
@@ -1747,12 +2313,13 @@ module txs_tb;
     set_readies(RDY_HIGH);
   endtask
 
-  // post-reset access on every input in the first cycle its ready is high
+  // Post-reset access on every input in the first cycle its ready is high. The release names a connection of another
+  // set, because a release and the lookup of its own connection may take effect in either order.
   task automatic access_after_reset(int qpn);
     release_t bad;
     send(make_desc(qpn, random_length()));
     bad.kind = REL_BAD_LINE;
-    bad.data = {6'd1, 2'd1, 24'(qpn)};
+    bad.data = {6'd1, 2'd1, 24'(qpn ^ 24'h00_5A80)};
     release_inject_queue.push_back(bad);
     fill_inject_queue.push_back({rnd(), rnd(), rnd(), rnd()});
     wait_up();
