@@ -1,0 +1,77 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+CPUS ?= 0-$(shell expr $(NUM_CORES) - 1)
+
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/txs/$(FLOW_VARIANT)
+REPORTS := $(FLOW_WORK)/reports/asap7/txs/$(FLOW_VARIANT)
+LOGS := $(FLOW_WORK)/logs/asap7/txs/$(FLOW_VARIANT)
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+# the platform sets its own list, so the whole list goes on make's command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/txs/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) TXS_RTL_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan place do-floorplan do-place power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+
+all: place
+
+# flow stages
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# one stage again on the databases already built, whatever the RTL's time stamps
+do-floorplan do-place:
+	$(ORFS) $@
+
+# flow gates on the placed database
+flow-gates: place
+	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) GATES_LOG=$(REPORTS)/flow_gates.log \
+		$(OPENROAD) -log $(REPORTS)/flow_gates.log scripts/flow_gates.tcl
+
+flow-check: place
+	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/txs/config.mk \
+		SCAN_CHAINS=$(RESULTS)/scan_chains.txt $(OPENROAD) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/txs.toml --early $(RESULTS)/3_place.odb
+
+# supply feed points for signoff/txs.toml, from the floorplan's grid
+power-sources:
+	ODB_FILE=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/txs/bumps.tcl
+
+# continuous integration
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/txs.toml --only lock,design,bench
+
+ci-flow:
+	$(MAKE) --no-print-directory FLOW_VARIANT=ci flow-gates early flow-check
+
+# placement, density and congestion pictures
+flow-images: place
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen \
+		taskset -c $(CPUS) openroad -no_init -no_splash -gui -exit flow/txs/images.tcl
+	$(PYTHON_EXE) flow/txs/images.py $(REPORTS)
+
+flow-clean:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(FLOW_WORK)/objects/asap7/txs/$(FLOW_VARIANT)
+
+-include model/model.mk
+-include tb/bench.mk

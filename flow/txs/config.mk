@@ -1,0 +1,49 @@
+TXS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TXS_FLOW := $(TXS_ROOT)/flow/txs
+
+export DESIGN_NAME = txs
+export DESIGN_NICKNAME = txs
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(TXS_RTL_FILES)
+export SDC_FILE = $(TXS_ROOT)/constraints/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan; the core edges lie on both the row and the M4 track grid (2.16 um), so macros flush with them keep their pins on track
+export DIE_AREA = 0 0 263.52 164.16
+export CORE_AREA = 2.16 2.16 261.36 162.0
+export FOOTPRINT_TCL = $(TXS_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TXS_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TXS_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(TXS_FLOW)/tapcell.tcl
+export PDN_TCL = $(TXS_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TXS_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TXS_FLOW)/place_report.tcl
+export SKIP_REPORT_METRICS = 1
+
+# continuous integration: a faster mapping and placement, held to the same gates and checks
+ifeq ($(FLOW_VARIANT),ci)
+export ABC_AREA = 1
+export GPL_TIMING_DRIVEN = 0
+export REMOVE_ABC_BUFFERS = 1
+endif

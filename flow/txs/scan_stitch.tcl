@@ -1,0 +1,121 @@
+set block [ord::get_db_block]
+set chain_count 16
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+  return $net
+}
+
+proc port_buffer {name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  return [odb::dbInst_create [ord::get_db_block] $master $name]
+}
+
+proc place_beside {inst bterm} {
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# the net that a scan input reaches behind its port buffer; a buffer is added where buffer_ports found no load
+proc scan_input_net {index} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if {[llength $loads]} {
+    utl::error FLW 931 "scan_in\[$index\] already drives logic"
+  }
+  set buffer [port_buffer "scan_in_buffer_$index"]
+  place_beside $buffer $bterm
+  [$buffer findITerm A] connect $net
+  set inner [new_net "scan_in_$index"]
+  [$buffer findITerm Y] connect $inner
+  return $inner
+}
+
+# the scan output port takes the last flop in place of the tie cell that held it low
+proc connect_scan_output {index net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$bterm getNet]
+  set driver [driver_of $port_net]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set tie_net $port_net
+    $bterm disconnect
+    set outer [new_net "scan_out_$index"]
+    $bterm connect $outer
+    set buffer [port_buffer "scan_out_buffer_$index"]
+    place_beside $buffer $bterm
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  if {$tie_net eq "NULL"} return
+  foreach iterm [$tie_net getITerms] {
+    if {[string match TIELO* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1
+        && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbInst_destroy [$iterm getInst]
+      odb::dbNet_destroy $tie_net
+      break
+    }
+  }
+}
+
+# scan flops by placement: equal bands from south to north, each chain west to east
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+if {$total < $chain_count} {
+  utl::error FLW 932 "only $total scan flops"
+}
+
+set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $order "# chain position instance"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set previous [scan_input_net $chain]
+  set position 0
+  foreach member [lsort -integer -index 0 [lrange $flops $first $last]] {
+    set inst [lindex $member 2]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [new_net "scan_[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_qn"]
+      $output connect $previous
+    }
+    puts $order "$chain $position [$inst getName]"
+    incr position
+  }
+  connect_scan_output $chain $previous
+}
+close $order
+global_connect
+utl::info FLW 930 "stitched $total scan flops into $chain_count chains"

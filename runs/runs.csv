@@ -1,0 +1,4 @@
+run,netlist,stage,std_cells,utilization_pct,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,record
+place_01,development netlist,detailed placement,23000,47.6,,,,,,,place_01_flow_scripts.rst
+place_02,RTL snapshot,detailed placement,93378,56.3,-148.8,-125.9,11.7,0.10,,23309,place_02_first_synthesis.rst
+place_ci,RTL snapshot (ci variant),detailed placement,102676,58.4,-2202.5,,,,,,place_02_first_synthesis.rst

@@ -1,0 +1,273 @@
+# floorplan and scan targets held against a placed database (or DEF) and the flow's settings
+# usage: openroad -exit scripts/check_floorplan.tcl with DESIGN_FILE, FLOW_CONFIG and optionally SCAN_CHAINS set
+set platform $::env(FLOW_HOME)/platforms/asap7
+set design_file $::env(DESIGN_FILE)
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+}
+
+# flow settings
+set settings {}
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> key value]} {
+    dict set settings $key [string trim $value]
+  }
+}
+close $config
+if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
+  fail "signal routing reaches [dict get $settings MAX_ROUTING_LAYER], not M7"
+}
+if {[dict get $settings MIN_ROUTING_LAYER] ni {M1 M2}} {
+  fail "signal routing starts at [dict get $settings MIN_ROUTING_LAYER]"
+}
+
+if {[file extension $design_file] eq ".def"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  read_def $design_file
+} else {
+  read_db $design_file
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { return [expr {$value / $::dbu}] }
+
+# outline about 1.6:1, east-west
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {$ratio < 1.5 || $ratio > 1.7} {
+  fail [format "die aspect ratio %.2f, not about 1.6" $ratio]
+}
+
+# utilization: cells, taps and macros over the core
+set cell_area 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} { lappend macros $inst }
+}
+set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]
+puts [format "utilization %.1f%%" $utilization]
+if {$utilization < 50 || $utilization > 66} {
+  fail [format "utilization %.1f%% outside 50%% to 66%%" $utilization]
+}
+
+# macro rows
+proc row_of {pattern} {
+  set found {}
+  foreach inst $::macros {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+set minimum_channel [expr {14.0 * $dbu}]
+set rows [dict create \
+  hot [list {u_ctx_data.g_way*.u_hot.u_macro} fakeram_256x128 north] \
+  tags [list {u_ctx_tags.g_way*.u_tag.u_macro} fakeregfile_128x64 north] \
+  window [list {u_window.g_bank*.u_h*.u_macro} fakeregfile_128x64 south]]
+dict for {row spec} $rows {
+  lassign $spec pattern master edge
+  set insts [row_of $pattern]
+  if {[llength $insts] != 4} {
+    fail "$row row has [llength $insts] macros, not 4"
+    continue
+  }
+  set position 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $master} { fail "$name is [[$inst getMaster] getName], not $master" }
+    set expected [expr {$position % 2 == 0 ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $expected} { fail "$name is [$inst getOrient], not $expected" }
+    if {$edge eq "north" && [$box yMax] != [$core yMax]} { fail "$name is not flush with the north edge" }
+    if {$edge eq "south" && [$box yMin] != [$core yMin]} { fail "$name is not flush with the south edge" }
+    if {$position > 0} {
+      set gap [expr {[$box xMin] - $previous_east}]
+      if {$position % 2 == 1 && $gap < $minimum_channel} {
+        fail [format "channel before %s is %.2f um, under 14 um" $name [um $gap]]
+      }
+      if {$position % 2 == 0 && $gap != 0} {
+        fail [format "%s does not abut its neighbour's back (gap %.3f um)" $name [um $gap]]
+      }
+    }
+    set previous_east [$box xMax]
+    incr position
+  }
+  dict set rows $row [list [[lindex $insts 0] getBBox] [[lindex $insts end] getBBox]]
+}
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+if {[dict exists $rows hot] && [llength [dict get $rows hot]] == 2} {
+  lassign [dict get $rows hot] hot_first hot_last
+  lassign [dict get $rows tags] tag_first tag_last
+  lassign [dict get $rows window] window_first window_last
+  set hot_west [$hot_first xMin]
+  set hot_east [$hot_last xMax]
+  if {($hot_west + $hot_east) / 2 < $centre_x} { fail "hot-state row is not in the east half" }
+  if {[$core xMax] - $hot_east > 20 * $dbu} { fail "hot-state row leaves more than the issue column east of it" }
+  if {[$tag_last xMax] > $hot_west} { fail "tag row is not west of the hot-state row" }
+  if {[$window_last xMax] > $centre_x} { fail "window row reaches into the east half" }
+}
+
+# keep-outs: no cell but taps inside the macro halos
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x
+        && [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      incr intruders
+      if {$intruders <= 5} { puts "keep-out: [$inst getName] at [um [$box xMin]] [um [$box yMin]] near [$macro getName]" }
+    }
+  }
+}
+if {$intruders} { fail "$intruders cells inside macro keep-outs" }
+
+# pins: sides, spans and layers
+proc side_of {box} {
+  global die
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  return inside
+}
+set pin_rules {
+  {desc_*} west
+  {clk} west
+  {rst_n} west
+  {scan_en} west
+  {scan_in*} west
+  {rel_*} north
+  {iss_*} east
+  {scan_out*} east
+  {ctx_*} south
+}
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {![llength $pins]} { fail "port $name has no pin"; continue }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni {M2 M3 M4 M5 M6 M7}} { fail "port $name is on $layer" }
+  set side [side_of $box]
+  set expected ""
+  foreach {pattern wanted} $pin_rules {
+    if {[string match $pattern $name]} { set expected $wanted; break }
+  }
+  if {$expected eq ""} { fail "port $name has no side rule"; continue }
+  if {$side ne $expected} { fail "port $name is on the $side side, not $expected"; continue }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[string match desc_* $name] && abs($y - $centre_y) > 0.25 * [$die dy]} {
+    fail "ingress port $name is away from the centre of the west edge"
+  }
+  if {[info exists hot_west] && $side eq "north" && $x > $hot_west && $x < $hot_east} {
+    fail "port $name stands over the hot-state row"
+  }
+  if {[string match rel_* $name] && [info exists tag_first] && $x > [$tag_first xMin]} {
+    fail "release port $name is not at the west end of the north edge"
+  }
+  if {[string match ctx_* $name] && [info exists hot_west] && ($x < $hot_west || $x > $hot_east)} {
+    fail "context port $name is not under the hot-state row"
+  }
+}
+
+# top layers carry power only
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+        fail "signal net [$net getName] has a special wire on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
+        fail "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# scan chains: 16 of them, every scan flop once, each link from QN to the next SI
+proc driver_net {net} {
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq "NULL"} { return $net }
+    set net $next
+  }
+  return NULL
+}
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  set chains {}
+  set chain_file [open $::env(SCAN_CHAINS)]
+  foreach line [split [read $chain_file] "\n"] {
+    if {[regexp {^(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position name]} {
+      dict lappend chains $chain $name
+    }
+  }
+  close $chain_file
+  set listed {}
+  if {[dict size $chains] != 16} { fail "[dict size $chains] scan chains, not 16" }
+  dict for {chain names} $chains {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { fail "chain $chain lists missing $name"; break }
+      dict set listed $name 1
+      if {[driver_net [[$inst findITerm SI] getNet]] ne $previous} {
+        fail "chain $chain is broken at $name"
+        break
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set port_net [driver_net [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    if {$port_net ne $previous} { fail "chain $chain does not end at scan_out\[$chain\]" }
+  }
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![dict exists $listed [$inst getName]]} { fail "scan flop [$inst getName] is in no chain" }
+    if {[driver_net [[$inst findITerm SE] getNet]] ne $scan_enable} {
+      fail "scan flop [$inst getName] takes SE from elsewhere"
+    }
+  }
+  puts "scan chains: [dict size $chains], [dict size $listed] flops"
+} else {
+  fail "no scan chain file given"
+}
+
+foreach failure [lrange $failures 0 40] {
+  puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+  puts "floorplan check: [llength $failures] failures on $design_file"
+  exit 1
+}
+puts "floorplan check passed: $design_file"
