@@ -114,7 +114,7 @@ per cycle and has the same latency, so events reach the scan set in the order in
 bus        event and key                                  effect on matching entries
 ========== ============================================== ==========================================================
 lookup     ``HIT(qpn, way, at_limit, pinned)``            ``LOOK`` becomes ``RES``; flags from the event
-lookup     ``ALLOC(qpn, way)``                            ``LOOK`` becomes ``FILL``; ``prepinned`` set
+lookup     ``ALLOC(qpn, way, at_limit, pinned)``          ``LOOK`` becomes ``FILL``; flags from the event
 lookup     ``BLOCKED(qpn)``                               ``LOOK`` becomes ``BLOCK``
 lookup     victim ``EVICT(set, way)``                     ``RES`` in that set and way becomes ``NEED``
 line       ``LIMIT(set, way, value)``                     ``RES`` in that set and way takes ``at_limit``
@@ -254,6 +254,55 @@ begins with the unit that drives it. The rules below hold for every group.
 * The ``*_idle`` outputs are high when the unit holds no descriptor, batch, request or unwritten state. Configuration
   packets wait for all of them.
 * The ``*_count_*`` outputs pulse once for each event that a status counter counts.
+
+Floorplan
+---------
+
+The outline was set from the first synthesis with scan (run ``place_02`` in ``runs/``): 13,240 um2 of cells before scan,
+1,380 um2 added by the scan flops and 7,865 um2 of macros. At 56% starting utilization with taps this gives a core of
+259.2 um by 159.84 um (1.62:1) inside a die of 263.52 um by 164.16 um. The core edges lie on a 2.16 um grid, a multiple
+of both the row height (0.27 um) and the M4 pitch (0.048 um), so that macro rows flush with the core edges keep their
+pins on the M4 tracks. The first estimate of the plan (7,300 um2 of cells, a core of 208 um by 130 um) was too small by a
+factor of 1.8, mostly because the scan set's matrices and comparators are larger than estimated.
+
+=============================== ============================== =========================== ================================
+macros                          master                         size (um)                   place
+=============================== ============================== =========================== ================================
+hot state, ways 0 to 3          ``fakeram_256x128``            16.72 x 84.0                north edge, x = 148.4 to 243.4
+tags, ways 0 to 3               ``fakeregfile_128x64``         8.36 x 33.6                 north edge, x = 86.9 to 148.4
+window, banks 0 and 1           ``fakeregfile_128x64``         8.36 x 33.6                 south edge, x = 36.2 to 97.7
+=============================== ============================== =========================== ================================
+
+Every macro has its pins on its west edge on M4. In each row the macros stand in facing pairs, mirrored (MY) then
+upright (R0), around a channel of at least 14 um that holds the pins of both and the read and write registers, and the
+backs of neighbouring pairs abut. A hot-state pair is 16.72 + 14 + 16.72 = 47.44 um wide, so the row of two pairs is
+about 95 um. It ends 18 um from the east edge, which leaves the issue column for the way select and the issue registers.
+The tag row stands back to back with it to the west, and the window row is centred in the west half next to the ingress
+pins.
+
+Pins are placed by script from the interface table. The west edge holds ``desc_*`` at its centre, with ``clk``, ``rst_n``,
+``scan_en`` and ``scan_in``. The north edge holds ``rel_*`` at its west end and keeps the part over the hot-state row free
+for the context pins of the ECO revision. The east edge holds ``iss_*`` and ``scan_out``. The south edge holds the context
+pins under the hot-state row.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails on the 0.54 um row pitch, M5 and M6
+straps on a 5.4 um pitch, M7 straps on a 21.6 um pitch and M8 and M9 straps of 1.6 um on a 25 um pitch. Over the two
+rows of two-port macros, which draw about 2.9 W/mm2 (6 mW in 2,064 um2, against about 1.6 W/mm2 for the die), the M8 and
+M9 pitch is halved. Each macro's M4 supply pins are joined by M5 straps over it. The grid is fed on M9 at points that
+stand for the chip's bumps, 50 um apart for each rail with VSS offset by half a pitch, each bump as four points along
+the straps under its 16 um pad. Static drop must stay within 3% of the supply on each rail with 1.5 mW per macro. The
+block's limit is its own share: the chip's drop from the bumps adds to it.
+
+Verification
+------------
+
+The block is verified by a self-checking testbench written from the interface document, by the Python reference model
+and its tests, and by the two Murphi models. The bench's runs and what each covers are listed in the review table
+(*Design review*) and in the bench itself. The sustained workload measures throughput and batch size and gives the
+activity for power. Sign-off adds coverage, mutants, gate-level simulation, equivalence, timing, layout and deck checks.
 
 Model checking
 --------------

@@ -65,6 +65,9 @@ module txs_ingress (
   logic         pop;
   logic [1:0]   buffer_count_next;
   logic         ready_next;
+  logic         accept_config;
+  logic         config_held;
+  logic         config_held_next;
 
   logic         head_valid;
   logic [127:0] head_data;
@@ -178,17 +181,28 @@ module txs_ingress (
 
   // ingress ready
   // The ready flop takes the early reset stage so that it falls one edge before the rest of the block is reset.
-  // It also falls while a configuration packet waits at the head, so that at most one later beat is taken in.
+  // It falls at the edge that takes a configuration packet and stays low until the packet's response leaves,
+  // so no later beat is taken in before the packet has been executed.
+  assign accept_config = accept && desc_data[31:28] == 4'hf;
+  assign config_held_next = accept_config || (config_held && !response_done);
   assign ready_next = !reset
                    && !tags_clear_busy
                    && (buffer_count_next == 2'd0 || (buffer_count_next == 2'd1 && !accept))
-                   && !(head_valid && head_config && !response_done);
+                   && !config_held_next;
 
   always_ff @(posedge clk) begin
     if (reset_early) begin
       desc_ready <= 1'b0;
     end else begin
       desc_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_held <= 1'b0;
+    end else begin
+      config_held <= config_held_next;
     end
   end
 

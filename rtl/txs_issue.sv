@@ -348,12 +348,15 @@ module txs_issue (
 
   // skid buffer
   // Only the skid control and the output register enable see iss_ready. The drain sees the registered count of
-  // beats in flight, and holds at four: the output register, three skid entries.
+  // beats in flight and stops at four, the output register and three skid entries. Two skid entries would not
+  // cover the two cycles of macro reads between the drain and the output at one beat per cycle.
   assign output_open = !iss_valid || iss_ready;
   assign skid_any = skid_count != 2'd0;
   assign skid_push = incoming_valid && (skid_any || !output_open);
   assign skid_pop = output_open && skid_any;
-  assign skid_write = skid_count == 2'd0 ? skid_read : skid_count == 2'd1 ? next_of_3(skid_read) : next_of_3(next_of_3(skid_read));
+  assign skid_write = skid_count == 2'd0 ? skid_read
+                    : skid_count == 2'd1 ? next_of_3(skid_read)
+                    : next_of_3(next_of_3(skid_read));
 
   for (genvar i = 0; i < 3; i++) begin : g_skid
     logic         skid_clk;

@@ -112,32 +112,42 @@ module txs_scan #(
 
   // insert target, one free entry chosen a cycle ahead
   logic [DEPTH-1:0] target_q;
+  logic [DEPTH-1:0] target_above_q;
   logic             ready_q;
   logic             insert_fire;
-  logic [DEPTH-1:0] free_next;
+  logic [DEPTH-1:0] free_early;
+  logic [DEPTH-1:0] free_at_or_below;
   logic [DEPTH-1:0] target_next;
+  logic [DEPTH-1:0] target_above_next;
 
   assign insert_fire = window_insert_valid & ready_q;
   assign entry_insert = target_q & {DEPTH{insert_fire}};
-  assign free_next = ~entry_valid_next;
+
+  // The entry freed by this cycle's member read is taken only when no other entry is free, so that the late
+  // member read stays out of the priority search.
+  assign free_early = ~entry_valid & ~entry_insert;
 
   always_comb begin
-    target_next = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (free_next[i]) begin
-        target_next = '0;
-        target_next[i] = 1'b1;
-      end
+    free_at_or_below = free_early;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      free_at_or_below = free_at_or_below | (free_at_or_below << step);
+    end
+    target_next = free_at_or_below[DEPTH-1] ? free_early & ~(free_at_or_below << 1) : entry_read;
+    target_above_next = target_next;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      target_above_next = target_above_next | (target_above_next >> step);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       target_q <= '0;
+      target_above_q <= '0;
       ready_q <= 1'b0;
     end else begin
       target_q <= target_next;
-      ready_q <= |free_next;
+      target_above_q <= target_above_next;
+      ready_q <= free_at_or_below[DEPTH-1] | (|entry_read);
     end
   end
 
@@ -154,6 +164,7 @@ module txs_scan #(
     .reset   (reset),
     .scan_en (scan_en),
     .insert  (entry_insert),
+    .row     (target_above_q & {DEPTH{insert_fire}}),
     .match   (entry_match),
     .older   (older),
     .same    (same)
@@ -411,7 +422,8 @@ module txs_scan #(
     .oldest    (leader_next)
   );
 
-  assign select_fire = |leader_next;
+  // taken from the candidates rather than the result, to keep the select's output lightly loaded
+  assign select_fire = select_enable & (|entry_eligible);
 
   always_comb begin
     free_batch = 2'd0;

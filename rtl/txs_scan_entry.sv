@@ -200,10 +200,8 @@ module txs_scan_entry #(
 
   always_comb begin
     at_limit_after = at_limit_q;
-    if (look_hit) begin
+    if (look_hit | look_alloc) begin
       at_limit_after = lookup_at_limit;
-    end else if (look_alloc) begin
-      at_limit_after = 1'b0;
     end else if (limited) begin
       at_limit_after = line_limit_value;
     end else if (pin_conn & pin_limit) begin
@@ -213,10 +211,8 @@ module txs_scan_entry #(
 
   always_comb begin
     prepinned_after = prepinned_q;
-    if (look_hit) begin
+    if (look_hit | look_alloc) begin
       prepinned_after = lookup_pinned;
-    end else if (look_alloc) begin
-      prepinned_after = 1'b1;
     end else if (taken_conn) begin
       prepinned_after = 1'b0;
     end

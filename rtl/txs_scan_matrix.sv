@@ -5,6 +5,7 @@ module txs_scan_matrix #(
   input  logic                   reset,
   input  logic                   scan_en,
   input  logic [DEPTH-1:0]       insert,
+  input  logic [DEPTH-1:0]       row,
   input  logic [DEPTH-1:0]       match,
   output logic [DEPTH*DEPTH-1:0] older,
   output logic [DEPTH*DEPTH-1:0] same
@@ -23,7 +24,7 @@ module txs_scan_matrix #(
     // a row changes only when its own entry or a higher one is inserted
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset | (|insert[DEPTH-1:i])),
+      .enable      (reset | row[i]),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );

@@ -41,6 +41,10 @@ module txs_window (
   logic         queue_empty;
   logic         queue_push;
   logic [7:0]   queue_head;
+  logic [8:0]   queue_second;
+  logic         queue_single;
+  logic         queue_head_load;
+  logic         head_clk;
 
   logic         refill_start;
   logic         refill_pending;
@@ -58,7 +62,8 @@ module txs_window (
   logic [63:0]  handle_read_data [2];
 
   logic         handle_pending;
-  logic         handle_bank;
+  logic [7:0]   handle_slot;
+  logic         slot_clk;
   logic         handle_clk;
 
   function automatic logic [1:0] first_of_4(input logic [3:0] bits);
@@ -100,7 +105,7 @@ module txs_window (
     logic [15:0] given;
 
     assign take = spare_load && any_free && first_group == g;
-    assign give = issue_handle_read && issue_handle_slot[7:4] == g;
+    assign give = handle_pending && handle_slot[7:4] == g;
 
     txs_clock_gate u_gate (
       .clk         (clk),
@@ -111,7 +116,7 @@ module txs_window (
 
     for (genvar i = 0; i < 16; i++) begin : g_bit
       assign taken[i] = take && group_first[g] == i;
-      assign given[i] = give && issue_handle_slot[3:0] == i;
+      assign given[i] = give && handle_slot[3:0] == i;
     end
 
     always_ff @(posedge map_clk) begin
@@ -154,7 +159,6 @@ module txs_window (
 
   // arrival-order queue of slots not yet in the scan set
   // It has a place for every slot, so it never fills before the free list runs out.
-  assign queue_head = slot_queue[queue_read[7:0]];
   assign direct = allocate && queue_empty && refill_count == 2'd0 && !refill_pending && scan_insert_ready;
   assign queue_push = allocate && !direct;
 
@@ -176,7 +180,7 @@ module txs_window (
     assign slot_queue[i] = slot;
   end
 
-  // the empty flag is kept in a register to keep the pointer compare off the insert path
+  // The empty flag is registered to keep the pointer compare off the insert path.
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= 9'd0;
@@ -187,6 +191,24 @@ module txs_window (
       queue_read <= queue_read + {8'd0, refill_start};
       queue_empty <= queue_write + {8'd0, queue_push} == queue_read + {8'd0, refill_start};
     end
+  end
+
+  // queue head
+  // The oldest slot is held in its own register, so the refill read address does not pass the queue's read mux.
+  // A slot pushed into an empty queue, or behind the last one while it leaves, goes straight into it.
+  assign queue_second = queue_read + 9'd1;
+  assign queue_single = queue_write == queue_second;
+  assign queue_head_load = refill_start || (queue_push && queue_empty);
+
+  txs_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (queue_head_load || reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    queue_head <= queue_empty || queue_single ? spare_slot : slot_queue[queue_second[7:0]];
   end
 
   // scan-set refill
@@ -250,7 +272,8 @@ module txs_window (
   assign window_insert_slot = refill_valid ? refill_slot[refill_read] : spare_slot;
 
   // window macros
-  // The head macro is written only for a descriptor that waits in the queue; a direct insert never reads it back.
+  // The head macro is written only for a descriptor that waits in the queue, because a direct insert never reads
+  // it back.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     txs_sram_2p_128x64 u_head (
       .clk           (clk),
@@ -276,6 +299,8 @@ module txs_window (
   end
 
   // handle read register
+  // The slot of a handle read returns to the free list one edge after the read, to keep the member read of the
+  // scan set off the free-list update.
   always_ff @(posedge clk) begin
     if (reset) begin
       handle_pending <= 1'b0;
@@ -284,8 +309,15 @@ module txs_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    handle_bank <= issue_handle_slot[7];
+  txs_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (issue_handle_read || reset),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    handle_slot <= issue_handle_slot;
   end
 
   txs_clock_gate u_handle_gate (
@@ -296,7 +328,7 @@ module txs_window (
   );
 
   always_ff @(posedge handle_clk) begin
-    window_handle_data <= handle_read_data[handle_bank];
+    window_handle_data <= handle_read_data[handle_slot[7]];
   end
 
   assign window_idle = queue_empty && refill_count == 2'd0 && !refill_pending;

@@ -205,6 +205,7 @@ module txs_tb;
   bit fill_presenting = 0;
   bit fill_injected = 0;
   int fill_refused = 0;
+  int fill_wait_edges = 0;
   int fill_current_qpn = -1;
   int fill_hold_qpn = -1;
   int fill_release_edge = -1;
@@ -804,6 +805,7 @@ module txs_tb;
     // ctx_fill_ready may fall for a few cycles when the fill buffer is full
     if (all_up && ctx_fill_valid && !ctx_fill_ready) begin
       fill_refused++;
+      fill_wait_edges++;
       if (fill_refused == 16)
         fail("fill beat not accepted within 16 cycles");
     end else begin
@@ -1243,6 +1245,23 @@ module txs_tb;
     wait_quiet();
   endtask
 
+  // with every pin returned, each line left in the cache flushes as WRITTEN and writes back its context
+  task automatic flush_lines();
+    int lines[$];
+    foreach (resident[qpn])
+      if (resident[qpn])
+        lines.push_back(qpn);
+    if (lines.size() > 256)
+      return;
+    phase = "drain: flush of every line";
+    foreach (lines[i])
+      send_flush(lines[i]);
+    wait_quiet();
+    foreach (set_count[set])
+      if (set_count[set] != 0)
+        fail($sformatf("set %02h still holds %0d lines after every line was flushed", set, set_count[set]));
+  endtask
+
   task automatic end_test();
     generate_on = 0;
     set_readies(RDY_HIGH);
@@ -1257,6 +1276,7 @@ module txs_tb;
         fail($sformatf("qpn %06h still holds %0d pins at the end", qpn, pins_out[qpn]));
     if (wb_data_queue.size() != 0)
       fail($sformatf("%0d writeback beats without a request", wb_data_queue.size()));
+    flush_lines();
     $display("txs_tb: test=%s edges=%0d descriptors=%0d batches=%0d fills=%0d writebacks=%0d errors=%0d",
              test_name, edge_count, issued_descriptors, issued_batches, fill_requests, wb_requests, errors);
     end_run();
@@ -1654,6 +1674,63 @@ module txs_tb;
     wait_issued();
   endtask
 
+  // e again, with way 1's port taken by fill writes and issue reads of other lines, so that A's final state is
+  // still in the write-back table when E's allocation needs the victim. E1 waits blocked until A's release.
+  task automatic scenario_evict_behind_fills();
+    int newcomers[8];
+    logic [127:0] a1;
+    logic [127:0] a2;
+    logic [127:0] e1;
+    int base;
+    int cycles;
+    int trial;
+    trial = 0;
+    for (int offset = -3; offset <= 1; offset += 2) begin
+      for (int k = 2; k <= 5; k += 3) begin
+        phase = $sformatf("fills: scenario e behind fills, fills from edge %0d, E1 at edge %0d", offset, k);
+        configure_memory(2, 2, 0, 0, 0);
+        clear_set(8'h05);
+        pin_lines(CONN_B, CONN_C, CONN_D);
+        warm(CONN_A);
+        expect_way(CONN_A, 1, "A");
+        for (int i = 0; i < 8; i++)
+          newcomers[i] = connection(8'h10 + 8 * trial + i, 32'h9 + 4 * i);
+        trial++;
+        fill_hold_qpn = newcomers[0];
+        fill_release_edge = -1;
+        foreach (newcomers[i])
+          send(make_desc(newcomers[i], 32'd1024));
+        cycles = 0;
+        while (!(resident.exists(newcomers[7]) && resident[newcomers[7]]) && cycles < 200) begin
+          tick();
+          cycles++;
+        end
+        tick(4);
+        a1 = make_desc(CONN_A, 32'd1024);
+        e1 = make_desc(CONN_E, 32'd1024);
+        base = edge_count + 2;
+        fill_release_edge = base + offset;
+        send_at(a1, base);
+        send_at(e1, base + k);
+        wait_quiet();
+        fill_hold_qpn = -1;
+        check_accepted(a1, base, "A1");
+        foreach (newcomers[i])
+          expect_way(newcomers[i], 1, "new connection");
+        if (!last_wb.exists(CONN_A))
+          fail("scenario e: A was not written back");
+        else if (was_issued(a1) && last_wb[CONN_A] != ctx_advance(issue_ctx[handle_of(a1)], 32'd1024, 10))
+          fail("scenario e: writeback of A does not carry A1's context advanced by one");
+        a2 = make_desc(CONN_A, 32'd1024);
+        send(a2);
+        wait_quiet();
+        check_follows(a2, a1, "scenario e: A2");
+      end
+    end
+    release_hold.delete();
+    wait_quiet();
+  endtask
+
   // f and g: fill completion of Y against release and pin writes of X in the same tag macro
   task automatic scenario_fill_against_writes();
     int x;
@@ -1973,6 +2050,49 @@ module txs_tb;
     scenario_zero_length();
   endtask
 
+  // fills into way 1 while a stream of batches keeps way 1's hot-state macro busy with issue reads, so the fill
+  // buffer fills up and ctx_fill_ready falls
+  task automatic fills_behind_reads();
+    int streams[5];
+    int newcomers[8];
+    int waits;
+    int cycles;
+    phase = "fills: fill buffer full, setup";
+    configure_memory(2, 2, 4, 8, 0);
+    for (int i = 0; i < 5; i++) begin
+      streams[i] = connection(8'hD0 + i, 32'h1 + 4 * i);
+      warm(streams[i]);
+      expect_way(streams[i], 1, "stream connection");
+    end
+    for (int round = 0; round < 3; round++) begin
+      phase = $sformatf("fills: fill buffer full, round %0d", round);
+      for (int i = 0; i < 8; i++)
+        newcomers[i] = connection(8'hE0 + 8 * round + i, 32'h5 + 4 * i);
+      waits = fill_wait_edges;
+      // the fills are held until every request has left, then return on consecutive edges
+      fill_hold_qpn = newcomers[0];
+      fill_release_edge = -1;
+      for (int i = 0; i < 8; i++)
+        send(make_desc(newcomers[i], 32'd1024));
+      for (int i = 0; i < 40 + 4 * round; i++)
+        send(make_desc(streams[i % 5], 32'd1024));
+      cycles = 0;
+      while (!(resident.exists(newcomers[7]) && resident[newcomers[7]]) && cycles < 200) begin
+        tick();
+        cycles++;
+      end
+      tick(2 * round);
+      fill_release_edge = edge_count + 1;
+      wait_quiet();
+      fill_hold_qpn = -1;
+      for (int i = 0; i < 8; i++)
+        expect_way(newcomers[i], 1, "new connection");
+      $display("fills: fill buffer full, round %0d: fill beats waited %0d cycles", round, fill_wait_edges - waits);
+      if (fill_wait_edges == waits)
+        fail("scenario setup: ctx_fill_ready never fell while fills waited for issue reads");
+    end
+  endtask
+
   // fills into sets whose victims hold other connections, and evictions that race with waiting descriptors
   task automatic test_fills();
     int latencies[3];
@@ -2051,6 +2171,71 @@ module txs_tb;
     scenario_evict_before_pin();
     scenario_waiting_evicted();
     scenario_evict_from_table();
+    scenario_evict_behind_fills();
+    fills_behind_reads();
+  endtask
+
+  // releases of one line that meet in the tag queue behind the pin operations of other connections
+  task automatic releases_merged();
+    int x;
+    int way;
+    release_t returned;
+    configure_memory(2, 10, 2, 8, 0);
+    x = connection(8'h72, 32'h444);
+    pool_sets(8'h74, 4, 1, 32'h500);
+    phase = "pins: merged releases, setup";
+    warm(x);
+    foreach (generate_pool[i])
+      warm(generate_pool[i]);
+    generate_runs = '{1, 2};
+    generate_gap_percent = 0;
+    generate_config_permille = 0;
+    for (int round = 0; round < 6; round++) begin
+      phase = round < 4 ? "pins: merged releases" : "pins: merged over-count releases";
+      hold(x);
+      for (int i = 0; i < 8; i++)
+        send(make_desc(x, random_length()), 14);
+      wait_for_qpn(x);
+      tick(10);
+      for (int i = release_queue.size() - 1; i >= 0; i--)
+        if (release_queue[i].qpn == x)
+          release_queue.delete(i);
+      generate_on = 1;
+      tick(30);
+      way = line_way[x];
+      if (round < 4) begin
+        returned.kind = REL_NORMAL;
+        for (int i = 0; i < pins_out[x]; i++) begin
+          returned.data = {6'd1, 2'(way), 24'(x)};
+          release_inject_queue.push_back(returned);
+        end
+      end else begin
+        returned.kind = REL_OVER;
+        returned.data = {6'(pins_out[x] + 1), 2'(way), 24'(x)};
+        release_inject_queue.push_back(returned);
+        returned.data = {6'd2, 2'(way), 24'(x)};
+        release_inject_queue.push_back(returned);
+        returned.kind = REL_ZERO;
+        returned.data = {6'd0, 2'(way), 24'(x)};
+        release_inject_queue.push_back(returned);
+        returned.kind = REL_OVER;
+        returned.data = {6'd1, 2'(way), 24'(x)};
+        release_inject_queue.push_back(returned);
+        returned.kind = REL_ZERO;
+        returned.data = {6'd0, 2'(way), 24'(x)};
+        release_inject_queue.push_back(returned);
+        returned.data = {6'd0, 2'(way), 24'(x)};
+        release_inject_queue.push_back(returned);
+      end
+      tick(40);
+      generate_on = 0;
+      unhold(x);
+      wait_quiet();
+      send_config(OP_READ, REG_REL_OVERCOUNT, 32'd0);
+      wait_issued();
+    end
+    // a line whose pins were all returned is written back, not reported pinned
+    send_flush(x);
   endtask
 
   // pin limit, full sets, release errors and unexpected fills
@@ -2089,6 +2274,15 @@ module txs_tb;
     for (int i = 0; i < 8; i++)
       send(make_desc(a, random_length()), pick(0, 6));
     wait_quiet();
+
+    // the allocation's pin is the only one allowed, so the batch behind the first must wait for a release
+    phase = "pins: PIN_LIMIT 1, burst into a miss";
+    for (int round = 0; round < 3; round++) begin
+      newcomer = connection(8'h56 + round, 32'h321);
+      for (int i = 0; i < 10 + 4 * round; i++)
+        send(make_desc(newcomer, random_length()));
+      wait_quiet();
+    end
     send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
     send_config(OP_READ, REG_PIN_LIMIT, 32'd0);
     wait_issued();
@@ -2176,6 +2370,8 @@ module txs_tb;
     send_config(OP_READ, REG_REL_UNKNOWN, 32'd0);
     send_config(OP_READ, REG_REL_OVERCOUNT, 32'd0);
     wait_issued();
+
+    releases_merged();
 
     phase = "pins: unexpected fills";
     configure_memory(2, 10, 2, 8, 0);
@@ -2440,6 +2636,7 @@ module txs_tb;
 
   // single-cycle pulses on every incoming ready
   task automatic test_backpressure();
+    int limit;
     phase = "backpressure: pulses";
     configure_memory(0, 10, 0, 10, 30);
     pool_sets(8'h30, 4, 6, 32'h300);
@@ -2463,6 +2660,36 @@ module txs_tb;
       tick(300);
     end
     generate_on = 0;
+
+    // a few connections fill the window and the scan set, so batches leave entries behind that wait for pin results
+    for (int round = 0; round < 2; round++) begin
+      phase = $sformatf("backpressure: deep connections, round %0d", round);
+      generate_on = 0;
+      set_readies(RDY_HIGH);
+      wait_quiet();
+      send_config(OP_WRITE, REG_PIN_LIMIT, 32'(3 + round));
+      wait_issued();
+      configure_memory(0, 10, 10, 40, 0);
+      pool_sets(8'h31 + round, 2, 2, 32'h380);
+      generate_runs = '{12, 20, 30};
+      generate_gap_percent = 0;
+      generate_config_permille = 0;
+      ready_mode[PORT_ISS] = RDY_LOW;
+      generate_on = 1;
+      limit = 0;
+      while (desc_ready_low_run < 20 && limit < 2000) begin
+        tick();
+        limit++;
+      end
+      if (desc_ready_low_run < 20)
+        fail("scenario setup: the window never filled");
+      set_readies(round == 0 ? RDY_PULSES : RDY_RANDOM, 70);
+      tick(500);
+    end
+    generate_on = 0;
+    set_readies(RDY_HIGH);
+    wait_quiet();
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
   endtask
 
   // main
