@@ -56,10 +56,12 @@ power-sources:
 	ODB_FILE=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/txs/bumps.tcl
 
 # continuous integration
-ci: ci-signoff ci-flow
+ci: ci-model ci-signoff ci-flow
+
+ci-model: model-python
 
 ci-signoff:
-	signoff run signoff/txs.toml --only lock,design,bench
+	signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_VARIANT=ci flow-gates early flow-check

@@ -1,0 +1,76 @@
+# Nantes-TXS
+
+Nantes-TXS is the transmit descriptor scheduler with connection-context cache of a 400 Gb/s RDMA NIC. It takes
+128-bit descriptor summaries from the work-queue fetch engine, holds 256 of them in SRAM, groups descriptors of one
+connection into batches of up to eight, pins each batch's connection context in a 4-way cache of 1,024 contexts, and
+sends one 256-bit descriptor-plus-context beat per cycle to the packet builder. It is one flat block in ASAP7 with twelve
+SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+![placed layout](runs/place_02_layout.png)
+
+The design is **not signed off**. The RTL, bench and models are complete and the flow runs through detailed placement;
+clock tree, routing and the full sign-off run are not done yet. See "Closed and open" below.
+
+## Targets and results
+
+Figures from commit `COMMIT`; each names the run that made it.
+
+| target | requirement | measured | run |
+| --- | --- | --- | --- |
+| core clock | 937.5 MHz (1066.6 ps) at SS | placed WNS -148.8 ps | `runs/place_02_first_synthesis.rst` |
+| sustained issue rate | 1,000 descriptors per 1,000 cycles | 985 | bench `test=workload` |
+| average batch | 2.00 or more | 2.24 | bench `test=workload` |
+| arrival to issue on a hit | at most 8 edges | 7 | bench `test=latency` |
+| cells | about 50,000 | 93,378 (84,727 without buffers and ties) | `place_02` |
+| SLVT share | at most 25% of cells | 17.8% after synthesis | `place_02` |
+| utilization | 56% at the start | 54% at floorplan, 56.3% placed | `place_02` |
+| outline | about 1.6:1 | core 259.2 x 159.84 um (1.62:1) | `place_02` |
+| routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
+| static IR drop | within 3% per rail | not run | |
+| ECO revision | context pins north, tighter budgets | not started | |
+
+## Closed and open
+
+Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), the
+two Murphi models and the Python reference model, the RTL of every unit, the top-level bench (eleven runs passing,
+`signoff run --only design,bench` PASS), constraints for both modes, and the flow through placement with its gates and
+floorplan check.
+
+Open: placed timing (WNS -148.8 ps against about -53 ps for this stage), the sustained rate (985 of 1,000), the cell
+count (nearly twice the plan), clock tree, routing, GDS, the full sign-off run, coverage and mutants in CI, and the ECO
+revision. Open items stand in `signoff/pending`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator 5,
+Icarus Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian) for `make model`. `.ci/run` installs what the image
+lacks.
+
+## Use
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command: sign-off lock, design and bench checks, then synthesis and placement with the flow gates, `signoff run --early` and the floorplan check |
+| `make bench` | the bench runs in Verilator, a few seconds each |
+| `make model` | both Murphi models, and each rule they forced switched back to show its counterexample (outside CI, about 5 minutes) |
+| `make model-python` | the reference model's tests |
+| `make place` | synthesis, floorplan, scan swap, power grid, placement and chain stitching |
+| `make flow-images` | the layout, density and congestion pictures of the placement |
+
+Build outputs go to `build/`.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; `txs.sv` is the top |
+| `sim/` | simulation models of the two SRAM macros and of the clock-gate cell |
+| `tb/` | the self-checking top-level bench |
+| `model/` | Python reference model and its tests; Murphi models in `model/murphi/` |
+| `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
+| `flow/txs/` | flow configuration and hook scripts |
+| `scripts/` | flow gates and the floorplan and scan check |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface, integration notes, review table, model checking |
+| `runs/` | run table, run records, pictures |
