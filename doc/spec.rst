@@ -15,7 +15,7 @@ item                             value             derivation
 clock period                     1066.6 ps         937.56 MHz, no slower than the required 937.5 MHz
 setup budget for logic           about 880 ps      period less 30 ps uncertainty, about 60 ps register overhead, 5% OCV
 window                           256 descriptors   two banks of 128 words, a head macro and a handle macro each
-scan set (``SCAN_DEPTH``)        64 entries        planned size; 48 to 96 accepted in steps of 8
+scan set (``SCAN_DEPTH``)        48 entries        nearest to 50,000 cells of 48 to 96 in steps of 8
 context cache                    4 ways x 256 sets 1,024 contexts; set ``qpn[7:0]``, tag ``qpn[23:8]``
 tag word                         64 bits           two sets of 32 bits each, written under the bit mask
 hot-state word                   128 bits          one context per set and way

@@ -1,5 +1,5 @@
 module txs #(
-  parameter int SCAN_DEPTH = 64
+  parameter int SCAN_DEPTH = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
