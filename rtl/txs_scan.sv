@@ -67,9 +67,6 @@ module txs_scan #(
   localparam int DEPTH = SCAN_DEPTH;
   localparam int INDEX_WIDTH = $clog2(SCAN_DEPTH);
 
-  localparam logic [2:0] STATE_NEED = 3'd0;
-  localparam logic [2:0] STATE_LOOK = 3'd1;
-
   localparam logic [1:0] PIN_OK = 2'd0;
   localparam logic [1:0] PIN_LIMIT = 2'd2;
 
@@ -86,8 +83,8 @@ module txs_scan #(
   logic [DEPTH-1:0]      entry_match;
   logic [DEPTH-1:0]      entry_eligible;
   logic [DEPTH-1:0]      entry_need;
+  logic [DEPTH-1:0]      entry_waiting;
   logic [DEPTH-1:0]      entry_joined;
-  logic [DEPTH-1:0]      entry_taken_tail;
   logic [DEPTH-1:0]      entry_read;
   logic [DEPTH-1:0]      entry_mark;
   logic [DEPTH-1:0]      entry_insert;
@@ -98,44 +95,72 @@ module txs_scan #(
   logic [31:0]           entry_length [DEPTH];
   logic [7:0]            entry_slot [DEPTH];
   logic [1:0]            entry_way [DEPTH];
+  logic [2:0]            entry_younger [DEPTH];
+  logic [2:0]            entry_state [DEPTH];
+  logic [DEPTH-1:0]      entry_at_limit;
+  logic [DEPTH-1:0]      entry_hold;
+  logic [1:0]            entry_conn_batch [DEPTH];
+  logic [DEPTH-1:0]      entry_conn_batch_valid;
+  logic [1:0]            entry_lookup_id [DEPTH];
+  logic [DEPTH-1:0]      entry_lookup_due;
+  logic [DEPTH-1:0]      entry_tail_open;
   logic [INDEX_WIDTH-1:0] entry_rank [DEPTH];
-  logic [2:0]            entry_state_after [DEPTH];
-  logic [1:0]            entry_way_after [DEPTH];
-  logic [DEPTH-1:0]      entry_at_limit_after;
-  logic [DEPTH-1:0]      entry_prepinned_after;
-  logic [DEPTH-1:0]      entry_hold_after;
-  logic [1:0]            entry_conn_batch_after [DEPTH];
-  logic [DEPTH-1:0]      entry_conn_batch_valid_after;
-  logic [1:0]            entry_lookup_id_after [DEPTH];
-  logic [DEPTH-1:0]      entry_tail_open_after;
-  logic [INDEX_WIDTH-1:0] entry_rank_after [DEPTH];
 
   // insert target, one free entry chosen a cycle ahead
   logic [DEPTH-1:0] target_q;
   logic [DEPTH-1:0] target_above_q;
   logic             ready_q;
   logic             insert_fire;
-  logic [DEPTH-1:0] free_early;
-  logic [DEPTH-1:0] free_at_or_below;
   logic [DEPTH-1:0] target_next;
   logic [DEPTH-1:0] target_above_next;
 
   assign insert_fire = window_insert_valid & ready_q;
   assign entry_insert = target_q & {DEPTH{insert_fire}};
 
-  // The entry freed by this cycle's member read is taken only when no other entry is free, so that the late
-  // member read stays out of the priority search.
-  assign free_early = ~entry_valid & ~entry_insert;
+  // Two candidates come from registered state, the lowest free entry and the lowest besides the current
+  // target, so that neither the insert nor the late member read enters the priority search. The entry freed
+  // by this cycle's read is taken only when no other entry is free, and then every matrix row is enabled.
+  logic [DEPTH-1:0] free_all;
+  logic [DEPTH-1:0] free_other;
+  logic [DEPTH-1:0] all_at_or_below;
+  logic [DEPTH-1:0] other_at_or_below;
+  logic [DEPTH-1:0] lowest_all;
+  logic [DEPTH-1:0] lowest_other;
+  logic [DEPTH-1:0] lowest_all_above;
+  logic [DEPTH-1:0] lowest_other_above;
+  logic             any_all;
+  logic             any_other;
+
+  assign free_all = ~entry_valid;
+  assign free_other = ~entry_valid & ~target_q;
 
   always_comb begin
-    free_at_or_below = free_early;
+    all_at_or_below = free_all;
+    other_at_or_below = free_other;
     for (int step = 1; step < DEPTH; step = step * 2) begin
-      free_at_or_below = free_at_or_below | (free_at_or_below << step);
+      all_at_or_below = all_at_or_below | (all_at_or_below << step);
+      other_at_or_below = other_at_or_below | (other_at_or_below << step);
     end
-    target_next = free_at_or_below[DEPTH-1] ? free_early & ~(free_at_or_below << 1) : entry_read;
-    target_above_next = target_next;
+    lowest_all = free_all & ~(all_at_or_below << 1);
+    lowest_other = free_other & ~(other_at_or_below << 1);
+    lowest_all_above = lowest_all;
+    lowest_other_above = lowest_other;
     for (int step = 1; step < DEPTH; step = step * 2) begin
-      target_above_next = target_above_next | (target_above_next >> step);
+      lowest_all_above = lowest_all_above | (lowest_all_above >> step);
+      lowest_other_above = lowest_other_above | (lowest_other_above >> step);
+    end
+  end
+
+  assign any_all = all_at_or_below[DEPTH-1];
+  assign any_other = other_at_or_below[DEPTH-1];
+
+  always_comb begin
+    if (insert_fire ? any_other : any_all) begin
+      target_next = insert_fire ? lowest_other : lowest_all;
+      target_above_next = insert_fire ? lowest_other_above : lowest_all_above;
+    end else begin
+      target_next = entry_read;
+      target_above_next = '1;
     end
   end
 
@@ -147,7 +172,7 @@ module txs_scan #(
     end else begin
       target_q <= target_next;
       target_above_q <= target_above_next;
-      ready_q <= free_at_or_below[DEPTH-1] | (|entry_read);
+      ready_q <= (insert_fire ? any_other : any_all) | issue_member_read;
     end
   end
 
@@ -213,26 +238,25 @@ module txs_scan #(
   logic [23:0]           leader_qpn;
   logic [1:0]            leader_way;
   logic                  leader_prepinned;
-  logic [INDEX_WIDTH-1:0] tail_rank;
+  logic [2:0]            leader_younger;
   logic [3:0]            leader_count;
 
   always_comb begin
     leader_qpn = '0;
     leader_way = '0;
-    tail_rank = '0;
+    leader_younger = '0;
     for (int i = 0; i < DEPTH; i++) begin
       leader_qpn |= entry_qpn[i] & {24{leader_q[i]}};
       leader_way |= entry_way[i] & {2{leader_q[i]}};
-      tail_rank |= entry_rank[i] & {INDEX_WIDTH{entry_taken_tail[i]}};
+      leader_younger |= entry_younger[i] & {3{leader_q[i]}};
     end
   end
 
-  // the batch takes the connection's entries up to the tail, at most eight
+  // the batch takes the leader and its younger entries, at most eight
   assign leader_prepinned = |(leader_q & entry_prepinned);
-  assign leader_count = (tail_rank > INDEX_WIDTH'(6)) ? 4'd8 : 4'(tail_rank) + 4'd1;
+  assign leader_count = {1'b0, leader_younger} + 4'd1;
 
   // lookup scheduler: last cycle's oldest candidate first, else the inserted entry of a new connection
-  logic        candidate_valid_q;
   logic [23:0] candidate_qpn;
   logic        has_match;
   logic        insert_lookup;
@@ -246,16 +270,24 @@ module txs_scan #(
     end
   end
 
+  // A candidate is sent only while its connection still waits. A pin result that cancels a batch at the edge
+  // gives the connection a new rank 0 entry, which the exclusion of last cycle's candidate misses.
+  logic candidate_ok;
+
+  assign candidate_ok = |(candidate_q & entry_waiting);
   assign has_match = |entry_match;
   assign insert_lookup = insert_fire & ~has_match;
-  assign lookup_sent = tags_lookup_ready & candidate_valid_q;
-  assign insert_lookup_sent = tags_lookup_ready & ~candidate_valid_q & insert_lookup;
-  assign scan_lookup_valid = tags_lookup_ready & (candidate_valid_q | insert_lookup);
-  assign scan_lookup_qpn = candidate_valid_q ? candidate_qpn : window_insert_qpn;
+  assign lookup_sent = tags_lookup_ready & candidate_ok;
+  assign insert_lookup_sent = tags_lookup_ready & ~candidate_ok & insert_lookup;
+  assign scan_lookup_valid = tags_lookup_ready & (candidate_ok | insert_lookup);
+  assign scan_lookup_qpn = candidate_ok ? candidate_qpn : window_insert_qpn;
 
   // lookup numbers; results return one for each lookup, in order
   logic [1:0] lookup_sent_id_q;
   logic [1:0] lookup_result_id_q;
+  logic [1:0] lookup_next_id;
+
+  assign lookup_next_id = lookup_result_id_q + 2'(tags_lookup_event_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,8 +299,9 @@ module txs_scan #(
     end
   end
 
-  // state of the new entry's connection after this cycle's events
-  logic [2:0]            copy_state_any;
+  // The entry inserted last cycle copies its connection's registered state, which already holds that cycle's
+  // events, so that neither the insert compare nor the connection mark reaches the copy.
+  logic [DEPTH-1:0]      copy_match_q;
   logic [2:0]            copy_state;
   logic [1:0]            copy_way;
   logic                  copy_at_limit;
@@ -276,35 +309,42 @@ module txs_scan #(
   logic                  copy_hold;
   logic [1:0]            copy_conn_batch;
   logic                  copy_conn_batch_valid;
-  logic [1:0]            copy_lookup_id_any;
   logic [1:0]            copy_lookup_id;
+  logic                  copy_lookup_due;
+  logic                  copy_tail_found;
   logic [INDEX_WIDTH-1:0] copy_tail_rank;
-  logic                  copy_tail_open;
   logic [INDEX_WIDTH-1:0] copy_rank;
 
-  always_comb begin
-    copy_state_any = '0;
-    copy_way = '0;
-    copy_conn_batch = '0;
-    copy_lookup_id_any = '0;
-    copy_tail_rank = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      copy_state_any |= entry_state_after[i] & {3{entry_match[i]}};
-      copy_way |= entry_way_after[i] & {2{entry_match[i]}};
-      copy_conn_batch |= entry_conn_batch_after[i] & {2{entry_match[i]}};
-      copy_lookup_id_any |= entry_lookup_id_after[i] & {2{entry_match[i]}};
-      copy_tail_rank |= entry_rank_after[i] & {INDEX_WIDTH{entry_match[i] & entry_tail_open_after[i]}};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_match_q <= '0;
+    end else begin
+      copy_match_q <= entry_match & {DEPTH{insert_fire}};
     end
   end
 
-  assign copy_state = has_match ? copy_state_any : (insert_lookup_sent ? STATE_LOOK : STATE_NEED);
-  assign copy_lookup_id = has_match ? copy_lookup_id_any : lookup_sent_id_q;
-  assign copy_tail_open = |(entry_match & entry_tail_open_after);
-  assign copy_rank = copy_tail_open ? copy_tail_rank + INDEX_WIDTH'(1) : '0;
-  assign copy_at_limit = |(entry_match & entry_at_limit_after);
-  assign copy_prepinned = |(entry_match & entry_prepinned_after);
-  assign copy_hold = |(entry_match & entry_hold_after);
-  assign copy_conn_batch_valid = |(entry_match & entry_conn_batch_valid_after);
+  always_comb begin
+    copy_state = '0;
+    copy_way = '0;
+    copy_conn_batch = '0;
+    copy_lookup_id = '0;
+    copy_tail_rank = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      copy_state |= entry_state[i] & {3{copy_match_q[i]}};
+      copy_way |= entry_way[i] & {2{copy_match_q[i]}};
+      copy_conn_batch |= entry_conn_batch[i] & {2{copy_match_q[i]}};
+      copy_lookup_id |= entry_lookup_id[i] & {2{copy_match_q[i]}};
+      copy_tail_rank |= entry_rank[i] & {INDEX_WIDTH{copy_match_q[i] & entry_tail_open[i]}};
+    end
+  end
+
+  assign copy_at_limit = |(copy_match_q & entry_at_limit);
+  assign copy_prepinned = |(copy_match_q & entry_prepinned);
+  assign copy_hold = |(copy_match_q & entry_hold);
+  assign copy_conn_batch_valid = |(copy_match_q & entry_conn_batch_valid);
+  assign copy_lookup_due = |(copy_match_q & entry_lookup_due);
+  assign copy_tail_found = |(copy_match_q & entry_tail_open);
+  assign copy_rank = copy_tail_found ? copy_tail_rank + INDEX_WIDTH'(1) : '0;
 
   // member read, index 0 of the batch in formation comes from the leader
   logic read_forming;
@@ -333,6 +373,9 @@ module txs_scan #(
       .scan_en                (scan_en),
       .insert                 (entry_insert[i]),
       .insert_fire            (insert_fire),
+      .insert_copy            (has_match),
+      .insert_look            (insert_lookup_sent),
+      .insert_lookup_id       (lookup_sent_id_q),
       .insert_qpn             (window_insert_qpn),
       .insert_opcode          (window_insert_opcode),
       .insert_length          (window_insert_length),
@@ -345,9 +388,12 @@ module txs_scan #(
       .copy_conn_batch        (copy_conn_batch),
       .copy_conn_batch_valid  (copy_conn_batch_valid),
       .copy_lookup_id         (copy_lookup_id),
+      .copy_lookup_due        (copy_lookup_due),
+      .copy_tail_found        (copy_tail_found),
       .copy_rank              (copy_rank),
+      .copy_source            (copy_match_q[i]),
       .lookup_valid           (tags_lookup_event_valid),
-      .lookup_id              (lookup_result_id_q),
+      .lookup_next_id         (lookup_next_id),
       .lookup_kind            (tags_lookup_event_kind),
       .lookup_way             (tags_lookup_event_way),
       .lookup_at_limit        (tags_lookup_event_at_limit),
@@ -370,6 +416,8 @@ module txs_scan #(
       .pin_limit              (pin_limit),
       .pin_count              (pin_count),
       .mark                   (entry_mark[i]),
+      .leader                 (leader_q[i]),
+      .candidate              (candidate_q[i]),
       .form_valid             (form_valid_q),
       .form_batch             (form_batch_q),
       .form_prepinned         (leader_prepinned),
@@ -382,8 +430,8 @@ module txs_scan #(
       .insert_match           (entry_match[i]),
       .eligible               (entry_eligible[i]),
       .need                   (entry_need[i]),
+      .waiting                (entry_waiting[i]),
       .joined                 (entry_joined[i]),
-      .taken_tail             (entry_taken_tail[i]),
       .read_select            (entry_read[i]),
       .qpn                    (entry_qpn[i]),
       .opcode                 (entry_opcode[i]),
@@ -391,17 +439,16 @@ module txs_scan #(
       .slot                   (entry_slot[i]),
       .way                    (entry_way[i]),
       .prepinned              (entry_prepinned[i]),
-      .rank                   (entry_rank[i]),
-      .state_after            (entry_state_after[i]),
-      .way_after              (entry_way_after[i]),
-      .at_limit_after         (entry_at_limit_after[i]),
-      .prepinned_after        (entry_prepinned_after[i]),
-      .hold_after             (entry_hold_after[i]),
-      .conn_batch_after       (entry_conn_batch_after[i]),
-      .conn_batch_valid_after (entry_conn_batch_valid_after[i]),
-      .lookup_id_after        (entry_lookup_id_after[i]),
-      .tail_open_after        (entry_tail_open_after[i]),
-      .rank_after             (entry_rank_after[i])
+      .younger                (entry_younger[i]),
+      .state                  (entry_state[i]),
+      .at_limit               (entry_at_limit[i]),
+      .hold                   (entry_hold[i]),
+      .conn_batch             (entry_conn_batch[i]),
+      .conn_batch_valid       (entry_conn_batch_valid[i]),
+      .lookup_id              (entry_lookup_id[i]),
+      .lookup_due             (entry_lookup_due[i]),
+      .tail_open              (entry_tail_open[i]),
+      .rank                   (entry_rank[i])
     );
   end
 
@@ -450,12 +497,10 @@ module txs_scan #(
       leader_q <= '0;
       form_valid_q <= 1'b0;
       candidate_q <= '0;
-      candidate_valid_q <= 1'b0;
     end else begin
       leader_q <= leader_next;
       form_valid_q <= select_fire;
       candidate_q <= candidate_next;
-      candidate_valid_q <= |entry_need;
     end
   end
 

@@ -21,8 +21,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan; the core edges lie on both the row and the M4 track grid (2.16 um), so macros flush with them keep their pins on track
-export DIE_AREA = 0 0 263.52 164.16
-export CORE_AREA = 2.16 2.16 261.36 162.0
+export DIE_AREA = 0 0 241.92 151.2
+export CORE_AREA = 2.16 2.16 239.76 149.04
 export FOOTPRINT_TCL = $(TXS_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TXS_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TXS_FLOW)/floorplan.tcl

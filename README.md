@@ -17,13 +17,13 @@ Figures from commit `COMMIT`; each names the run that made it.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock | 937.5 MHz (1066.6 ps) at SS | placed WNS -148.8 ps | `runs/place_02_first_synthesis.rst` |
-| sustained issue rate | 1,000 descriptors per 1,000 cycles | 985 | bench `test=workload` |
-| average batch | 2.00 or more | 2.24 | bench `test=workload` |
+| core clock | 937.5 MHz (1066.6 ps) at SS | placed WNS -205.1 ps, TNS -173.8 ns | `runs/place_03_second_synthesis.rst` |
+| sustained issue rate | 1,000 descriptors per 1,000 cycles | 974 | bench `test=workload` |
+| average batch | 2.00 or more | 2.23 | bench `test=workload` |
 | arrival to issue on a hit | at most 8 edges | 7 | bench `test=latency` |
-| cells | about 50,000 | 93,378 (84,727 without buffers and ties) | `place_02` |
-| SLVT share | at most 25% of cells | 17.8% after synthesis | `place_02` |
-| utilization | 56% at the start | 54% at floorplan, 56.3% placed | `place_02` |
+| cells | about 50,000 | 75,822 (69,495 without buffers and ties) at `SCAN_DEPTH` 48 | `runs/synth_04_scan_depth.rst` |
+| SLVT share | at most 25% of cells | 17.8% after synthesis (at depth 64) | `place_02` |
+| utilization | 56% at the start | 54% at floorplan, 56.0% placed (at depth 64) | `place_03` |
 | outline | about 1.6:1 | core 259.2 x 159.84 um (1.62:1) | `place_02` |
 | routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
 | static IR drop | within 3% per rail | not run | |
@@ -33,12 +33,13 @@ Figures from commit `COMMIT`; each names the run that made it.
 
 Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), the
 two Murphi models and the Python reference model, the RTL of every unit, the top-level bench (eleven runs passing,
-`signoff run --only design,bench` PASS), constraints for both modes, and the flow through placement with its gates and
+`signoff run --only lock,design,bench,coverage,mutants` PASS with 99.6% of lines, 99.0% of branches and mutants 29 of 30
+and 16 of 20, in a clean clone of commit cc91517), constraints for both modes, and the flow through placement with its gates and
 floorplan check.
 
-Open: placed timing (WNS -148.8 ps against about -53 ps for this stage), the sustained rate (985 of 1,000), the cell
-count (nearly twice the plan), clock tree, routing, GDS, the full sign-off run, coverage and mutants in CI, and the ECO
-revision. Open items stand in `signoff/pending`.
+Open: placed timing (WNS -205.1 ps against about -53 ps for this stage), the sustained rate (974 of 1,000), the cell
+count (1.4 times the plan at `SCAN_DEPTH` 48), clock tree, routing, GDS, the full sign-off run and `make signoff`, and
+the ECO revision. Open items stand in `signoff/pending`.
 
 ## Tools
 
