@@ -258,19 +258,20 @@ begins with the unit that drives it. The rules below hold for every group.
 Floorplan
 ---------
 
-The outline was set from the first synthesis with scan (run ``place_02`` in ``runs/``): 13,240 um2 of cells before scan,
-1,380 um2 added by the scan flops and 7,865 um2 of macros. At 56% starting utilization with taps this gives a core of
-259.2 um by 159.84 um (1.62:1) inside a die of 263.52 um by 164.16 um. The core edges lie on a 2.16 um grid, a multiple
-of both the row height (0.27 um) and the M4 pitch (0.048 um), so that macro rows flush with the core edges keep their
-pins on the M4 tracks. The first estimate of the plan (7,300 um2 of cells, a core of 208 um by 130 um) was too small by a
-factor of 1.8, mostly because the scan set's matrices and comparators are larger than estimated.
+The outline was set from the synthesis of the 48-entry scan set (``SCAN_DEPTH`` is chosen in run ``synth_04`` of
+``runs/``): about 10,700 um2 of cells before scan, about 1,160 um2 added by the scan flops (0.073 um2 for each of 15,906
+flops) and 7,865 um2 of macros. At 56% starting utilization with taps this gives a core of 237.6 um by 146.88 um
+(1.62:1) inside a die of 241.92 um by 151.2 um. The core edges lie on a 2.16 um grid, a multiple of both the row height
+(0.27 um) and the M4 pitch (0.048 um), so that macro rows flush with the core edges keep their pins on the M4 tracks.
+The first estimate of the plan (7,300 um2 of cells, a core of 208 um by 130 um) was too small by a factor of about 1.5,
+mostly because the scan set's matrices and comparators are larger than estimated.
 
 =============================== ============================== =========================== ================================
 macros                          master                         size (um)                   place
 =============================== ============================== =========================== ================================
-hot state, ways 0 to 3          ``fakeram_256x128``            16.72 x 84.0                north edge, x = 148.4 to 243.4
-tags, ways 0 to 3               ``fakeregfile_128x64``         8.36 x 33.6                 north edge, x = 86.9 to 148.4
-window, banks 0 and 1           ``fakeregfile_128x64``         8.36 x 33.6                 south edge, x = 36.2 to 97.7
+hot state, ways 0 to 3          ``fakeram_256x128``            16.72 x 84.0                north edge, x = 126.8 to 221.8
+tags, ways 0 to 3               ``fakeregfile_128x64``         8.36 x 33.6                 north edge, x = 65.3 to 126.8
+window, banks 0 and 1           ``fakeregfile_128x64``         8.36 x 33.6                 south edge, x = 30.8 to 92.3
 =============================== ============================== =========================== ================================
 
 Every macro has its pins on its west edge on M4. In each row the macros stand in facing pairs, mirrored (MY) then

@@ -143,16 +143,4 @@ sources.VSS = [
   ["M9", 192.860, 137.660],
   ["M9", 192.860, 141.660],
   ["M9", 192.860, 145.660],
-  ["M9", 242.860, 33.660],
-  ["M9", 242.860, 37.660],
-  ["M9", 242.860, 41.660],
-  ["M9", 242.860, 45.660],
-  ["M9", 242.860, 83.660],
-  ["M9", 242.860, 87.660],
-  ["M9", 242.860, 91.660],
-  ["M9", 242.860, 95.660],
-  ["M9", 242.860, 133.660],
-  ["M9", 242.860, 137.660],
-  ["M9", 242.860, 141.660],
-  ["M9", 242.860, 145.660],
 ]

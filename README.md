@@ -24,7 +24,7 @@ Figures from commit `COMMIT`; each names the run that made it.
 | cells | about 50,000 | 75,822 (69,495 without buffers and ties) at `SCAN_DEPTH` 48 | `runs/synth_04_scan_depth.rst` |
 | SLVT share | at most 25% of cells | 17.8% after synthesis (at depth 64) | `place_02` |
 | utilization | 56% at the start | 54% at floorplan, 56.0% placed (at depth 64) | `place_03` |
-| outline | about 1.6:1 | core 259.2 x 159.84 um (1.62:1) | `place_02` |
+| outline | about 1.6:1 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um | `flow/txs/config.mk` |
 | routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
 | static IR drop | within 3% per rail | not run | |
 | ECO revision | context pins north, tighter budgets | not started | |
