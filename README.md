@@ -6,24 +6,24 @@ connection into batches of up to eight, pins each batch's connection context in 
 sends one 256-bit descriptor-plus-context beat per cycle to the packet builder. It is one flat block in ASAP7 with twelve
 SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![placed layout](runs/place_02_layout.png)
+![placed layout](runs/place_05_layout.png)
 
 The design is **not signed off**. The RTL, bench and models are complete and the flow runs through detailed placement;
 clock tree, routing and the full sign-off run are not done yet. See "Closed and open" below.
 
 ## Targets and results
 
-Figures from commit `COMMIT`; each names the run that made it.
+Figures from commit `af0f0b1` (bench, placement) and its clean-clone CI run; each names the run that made it.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock | 937.5 MHz (1066.6 ps) at SS | placed WNS -205.1 ps, TNS -173.8 ns | `runs/place_03_second_synthesis.rst` |
+| core clock | 937.5 MHz (1066.6 ps) at SS | placed WNS -22.2 ps, TNS -0.53 ns, hold +7.5 ps (ideal clock) | `runs/place_05_scan_depth_48.rst` |
 | sustained issue rate | 1,000 descriptors per 1,000 cycles | 974 | bench `test=workload` |
 | average batch | 2.00 or more | 2.23 | bench `test=workload` |
 | arrival to issue on a hit | at most 8 edges | 7 | bench `test=latency` |
-| cells | about 50,000 | 75,822 (69,495 without buffers and ties) at `SCAN_DEPTH` 48 | `runs/synth_04_scan_depth.rst` |
-| SLVT share | at most 25% of cells | 17.8% after synthesis (at depth 64) | `place_02` |
-| utilization | 56% at the start | 54% at floorplan, 56.0% placed (at depth 64) | `place_03` |
+| cells | about 50,000 | 76,407 (70,070 without buffers and ties) at `SCAN_DEPTH` 48 | `place_05` |
+| SLVT share | at most 25% of cells | 13.9% after synthesis | `place_05` |
+| utilization | 56% at the start | 58% after placement | `place_05` |
 | outline | about 1.6:1 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um | `flow/txs/config.mk` |
 | routing layers | signals M1 to M7, power M8 and M9 | set in the flow; not routed yet | |
 | static IR drop | within 3% per rail | not run | |
@@ -33,13 +33,24 @@ Figures from commit `COMMIT`; each names the run that made it.
 
 Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), the
 two Murphi models and the Python reference model, the RTL of every unit, the top-level bench (eleven runs passing,
-`signoff run --only lock,design,bench,coverage,mutants` PASS with 99.6% of lines, 99.0% of branches and mutants 29 of 30
-and 16 of 20, in a clean clone of commit cc91517), constraints for both modes, and the flow through placement with its gates and
-floorplan check.
+`signoff run --only lock,design,bench,coverage,mutants` PASS with 99.6% of lines, 99.1% of branches and mutants 28 of 30
+and 17 of 20, in a clean clone of the content of commit af0f0b1), constraints for both modes, and the flow through placement with its gates and
+floorplan check, with placed WNS at SS within 5% of the period (-22.2 ps).
 
-Open: placed timing (WNS -205.1 ps against about -53 ps for this stage), the sustained rate (974 of 1,000), the cell
-count (1.4 times the plan at `SCAN_DEPTH` 48), clock tree, routing, GDS, the full sign-off run and `make signoff`, and
-the ECO revision. Open items stand in `signoff/pending`.
+Open, each with its figure in `signoff/pending` where sign-off judges it:
+
+- The sustained rate: 974 descriptors per 1,000 cycles against 1,000 (985 at `SCAN_DEPTH` 64). The issue side finds no
+  eligible batch about one cycle in 40 while the ingress never stalls, so the lookahead does not yet hide the fill
+  round trip.
+- The cell count: 70,070 logic cells against about 50,000 planned, at the smallest accepted `SCAN_DEPTH`.
+- Clock tree, routing, GDS, IR drop, the full sign-off run and `make signoff`; the ECO revision.
+- CI takes about 28 minutes against the 20 aimed at, most of it in synthesis.
+- Mutants that survive, each beyond a short test from the ports: a zero-count release that rewrites its line
+  (`txs_ctx_tags`), a redundant enable term of a scan entry (`txs_scan_entry`), over-count pulses that drain late
+  (`txs_ctx_tags`), and a `SET_FREE` on every release that only adds lookups (`txs_ctx_tags`). The draw moves with
+  edits, so the set varies by run.
+- The placed timing at -22 ps is with an ideal clock; the remaining paths run from the ingress buffer through the
+  insert into the tag pipeline, and through the tag read-modify-write.
 
 ## Tools
 
