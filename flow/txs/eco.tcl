@@ -55,10 +55,73 @@ foreach inst [$block getInsts] {
 # callback on the first resized cell (r11c). A full global route first gives every net its guides again.
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30 -allow_congestion
+# the flow's own arguments, so that the guides are those under which its detailed routing converged
+if { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] } {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+} else {
+  global_route -congestion_iterations 30 -allow_congestion
+}
 global_route -start_incremental
 
-# setup first, then hold with the flow's margin over both modes' paths
+# Clock leaf buffers far from their registers: on r12b, 33 register clock pins stood over the 60 ps limit at TT
+# (66 to 100 ps at SS), on eight leaf nets whose BUFx12 lay 9 to 46 um from its registers' centre. Each leaf
+# buffer whose registers see more than ECO_CLOCK_SLEW_PS at the slow corner (default 50, against 60 at TT) is moved
+# to their centre and legalized there with the ECO's cells.
+set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] ? $::env(ECO_CLOCK_SLEW_PS) : 50.0}]
+set slow_leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]] } { continue }
+  set iterm [$inst findITerm CLK]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { continue }
+  set slew [get_property [sta::find_pin "[$inst getName]/CLK"] slew_max]
+  set net [$iterm getNet]
+  if { $slew > $clock_slew_limit && (![dict exists $slow_leaf_nets [$net getName]] ||
+                                      $slew > [dict get $slow_leaf_nets [$net getName]]) } {
+    dict set slow_leaf_nets [$net getName] $slew
+  }
+}
+set moved_clock_buffers [dict create]
+dict for {name slew} $slow_leaf_nets {
+  set net [$block findNet $name]
+  set driver NULL
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      continue
+    }
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $xs] } {
+    utl::info FLW 950 [format "clock net %s: %.1f ps at its registers, driver not a buffer, left" $name $slew]
+    continue
+  }
+  set box [$driver getBBox]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set distance [expr {(abs($cx - ([$box xMin] + [$box xMax]) / 2) + abs($cy - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+  if { $distance < 5.0 } {
+    utl::info FLW 951 [format "clock net %s: %.1f ps at its registers, buffer %.1f um from their centre, left" $name $slew $distance]
+    continue
+  }
+  $driver setLocation [expr {$cx - [[$driver getMaster] getWidth] / 2}] [expr {$cy - [[$driver getMaster] getHeight] / 2}]
+  $driver setPlacementStatus PLACED
+  dict set moved_clock_buffers [$driver getName] [list $cx $cy]
+  utl::info FLW 952 [format "clock net %s: %.1f ps at its registers, buffer %s moved %.1f um to their centre" \
+    $name $slew [$driver getName] $distance]
+}
+utl::info FLW 953 "[dict size $slow_leaf_nets] clock nets over [format %.0f $clock_slew_limit] ps, [dict size $moved_clock_buffers] leaf buffers moved"
+
+# slew and capacitance first: on r12b's extraction 731 pins at SS stood over the Liberty's 0.32 ns (scan-input pins
+# behind long chain links, and scan-enable pins), which the repair after global routing had not seen
+if { [catch { repair_design -verbose } message] } {
+  utl::warn FLW 948 "design repair stopped: $message"
+}
+
+# setup next, then hold with the flow's margin over both modes' paths
 # No buffer is removed: on r12x's clean route openroad crashed after 217 moves (-399.0 -> -248.4 ps), with and
 # without rebuffering, in the buffer-removal move (UnbufferMove, estimateSlewsAfterBufferRemoval, stitchTrees).
 # On r11c's unfinished routing the repair stopped after 60 moves on a net whose global route missed pins
@@ -75,6 +138,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } { continue }
+  if { [dict exists $moved_clock_buffers $name] } { continue }
   if { [$inst getPlacementStatus] ne "PLACED" } { continue }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -84,22 +148,43 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# wires of every net whose connections or cells changed are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } { continue }
-  set name [$net getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [net_signature $net] } { continue }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+dict for {name centre} $moved_clock_buffers {
+  set box [[$block findInst $name] getBBox]
+  utl::info FLW 954 [format "%s legalized %.1f um from its registers' centre" $name \
+    [expr {(abs([lindex $centre 0] - ([$box xMin] + [$box xMax]) / 2) + abs([lindex $centre 1] - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]]
 }
-utl::info FLW 943 "$rerouted nets to route again"
 
+# Wires of every net whose connections or cells changed are routed again; with ECO_REROUTE = all (the default),
+# every signal and clock wire is destroyed and the whole design routed again on the new guides. On r12b, routing
+# only the 5,939 changed nets between the old wires fell by 1 to 3% an iteration and stood at 6,645 violations after
+# iteration 10; the flow's own routing of the same placement was clean after 15 iterations. The changed nets' wires
+# go before the incremental global route, which reroutes those nets; the rest after it, since with every wire
+# destroyed first the incremental route took every net as changed (r12b: no end after 17 minutes on one thread).
+set reroute_all [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) eq "all"}]
+proc destroy_wires { block changed_only } {
+  global before
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } { continue }
+    set name [$net getName]
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]}]
+    if { $changed_only != $changed } { continue }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+set rerouted [destroy_wires $block 1]
+utl::info FLW 943 "$rerouted changed nets to route again"
 global_route -end_incremental
+if { $reroute_all } {
+  set rerouted [destroy_wires $block 0]
+  utl::info FLW 949 "wires of the $rerouted unchanged nets destroyed as well"
+}
+
 # The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not touch: on r12b
 # in its third pass, on the SE pins of two flops. Those nets' wires are destroyed too, and the router runs again.
 # The pins are read from this run's log, where the router names them.
