@@ -65,11 +65,19 @@ global_route -start_incremental
 
 # Clock leaf buffers far from their registers: on r12b, 33 register clock pins stood over the 60 ps limit at TT
 # (66 to 100 ps at SS), on eight leaf nets whose BUFx12 lay 9 to 46 um from its registers' centre. Each leaf
-# buffer whose registers see more than ECO_CLOCK_SLEW_PS at the slow corner (default 50, against 60 at TT) is moved
+# buffer whose registers see more than ECO_CLOCK_SLEW_PS at the slow corner (50 ps was tried, against 60 at TT) is moved
 # to their centre and legalized there with the ECO's cells.
-set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] ? $::env(ECO_CLOCK_SLEW_PS) : 50.0}]
+# Run so on r12b (50 ps, 61 buffers moved 5 to 60 um), the buffers above them then drove up to 72 fF of new wire,
+# and a moved leaf's delay rose to 242 ps: sign-off read hold -194.7 ps at FF and setup -408.9 ps at SS, which the
+# ECO's timer, holding those nets' old extracted parasitics, had not seen. So the move is made only when
+# ECO_CLOCK_SLEW_PS is given.
+set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] ? $::env(ECO_CLOCK_SLEW_PS) : "none"}]
 set slow_leaf_nets [dict create]
-foreach inst [$block getInsts] {
+set clock_sinks {}
+if { $clock_slew_limit ne "none" } {
+  set clock_sinks [$block getInsts]
+}
+foreach inst $clock_sinks {
   if { ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]] } { continue }
   set iterm [$inst findITerm CLK]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { continue }
@@ -113,7 +121,7 @@ dict for {name slew} $slow_leaf_nets {
   utl::info FLW 952 [format "clock net %s: %.1f ps at its registers, buffer %s moved %.1f um to their centre" \
     $name $slew [$driver getName] $distance]
 }
-utl::info FLW 953 "[dict size $slow_leaf_nets] clock nets over [format %.0f $clock_slew_limit] ps, [dict size $moved_clock_buffers] leaf buffers moved"
+utl::info FLW 953 "[dict size $slow_leaf_nets] clock nets over $clock_slew_limit ps, [dict size $moved_clock_buffers] leaf buffers moved"
 
 # slew and capacitance first: on r12b's extraction 731 pins at SS stood over the Liberty's 0.32 ns (scan-input pins
 # behind long chain links, and scan-enable pins), which the repair after global routing had not seen
