@@ -35,3 +35,5 @@ r12x,branch layout-r12x (r11b's tree; global-route adjustments 0.5/0.4/0.2 on M2
 r12a,commit 6a3d94c (grid with 12.5 um top straps and M7 every 5.4 um; placer and router at 0.4-0.5/0.3-0.4/0.2),global route (stopped before the hook's repair),77174,,-584.5 (before repair),-637.7 (before repair),-122.4 (before repair),0,,,drt_12_hotspot.rst
 r12b,commit 9b7524d (r12a's tree; adjustments 0.35/0.3/0.15 and critical nets first),detailed route (clean at iteration 14); final stage and GDS,77174,,-167.6 (global route after the hook),-46.0,-33.5,0,0,,drt_12_hotspot.rst
 r12b-eco,commit 250f98d (ECO stage on r12b's routed database; 14 threads),ECO detailed route (stopped at 6,645 violations after iteration 10 of its second pass),77174,,-145.9 (estimated after repair),-26.5 (estimated),+10.0 (estimated),,6645 (router),,drt_12_hotspot.rst
+r12b-eco2,commit 40e9e51 (ECO stage on r12b's routed database: design repair; 61 leaf clock buffers moved; every wire routed again; 8 threads),ECO detailed route (clean at iteration 12); final stage; GDS; sign-off,77162,62.9,-408.9 (sign-off SS),-324.0 (sign-off SS),-194.7 (sign-off FF),0,0,13892,eco_13_reroute.rst
+r13,commit ad34182 in a clean clone (make signoff FINAL_VARIANT=eco; base at 7 threads reproduced r12b; ECO without clock moves),ECO detailed route (clean); final stage; GDS; stopped in sign-off by the machine's stop,77162,,,,,,0 (router),,eco_13_reroute.rst

@@ -1,0 +1,80 @@
+r12b-eco2, r13 and r14: the ECO stage routed whole, and ``make signoff`` from a clean clone
+=========================================================================================
+
+r12b-eco2 is the ECO stage on r12b's routed database in the working tree (commit 40e9e51's ECO script, 8
+threads, ``make do-eco NUM_CORES=8``). r13 is ``make signoff FINAL_VARIANT=eco NUM_CORES=7`` in a fresh
+clone, started at commit 4259f51 and brought to commit ad34182 (which changes only the ECO script) before its
+ECO stage began; the machine stopped during its sign-off run, and its databases were lost with it. r14 is the
+same command in a fresh clone at commit ad34182 on a new machine, with an empty build folder.
+
+What the ECO stage changed
+--------------------------
+
+r12b's ECO (commit 250f98d) routed only the 5,939 nets whose connections or cells had changed, between the old
+wires of the rest. Its second routing fell by only 1 to 3% an iteration and stood at 6,645 violations after
+iteration 10. Commit 40e9e51:
+
+- runs the full global route with the flow's ``GLOBAL_ROUTE_ARGS`` (critical nets first), so that the guides
+  are made as those under which the flow's own routing converged;
+- runs ``repair_design`` before setup repair, for the slew misses that sign-off found on r12b (731 pins at SS);
+- destroys the wires of the changed nets before the incremental global route, and every other wire after it,
+  then routes the whole design on the new guides. Destroying every wire before the incremental route made that
+  route take every net as changed: it had not ended after 17 minutes on one thread and was stopped;
+- moved each leaf clock buffer whose registers saw more than 50 ps at SS to their centre (see below; since
+  commit ad34182 only when ``ECO_CLOCK_SLEW_PS`` is given).
+
+r12b-eco2
+---------
+
+Repair, read with the finish stage's extraction (``6_final.spef``) for both corners: setup -250.7 ps (TNS
+-103.7 ns), hold -42.4 ps before it. ``repair_design``: 141 slew misses, 108 buffers in 141 nets, 98 cells
+resized (EST-0027: the changed nets are estimated without wire load). Setup repair: 1,784 cells resized (85 up,
+1,699 to a faster Vt), 19 pin swaps, -145.9 ps, endpoint TNS -28.0 ns over 720 endpoints. Hold repair: 560
+buffers, +10.0 ps, 0.2% more area. 61 of the 66 clock nets over 50 ps had their leaf buffer moved 5 to 60 um;
+all were legalized within 5.1 um of their registers' centre. 6,375 nets had changed.
+
+Detailed routing of all 91,808 nets, 8 threads, violations after each iteration::
+
+    iteration    0       1       2      3     4     5     6    7    8    9   10   11   12
+    r12b-eco2  55,163  15,807  14,761  1,231  327   177   106  79   47   47   25   25    0
+    r12b flow  51,175  16,488  15,771  1,813  872   397   256  203  178  158  72   33   18 (0 at 14)
+
+Clean after 12 iterations in 53 min 36 s (6 h 05 min of processor time, 22.3 GB at peak), 1,169,769 um and
+1,333,832 vias. Finish and GDS ran in the eco variant for the first time, in 5 minutes.
+
+``signoff run signoff/txs.toml -D flow_variant=eco --out build/signoff/r12b_eco -j 8`` (commit 40e9e51), 21
+minutes: **SIGNOFF FAIL**, 24 checks pass (routing, drc, lvs and ir among them; drop 2.08% VSS and 1.67% VDD);
+open: slack, clocks, electrical, the issue-rate goal; failed: record (its figures are worse than r12b's):
+
+==========================  ============================  =================================
+figure                      r12b (sign-off)               r12b-eco2 (sign-off)
+==========================  ============================  =================================
+setup, SS                   -250.7 ps, 1,466 endpoints    -408.9 ps, 2,487 endpoints, 324 ns
+setup, TT                   +99.1 ps                      -82.9 ps
+hold, SS / TT / FF          -14.9 / -24.6 / -42.4 ps      -168.4 / -179.5 / -194.7 ps
+slew over 0.32 ns, SS       731 pins (worst 555.8 ps)     292 pins (worst 714.2 ps)
+clock-pin slew, TT          100.1 ps, 33 pins             398.3 ps, 46 pins
+port-register skew, SS      131.0 ps, 78 registers        141.8 ps, 66 registers
+power                       101.41 mW                     101.75 mW
+==========================  ============================  =================================
+
+Two causes, read in sign-off's reports:
+
+- The clock moves. The worst hold path at FF (u_window.g_refill[1].word[14] to u_scan.g_entry[45]'s qpn[14])
+  is captured through clkbuf_3_2_0 of entry 45's data clock, one of the moved leaf buffers: the buffer above it
+  now drives 72.3 fF, and the moved buffer's delay is 242 ps. The ECO's timer had kept those nets' old extracted
+  parasitics, so its hold repair never saw the new skew. The move is off since commit ad34182.
+- New detours. The worst setup path at SS (u_ingress.buffer_read to u_ctx_tags.forward_fill_set_match) has
+  313 ps in one AO21x2 behind net _030104_, which sign-off's extraction gives 57.1 fF after the ECO against
+  21.4 fF on r12b: routed again whole, some of the nets that the flow's routing had kept short took detours,
+  and no repair follows the ECO's routing.
+
+r13
+---
+
+The base stages reproduced r12b exactly at 7 threads: the same detailed-placement HPWL (862,773.8 um), the same
+global-route slack before the hook's repair (-260.57 ps setup, -80.56 ps hold) and the same detailed-route
+violations after each iteration (51,175, 16,488, 15,771, 1,813, ...). Its ECO stage (commit ad34182, no clock
+moves) repaired as r12b-eco2 did (1,784 cells resized, 560 hold buffers, 6,269 changed nets); its detailed
+routing went 53,728, 15,917, 15,468, ..., 3, 3, 0 and was clean. Finish and GDS ended; the machine stopped while
+``signoff run`` was in its DRC check, so r13 has no sign-off figures.
