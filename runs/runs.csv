@@ -37,3 +37,5 @@ r12b,commit 9b7524d (r12a's tree; adjustments 0.35/0.3/0.15 and critical nets fi
 r12b-eco,commit 250f98d (ECO stage on r12b's routed database; 14 threads),ECO detailed route (stopped at 6,645 violations after iteration 10 of its second pass),77174,,-145.9 (estimated after repair),-26.5 (estimated),+10.0 (estimated),,6645 (router),,drt_12_hotspot.rst
 r12b-eco2,commit 40e9e51 (ECO stage on r12b's routed database: design repair; 61 leaf clock buffers moved; every wire routed again; 8 threads),ECO detailed route (clean at iteration 12); final stage; GDS; sign-off,77162,62.9,-408.9 (sign-off SS),-324.0 (sign-off SS),-194.7 (sign-off FF),0,0,13892,eco_13_reroute.rst
 r13,commit ad34182 in a clean clone (make signoff FINAL_VARIANT=eco; base at 7 threads reproduced r12b; ECO without clock moves),ECO detailed route (clean); final stage; GDS; stopped in sign-off by the machine's stop,77162,,,,,,0 (router),,eco_13_reroute.rst
+r14,commit ad34182 in a clean clone on a new machine (make signoff FINAL_VARIANT=eco; 7 threads; base reproduced r12b; ECO without clock moves),ECO detailed route (clean at iteration 14); final stage; GDS; sign-off (FAIL on record); own checks,77162,62.9,-706.3 (sign-off SS),-837.8 (sign-off SS),-302.6 (sign-off SS),,0,13892,eco_13_reroute.rst
+r14-changed,working tree on commit ad34182 (ECO on r14's base with ECO_REROUTE=changed and Vt swaps kept out of the changed nets; 8 threads),"ECO detailed route (stopped: 9,138 after iteration 1, then DRT-1231 and a restart at 52,698)",77162,,,,,,9138 (router),,eco_13_reroute.rst

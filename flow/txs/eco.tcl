@@ -33,11 +33,19 @@ report_tns
 
 # connections before the repair, to find the nets whose pins change or move
 set block [ord::get_db_block]
+# With ECO_REROUTE = changed, a cell swapped to another Vt keeps its pins and its wires: the kit's three libraries
+# differ only in the Vt layers of each cell's obstructions, so such a swap changes no net's signature (r14-changed:
+# 1,952 changed nets against 6,269). With ECO_REROUTE = all the signature keeps the Vt, as in r14.
+set ::strip_vt [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "changed"}]
 proc net_signature { net } {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    set master [[$inst getMaster] getName]
+    if { $::strip_vt } {
+      set master [regsub {_ASAP7_75t_(SL|L|R)$} $master ""]
+    }
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/$master/[$inst getLocation]"
   }
   return [lsort $pins]
 }
