@@ -72,8 +72,9 @@ ECO_TNS_PERCENT ?= 5
 ECO_HOLD_BUFFER_PERCENT ?= 4
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/txs/eco
 
-# the database that sign-off and the own checks read: the ECO's, or FINAL_VARIANT=base for the routed one before it
-FINAL_VARIANT ?= eco
+# the database that sign-off and the own checks read: the routed one (base), or FINAL_VARIANT=eco for the timing
+# ECO's, which measured worse at sign-off in r14 (setup -706.3 ps at SS and hold -302.6 ps, against -250.7 and -42.4)
+FINAL_VARIANT ?= base
 FINAL := $(FLOW_WORK)/results/asap7/txs/$(FINAL_VARIANT)
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)) ECO_FROM=../$(FLOW_VARIANT) \
 	ECO_SPEF=$(ECO_SPEF) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) \

@@ -2,9 +2,10 @@ include = "signoff/txs.limits.toml"
 design = "design.json"
 patience = 3
 
-# the timing ECO's database by default; flow_variant = "base" judges the routed one before it
+# the routed database by default: the timing ECO's (flow_variant = "eco") measured worse in r14 (setup -706.3 ps
+# at SS, hold -302.6 ps, against -250.7 ps and -42.4 ps before it)
 [vars]
-flow_variant = "eco"
+flow_variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/txs/base/1_2_yosys.v"

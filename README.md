@@ -13,10 +13,10 @@ reasons). Run r12b is the first layout with a clean detailed route: the router's
 sign-off's routing, DRC, LVS and static-drop checks pass on it. Sign-off on r12b's routed database ends
 **SIGNOFF OPEN** (24 checks pass). Timing misses by 250.7 ps at SS after extraction and hold by 42.4 ps at FF, the clock tree's skew and
 clock-pin slew are over their limits, and slew on scan pins is over 0.32 ns. Every miss stands in `signoff/pending`.
-The ECO stage runs through its repair on a routed database (r12b: setup -250.7 to -145.9 ps and hold to
-+10.0 ps, estimated), but its detailed routing has not converged: after a stop on two pins without access points
-(DRT-1231, now handled by the script) its second routing stood at 6,645 violations after eleven iterations and was stopped.
-See "Closed and open" below.
+`make signoff` ran from a clean clone to GDS, through the timing ECO, sign-off and the own checks in 4 h 09 min
+(r14, commit `ad34182`): it reproduced r12b's routed database exactly, and its ECO stage now routes clean, but
+the ECO's database measured worse at sign-off (setup -706.3 ps at SS, hold -302.6 ps), so sign-off and the own
+checks read the routed database before it by default. See "Closed and open" below.
 
 ## Targets and results
 
@@ -25,7 +25,10 @@ Figures name their run. r12b is the base variant at commit `9b7524d` (grid, plac
 from `signoff run signoff/txs.toml -D flow_variant=base --out build/signoff/r12b_rec -j 14 --record` (signoff
 1.6d) at commit `6e464c7`, which ended **SIGNOFF OPEN** in 23 minutes, and its own checks from `make own-checks
 FINAL_VARIANT=base SIGNOFF_OUT=build/signoff/r12b_base` (the run before it, at `97caade`, on the same database).
-Earlier runs (r11c and before) are in their records. Records: `runs/drt_12_hotspot.rst`, `runs/drt_11_full_pass.rst`,
+r14 is `make signoff FINAL_VARIANT=eco NUM_CORES=7 CPUS=0-6` in a clean clone at commit `ad34182`, with an empty
+build folder; its base variant matched r12b's at every stage read (placement, global route, each detailed-routing
+iteration), and its figures after the ECO are in `runs/eco_13_reroute.rst`. Earlier runs (r11c and before) are in
+their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `runs/drt_11_full_pass.rst`,
 `runs/runs.csv`, `runs/signoff.csv` (recorded from r12b).
 
 | target | requirement | measured | run |
@@ -56,7 +59,8 @@ two Murphi models and the Python reference model, the RTL of every unit and its 
 runs), constraints for both modes, the flow to GDS with scan, clock gates, the tree and the power grid, whole
 sign-off runs, the project's own checks with their self-tests, and CI: its model tests, sign-off checks and
 flow run side by side and passed in a clean clone with an empty HOME in 10 minutes 41 seconds at commit `fbaa38f`
-(the same at `429ac77`; 14 minutes 52 seconds at `b6fe7cb`, with flow runs on other cores). Detailed routing and static drop are closed on
+(the same at `429ac77` and, on a new machine, pinned to 8 cores beside a flow run, at `ad34182`; 14 minutes 52
+seconds at `b6fe7cb`). Detailed routing and static drop are closed on
 r12b. The sign-off run at commit `6e464c7` on its routed database (`signoff run signoff/txs.toml -D
 flow_variant=base --out build/signoff/r12b_rec -j 14 --record`, 23 minutes) ended **SIGNOFF OPEN**: 24 checks
 passed (lock, size, placement, structure, design, grid, bench, crossings, equivalence, coverage, macros, lvs, gate
@@ -64,7 +68,11 @@ simulation of both netlists in 22 of 22 runs, parasitics, corners, power, ir, dr
 constrained, sdc and rtl; antenna is not applicable, as the kit has no antenna rules), and slack, clocks,
 electrical and the issue-rate goal are open, each on the pending list with its figure. The run before it, at
 `97caade`, ended FAIL only on the four pending rows (routing, drc, lvs, ir) that no longer failed, since removed,
-and on the record of r11c's figures.
+and on the record of r11c's figures. `make signoff` from a clean clone (r14, commit `ad34182`, 4 h 09 min) built
+everything to GDS, ran the ECO stage, sign-off on the ECO's database and the own checks; it ended with exit status
+2: **SIGNOFF FAIL** on the record check alone (setup and hold slack worse than r12b's recorded figures; 24 checks
+passed, slack, clocks, electrical and goals open), and the own clock-tree check failing at both corners, as on
+r12b.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
@@ -81,18 +89,19 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   The worst paths end at clock gates' enables and at registers on the ungated tree: the tree, built with
   `-no_insertion_delay` to limit hold buffers, clocks each gated branch later by the gate and the buffers below it.
   Hold misses (-42.4 ps at FF) lie on scan-input pins, where the hook's hold repair stops at its 1% buffer limit.
-  The ECO stage repairs both on the routed database. On r12x's clean route it reached -202.4 ps and +10.0 ps
-  (estimated) before routing; on r12b it reached -145.9 ps and +10.0 ps (estimated), and its detailed routing then
-  stopped with DRT-1231 on two SE pins. The stage now destroys those nets' wires and routes again (commit
-  `250f98d`). Run so at 14 threads, the second routing got past those pins but fell by only 1 to 3% an iteration
-  (42,707, 13,736, 11,988, 8,121, then 6,645 after iteration 10) and was stopped; the flow's own routing of r12b
-  had 1,813 after its iteration 3. The ECO stage stays open, and no ECO database has been judged by sign-off. Earlier experiments on the
+  The timing ECO on the routed database reaches -145.9 ps and +10.0 ps (estimated) on r12b, and since commit
+  `40e9e51` it routes clean by destroying every wire and routing the whole design again (r14: clean at iteration
+  14). Sign-off reads its database worse: setup -706.3 ps at SS, hold -302.6 ps (r14). Sixteen nets grew to over
+  twice their capacitance in that reroute, two clock nets among them (17.0 to 79.2 fF behind the worst hold
+  paths), and its repair sized new buffers with no wire estimate (EST-0027; a BUFx2 driving 88.8 fF on the worst
+  setup path). Routing only the changed nets (`ECO_REROUTE=changed`, Vt swaps left out: 1,952 nets) was tried on
+  r14's base and stopped unfinished for time. So `make signoff` reads the routed database before the ECO by default
+  (`FINAL_VARIANT=eco` for the ECO's). Earlier experiments on the
   tree and the hook (r11a, r11d, r11e) are in `runs/drt_11_full_pass.rst`. Every flop is SDFHx1, because the scan
   cells are barred from synthesis by `dont_use`; the ECO stage frees the stronger ones.
 - Clock skew (port registers 131.0 ps at SS against 53.3 ps) and clock-pin slew (100.1 ps at TT against 60 ps, on
   33 pins behind clock gates), from the same tree.
 - Slew over 0.32 ns on 731 pins at SS, on scan-input and scan-enable pins.
-- `make signoff` has not been run end to end from a clean checkout; the stages have been run one by one.
 - The sustained rate: 999 descriptors per 1,000 cycles against 1,000. The remaining bubbles come from the write-back
   table filling during bursts of one-beat batches on one hot-state way, and from lookup backlog.
 - The cell count: 77,162 cells after synthesis against about 50,000 planned, at the smallest accepted `SCAN_DEPTH`.
@@ -125,8 +134,8 @@ lacks.
 | `make model-python` | the reference model's tests |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
 | `make first-pass` | the variant `first` on a copy of the base variant's global route: two detailed-routing iterations, then the final stage and GDS, for an early sign-off run (`-D flow_variant=first`) |
-| `make eco` | the timing ECO on the routed database (setup in functional mode, hold with `scan_en` free, changed nets routed again), finished to GDS in the `eco` variant, which sign-off and the own checks read (`FINAL_VARIANT=base` for the routed database before it); runs through repair and into detailed routing, which has not converged on r12b (see "Closed and open") |
-| `make signoff` | the flow to GDS and the ECO stage, `signoff run signoff/txs.toml`, then the own checks on the final database and netlist |
+| `make eco` | the timing ECO on the routed database (setup in functional mode, hold with `scan_en` free, every wire routed again; `ECO_REROUTE=changed` routes only the changed nets), finished to GDS in the `eco` variant; sign-off and the own checks read it with `FINAL_VARIANT=eco` (it measured worse than the routed database in r14, see "Closed and open") |
+| `make signoff` | the flow to GDS (and the ECO stage with `FINAL_VARIANT=eco`), `signoff run signoff/txs.toml`, then the own checks on the final database and netlist |
 | `make sim-checks`, `phys-checks` | the own checks; `sim-selftest` and `phys-selftest` plant a fault for each |
 | `make timing-reports` | constraint, annotation and path reports of each mode at each corner, one session each |
 | `make flow-images`, `layout-image`, `ir-map` | pictures of the placement, the final layout and the drop map; `SIGNOFF_OUT` names the sign-off run that `ir-map`, `timing-excerpts`, `timing-reports` and `own-checks` read (default `build/signoff/txs`) |
