@@ -144,3 +144,13 @@ repair was r14's; 1,952 changed nets against 6,269. Its detailed routing went 44
 again, which began at iteration 0 with 52,698 violations. The first attempt was stopped at 18:20 to keep r14's
 memory (both routers near 21 GB on a 47 GB machine), the second, after that restart, at 19:36 for the session's
 time. The changed-only route is not judged: neither attempt reached the end of routing.
+
+r14-base
+--------
+
+r14's base database, which is r12b's, judged at commit 8940967 (where it became the default): ``signoff run
+signoff/txs.toml --out build/signoff/r14_base -j 14`` in 17 minutes, **SIGNOFF OPEN**, 25 checks pass, the record
+among them (every recorded figure within its band: setup -250.7 ps, hold -42.4 ps, cell area 13,838 um2, power
+101.41 mW); open: slack, clocks, electrical, goals. ``make own-checks SIGNOFF_OUT=build/signoff/r14_base``: SLVT
+13.30%, utilization 62.70%, floorplan and chains, scan flush and four-state reset pass; clock tree fails (register
+skew 254.8 ps at SS, 183.7 ps at FF), as on r12b.

@@ -16,7 +16,8 @@ clock-pin slew are over their limits, and slew on scan pins is over 0.32 ns. Eve
 `make signoff` ran from a clean clone to GDS, through the timing ECO, sign-off and the own checks in 4 h 09 min
 (r14, commit `ad34182`): it reproduced r12b's routed database exactly, and its ECO stage now routes clean, but
 the ECO's database measured worse at sign-off (setup -706.3 ps at SS, hold -302.6 ps), so sign-off and the own
-checks read the routed database before it by default. See "Closed and open" below.
+checks read the routed database before it by default: on r14's, at commit `8940967`, sign-off ends **SIGNOFF
+OPEN** (25 checks pass, the record among them) with r12b's figures to the last digit. See "Closed and open" below.
 
 ## Targets and results
 
@@ -27,7 +28,10 @@ from `signoff run signoff/txs.toml -D flow_variant=base --out build/signoff/r12b
 FINAL_VARIANT=base SIGNOFF_OUT=build/signoff/r12b_base` (the run before it, at `97caade`, on the same database).
 r14 is `make signoff FINAL_VARIANT=eco NUM_CORES=7 CPUS=0-6` in a clean clone at commit `ad34182`, with an empty
 build folder; its base variant matched r12b's at every stage read (placement, global route, each detailed-routing
-iteration), and its figures after the ECO are in `runs/eco_13_reroute.rst`. Earlier runs (r11c and before) are in
+iteration), and its figures after the ECO are in `runs/eco_13_reroute.rst`. On its base database, `signoff run
+signoff/txs.toml --out build/signoff/r14_base -j 14` at commit `8940967` (17 minutes) and `make own-checks
+SIGNOFF_OUT=build/signoff/r14_base` gave every figure of the table below again (setup -250.7 ps, hold -42.4 ps,
+port skew 131.0 ps, clock-pin slew 100.1 ps, SLVT 13.30%, register skew 254.8 ps at SS and 183.7 ps at FF). Earlier runs (r11c and before) are in
 their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `runs/drt_11_full_pass.rst`,
 `runs/runs.csv`, `runs/signoff.csv` (recorded from r12b).
 
@@ -72,7 +76,8 @@ and on the record of r11c's figures. `make signoff` from a clean clone (r14, com
 everything to GDS, ran the ECO stage, sign-off on the ECO's database and the own checks; it ended with exit status
 2: **SIGNOFF FAIL** on the record check alone (setup and hold slack worse than r12b's recorded figures; 24 checks
 passed, slack, clocks, electrical and goals open), and the own clock-tree check failing at both corners, as on
-r12b.
+r12b. The same sign-off on r14's base database, the default since commit `8940967`, ended **SIGNOFF OPEN** with
+25 checks passed (the record among them), in 17 minutes.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
