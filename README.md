@@ -63,7 +63,7 @@ two Murphi models and the Python reference model, the RTL of every unit and its 
 runs), constraints for both modes, the flow to GDS with scan, clock gates, the tree and the power grid, whole
 sign-off runs, the project's own checks with their self-tests, and CI: its model tests, sign-off checks and
 flow run side by side and passed in a clean clone with an empty HOME in 10 minutes 41 seconds at commit `fbaa38f`
-(the same at `429ac77` and, on a new machine, pinned to 8 cores beside a flow run, at `ad34182`; 14 minutes 52
+(the same at `429ac77` and, on a new machine, pinned to 8 cores beside a flow run, at `ad34182`; 11 minutes 14 seconds at `fb481ed`; 14 minutes 52
 seconds at `b6fe7cb`). Detailed routing and static drop are closed on
 r12b. The sign-off run at commit `6e464c7` on its routed database (`signoff run signoff/txs.toml -D
 flow_variant=base --out build/signoff/r12b_rec -j 14 --record`, 23 minutes) ended **SIGNOFF OPEN**: 24 checks
