@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: first-pass timing-excerpts eco do-eco do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -65,30 +65,32 @@ first-pass:
 	rm -f $(FIRST)/5_2_route.odb $(FIRST)/5_3_fillcell.odb $(FIRST)/5_route.odb $(FIRST)/6_*
 	$(MAKE) --no-print-directory FLOW_VARIANT=first do-drt do-finish do-gds
 
-# timing ECO on the routed database with the final stage's extraction, in a variant of its own finished to GDS
-ECO_SPEF ?= $(RESULTS)/6_final.spef
-ECO_SETUP_ITERATIONS ?= 100
-ECO_TNS_PERCENT ?= 5
-ECO_HOLD_BUFFER_PERCENT ?= 4
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/txs/eco
+# repair of the last timing misses on the routed database with sign-off's extraction, in a variant of its own
+# (repair) finished to GDS; the ECO revision, which moves the context pins, is a separate stage in eco/
+REPAIR_SPEF ?= $(RESULTS)/6_final.spef
+REPAIR_SETUP_ITERATIONS ?= 100
+REPAIR_TNS_PERCENT ?= 5
+REPAIR_HOLD_BUFFER_PERCENT ?= 4
+REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/txs/repair
 
-# the database that sign-off and the own checks read: the routed one (base), or FINAL_VARIANT=eco for the timing
-# ECO's, which measured worse at sign-off in r14 (setup -706.3 ps at SS and hold -302.6 ps, against -250.7 and -42.4)
+# the database that sign-off and the own checks read: the routed one (base), or FINAL_VARIANT=repair for the
+# repair stage's, which measured worse at sign-off in r14 (setup -706.3 ps at SS and hold -302.6 ps, against -250.7
+# and -42.4)
 FINAL_VARIANT ?= base
 FINAL := $(FLOW_WORK)/results/asap7/txs/$(FINAL_VARIANT)
-ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)) ECO_FROM=../$(FLOW_VARIANT) \
-	ECO_SPEF=$(ECO_SPEF) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_TNS_PERCENT=$(ECO_TNS_PERCENT) \
-	ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT)
+ORFS_REPAIR = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=repair,$(ORFS)) REPAIR_FROM=../$(FLOW_VARIANT) \
+	REPAIR_SPEF=$(REPAIR_SPEF) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) \
+	REPAIR_HOLD_BUFFER_PERCENT=$(REPAIR_HOLD_BUFFER_PERCENT)
 
-eco: final
-	$(MAKE) --no-print-directory do-eco
+repair: final
+	$(MAKE) --no-print-directory do-repair
 
-do-eco:
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/txs/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(ECO_RESULTS)/5_route.odb
-	$(ORFS_ECO) do-finish do-gds
-	test -f $(ECO_RESULTS)/6_final.gds
+do-repair:
+	rm -f $(REPAIR_RESULTS)/5_route.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds
+	$(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/txs/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	test -f $(REPAIR_RESULTS)/5_route.odb
+	$(ORFS_REPAIR) do-finish do-gds
+	test -f $(REPAIR_RESULTS)/6_final.gds
 
 # flow gates on the placed database
 flow-gates: place
@@ -162,7 +164,7 @@ flow-clean:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(FLOW_WORK)/objects/asap7/txs/$(FLOW_VARIANT)
 
 # sign-off from a clean checkout: the flow to GDS, the command, then the checks it leaves to the project
-signoff: $(if $(filter eco,$(FINAL_VARIANT)),eco,final)
+signoff: $(if $(filter repair,$(FINAL_VARIANT)),repair,final)
 	signoff run signoff/txs.toml -D flow_variant=$(FINAL_VARIANT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; ceiling at twice that
+# about 50,000 cells planned; 77,162 at the first synthesis with the smallest window depth, which is the
+# corrected size; ceiling 100,000
 cells = 100000
 
 [limits]
@@ -90,3 +91,8 @@ min = 200
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# outline at 56% starting utilization, fixed at RTL freeze (die 241.92 x 151.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36600

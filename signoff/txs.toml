@@ -2,7 +2,7 @@ include = "signoff/txs.limits.toml"
 design = "design.json"
 patience = 3
 
-# the routed database by default: the timing ECO's (flow_variant = "eco") measured worse in r14 (setup -706.3 ps
+# the routed database by default: the repair stage's (flow_variant = "repair") measured worse in r14 (setup -706.3 ps
 # at SS, hold -302.6 ps, against -250.7 ps and -42.4 ps before it)
 [vars]
 flow_variant = "base"

@@ -1,8 +1,8 @@
-# Timing ECO on the routed database, judged with extracted parasitics (a % in ECO_SPEF stands for the corner; the
-# kit has one set of extraction rules, so one file may serve both). Writes 5_route.odb and its SDC into the eco
+# Timing repair on the routed database, judged with extracted parasitics (a % in REPAIR_SPEF stands for the corner; the
+# kit has one set of extraction rules, so one file may serve both). Writes 5_route.odb and its SDC into the repair
 # variant, whose finish stage then gives 6_final and the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_FROM)/5_route.odb $::env(ECO_FROM)/5_route.sdc
+load_design $::env(REPAIR_FROM)/5_route.odb $::env(REPAIR_FROM)/5_route.sdc
 
 # setup is repaired in functional mode, where scan_en is held low: the flow's SDC leaves it free and so times the
 # scan-enable tree at the functional clock, which no sign-off mode does (shift mode runs at 10 ns)
@@ -21,7 +21,7 @@ unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 # extracted parasitics for each corner
 foreach corner {slow fast} {
-  set spef [string map [list % $corner] $::env(ECO_SPEF)]
+  set spef [string map [list % $corner] $::env(REPAIR_SPEF)]
   if { ![file exists $spef] } {
     utl::error FLW 941 "no parasitics for corner $corner: $spef"
   }
@@ -33,10 +33,10 @@ report_tns
 
 # connections before the repair, to find the nets whose pins change or move
 set block [ord::get_db_block]
-# With ECO_REROUTE = changed, a cell swapped to another Vt keeps its pins and its wires: the kit's three libraries
+# With REPAIR_REROUTE = changed, a cell swapped to another Vt keeps its pins and its wires: the kit's three libraries
 # differ only in the Vt layers of each cell's obstructions, so such a swap changes no net's signature (r14-changed:
-# 1,952 changed nets against 6,269). With ECO_REROUTE = all the signature keeps the Vt, as in r14.
-set ::strip_vt [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "changed"}]
+# 1,952 changed nets against 6,269). With REPAIR_REROUTE = all the signature keeps the Vt, as in r14.
+set ::strip_vt [expr {[info exists ::env(REPAIR_REROUTE)] && $::env(REPAIR_REROUTE) eq "changed"}]
 proc net_signature { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -73,13 +73,13 @@ global_route -start_incremental
 
 # Clock leaf buffers far from their registers: on r12b, 33 register clock pins stood over the 60 ps limit at TT
 # (66 to 100 ps at SS), on eight leaf nets whose BUFx12 lay 9 to 46 um from its registers' centre. Each leaf
-# buffer whose registers see more than ECO_CLOCK_SLEW_PS at the slow corner (50 ps was tried, against 60 at TT) is moved
-# to their centre and legalized there with the ECO's cells.
+# buffer whose registers see more than REPAIR_CLOCK_SLEW_PS at the slow corner (50 ps was tried, against 60 at TT) is moved
+# to their centre and legalized there with the repair's cells.
 # Run so on r12b (50 ps, 61 buffers moved 5 to 60 um), the buffers above them then drove up to 72 fF of new wire,
 # and a moved leaf's delay rose to 242 ps: sign-off read hold -194.7 ps at FF and setup -408.9 ps at SS, which the
-# ECO's timer, holding those nets' old extracted parasitics, had not seen. So the move is made only when
-# ECO_CLOCK_SLEW_PS is given.
-set clock_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS] ? $::env(ECO_CLOCK_SLEW_PS) : "none"}]
+# repair's timer, holding those nets' old extracted parasitics, had not seen. So the move is made only when
+# REPAIR_CLOCK_SLEW_PS is given.
+set clock_slew_limit [expr {[env_var_exists_and_non_empty REPAIR_CLOCK_SLEW_PS] ? $::env(REPAIR_CLOCK_SLEW_PS) : "none"}]
 set slow_leaf_nets [dict create]
 set clock_sinks {}
 if { $clock_slew_limit ne "none" } {
@@ -142,11 +142,11 @@ if { [catch { repair_design -verbose } message] } {
 # without rebuffering, in the buffer-removal move (UnbufferMove, estimateSlewsAfterBufferRemoval, stitchTrees).
 # On r11c's unfinished routing the repair stopped after 60 moves on a net whose global route missed pins
 # (RSZ-0074); what it changed stands.
-if { [catch { repair_timing -setup -skip_buffer_removal -repair_tns $::env(ECO_TNS_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose } message] } {
+if { [catch { repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations $::env(REPAIR_SETUP_ITERATIONS) -verbose } message] } {
   utl::warn FLW 945 "setup repair stopped: $message"
 }
 unset_case_analysis [get_ports scan_en]
-if { [catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose } message] } {
+if { [catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PERCENT) -verbose } message] } {
   utl::warn FLW 942 "hold repair stopped: $message"
 }
 # only new and resized cells are legalized; the rest stay where they were routed
@@ -170,13 +170,13 @@ dict for {name centre} $moved_clock_buffers {
     [expr {(abs([lindex $centre 0] - ([$box xMin] + [$box xMax]) / 2) + abs([lindex $centre 1] - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]]
 }
 
-# Wires of every net whose connections or cells changed are routed again; with ECO_REROUTE = all (the default),
+# Wires of every net whose connections or cells changed are routed again; with REPAIR_REROUTE = all (the default),
 # every signal and clock wire is destroyed and the whole design routed again on the new guides. On r12b, routing
 # only the 5,939 changed nets between the old wires fell by 1 to 3% an iteration and stood at 6,645 violations after
 # iteration 10; the flow's own routing of the same placement was clean after 15 iterations. The changed nets' wires
 # go before the incremental global route, which reroutes those nets; the rest after it, since with every wire
 # destroyed first the incremental route took every net as changed (r12b: no end after 17 minutes on one thread).
-set reroute_all [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) eq "all"}]
+set reroute_all [expr {![info exists ::env(REPAIR_REROUTE)] || $::env(REPAIR_REROUTE) eq "all"}]
 proc destroy_wires { block changed_only } {
   global before
   set count 0
@@ -201,12 +201,12 @@ if { $reroute_all } {
   utl::info FLW 949 "wires of the $rerouted unchanged nets destroyed as well"
 }
 
-# The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not touch: on r12b
+# The router can stop with DRT-1231 (a pin without an access point) on nets that the repair did not touch: on r12b
 # in its third pass, on the SE pins of two flops. Those nets' wires are destroyed too, and the router runs again.
 # The pins are read from this run's log, where the router names them.
-set log_file $::env(LOG_DIR)/5_4_eco.log
+set log_file $::env(LOG_DIR)/5_4_repair.log
 set attempt 0
-while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1 } message] } {
   incr attempt
   set stream [open $log_file]
@@ -238,13 +238,13 @@ while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -o
   utl::warn FLW 947 "detailed routing stopped ($message); wires of $destroyed nets destroyed, routing again"
 }
 if { ![design_is_routed] } {
-  utl::error FLW 944 "nets left unrouted after the ECO"
+  utl::error FLW 944 "nets left unrouted after the repair"
 }
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# slack after the ECO comes from the finish stage's extraction and from sign-off
+# slack after the repair comes from the finish stage's extraction and from sign-off
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/$::env(ECO_FROM)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(RESULTS_DIR)/$::env(REPAIR_FROM)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -100,8 +100,8 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   twice their capacitance in that reroute, two clock nets among them (17.0 to 79.2 fF behind the worst hold
   paths), and its repair sized new buffers with no wire estimate (EST-0027; a BUFx2 driving 88.8 fF on the worst
   setup path). Routing only the changed nets (`ECO_REROUTE=changed`, Vt swaps left out: 1,952 nets) was tried on
-  r14's base and stopped unfinished for time. So `make signoff` reads the routed database before the ECO by default
-  (`FINAL_VARIANT=eco` for the ECO's). Earlier experiments on the
+  r14's base and stopped unfinished for time. So `make signoff` reads the routed database before the repair stage by default
+  (`FINAL_VARIANT=repair` for the repair stage's). Earlier experiments on the
   tree and the hook (r11a, r11d, r11e) are in `runs/drt_11_full_pass.rst`. Every flop is SDFHx1, because the scan
   cells are barred from synthesis by `dont_use`; the ECO stage frees the stronger ones.
 - Clock skew (port registers 131.0 ps at SS against 53.3 ps) and clock-pin slew (100.1 ps at TT against 60 ps, on
@@ -139,8 +139,8 @@ lacks.
 | `make model-python` | the reference model's tests |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
 | `make first-pass` | the variant `first` on a copy of the base variant's global route: two detailed-routing iterations, then the final stage and GDS, for an early sign-off run (`-D flow_variant=first`) |
-| `make eco` | the timing ECO on the routed database (setup in functional mode, hold with `scan_en` free, every wire routed again; `ECO_REROUTE=changed` routes only the changed nets), finished to GDS in the `eco` variant; sign-off and the own checks read it with `FINAL_VARIANT=eco` (it measured worse than the routed database in r14, see "Closed and open") |
-| `make signoff` | the flow to GDS (and the ECO stage with `FINAL_VARIANT=eco`), `signoff run signoff/txs.toml`, then the own checks on the final database and netlist |
+| `make repair` | the repair stage on the routed database, called the timing ECO in runs up to r14 (setup in functional mode, hold with `scan_en` free, every wire routed again; `REPAIR_REROUTE=changed` routes only the changed nets), finished to GDS in the `repair` variant; sign-off and the own checks read it with `FINAL_VARIANT=repair` (it measured worse than the routed database in r14, see "Closed and open") |
+| `make signoff` | the flow to GDS (and the repair stage with `FINAL_VARIANT=repair`), `signoff run signoff/txs.toml`, then the own checks on the final database and netlist |
 | `make sim-checks`, `phys-checks` | the own checks; `sim-selftest` and `phys-selftest` plant a fault for each |
 | `make timing-reports` | constraint, annotation and path reports of each mode at each corner, one session each |
 | `make flow-images`, `layout-image`, `ir-map` | pictures of the placement, the final layout and the drop map; `SIGNOFF_OUT` names the sign-off run that `ir-map`, `timing-excerpts`, `timing-reports` and `own-checks` read (default `build/signoff/txs`) |
