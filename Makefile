@@ -65,9 +65,10 @@ first-pass:
 	rm -f $(FIRST)/5_2_route.odb $(FIRST)/5_3_fillcell.odb $(FIRST)/5_route.odb $(FIRST)/6_*
 	$(MAKE) --no-print-directory FLOW_VARIANT=first do-drt do-finish do-gds
 
-# repair of the last timing misses on the routed database with sign-off's extraction, in a variant of its own
-# (repair) finished to GDS; the ECO revision, which moves the context pins, is a separate stage in eco/
-REPAIR_SPEF ?= $(RESULTS)/6_final.spef
+# repair of the last timing misses on the routed database with sign-off's extraction of it (a sign-off run of the
+# base variant in SIGNOFF_OUT), in a variant of its own (repair) finished to GDS; the ECO revision, which moves the
+# context pins, is a separate stage in eco/
+REPAIR_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/%.spef
 REPAIR_SETUP_ITERATIONS ?= 100
 REPAIR_TNS_PERCENT ?= 5
 REPAIR_HOLD_BUFFER_PERCENT ?= 4
@@ -86,6 +87,7 @@ repair: final
 	$(MAKE) --no-print-directory do-repair
 
 do-repair:
+	test -f $(subst %,SS,$(REPAIR_SPEF)) && test -f $(subst %,FF,$(REPAIR_SPEF))
 	rm -f $(REPAIR_RESULTS)/5_route.odb $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_final.gds
 	$(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/txs/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	test -f $(REPAIR_RESULTS)/5_route.odb
