@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -163,10 +163,28 @@ ir-map:
 flow-clean:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(FLOW_WORK)/objects/asap7/txs/$(FLOW_VARIANT)
 
-# sign-off from a clean checkout: the flow to GDS, the command, then the checks it leaves to the project
-signoff: $(if $(filter repair,$(FINAL_VARIANT)),repair,final)
+# the ECO revision on the routed base database: context pins on the north edge, the ECO's budgets, repair of the
+# moved paths and routing of the changed nets only, finished to GDS in the variant eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/txs/eco
+ECO_SPEF ?= $(FLOW_WORK)/results/asap7/txs/base/6_final.spef
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)) ECO_FROM=../base ECO_SPEF=$(ECO_SPEF)
+
+eco: final
+	$(MAKE) --no-print-directory do-eco
+
+do-eco:
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
+	test -f $(ECO_RESULTS)/6_final.gds
+
+# sign-off from a clean checkout: both revisions to GDS, the command on each, then the checks it leaves to the project
+signoff: $(if $(filter repair,$(FINAL_VARIANT)),repair,final) eco
 	signoff run signoff/txs.toml -D flow_variant=$(FINAL_VARIANT); status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	signoff run signoff/txs_eco.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; exit $$status
 
 # every own check runs, whichever fails, and the target fails if any did
 own-checks:
@@ -175,6 +193,77 @@ own-checks:
 		CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/%.spef || status=1; \
 	$(MAKE) --no-print-directory -k sim-checks NETLIST=$(FINAL)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	exit $$status
+
+# the same on the ECO revision, whose scan chains are the base's, and its loss against the base outside the moved
+# interfaces
+ECO_SIGNOFF_OUT ?= build/signoff/txs_eco
+own-checks-eco:
+	status=0; \
+	$(MAKE) --no-print-directory -k phys-checks PHYS_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
+		CLOCK_SPEF=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/%.spef PHYS_WORK=$(CURDIR)/build/phys-eco CONTEXT_EDGE=north \
+		|| status=1; \
+	$(MAKE) --no-print-directory -k sim-checks NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt \
+		SIM_DIR=build/own-sim-eco || status=1; \
+	$(MAKE) --no-print-directory no-loss || status=1; \
+	exit $$status
+
+# worst slack outside the context and issue interfaces, base against ECO, each mode at each corner
+no-loss:
+	$(PYTHON) scripts/no_loss.py $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
+
+# the comparison on small hand-written runs: the pair as written passes, and each damaged copy fails
+NO_LOSS_CASES := tests/cases/no_loss
+NO_LOSS_TEST := build/no-loss-selftest
+no_loss_case = $(PYTHON) scripts/no_loss.py $(NO_LOSS_TEST)/base $(NO_LOSS_TEST)/$(1) --modes func --corners SS
+no-loss-selftest:
+	rm -rf $(NO_LOSS_TEST); mkdir -p $(NO_LOSS_TEST)
+	cp -r $(NO_LOSS_CASES)/base $(NO_LOSS_CASES)/eco $(NO_LOSS_TEST)/
+	$(call no_loss_case,eco) > $(NO_LOSS_TEST)/good.log
+	cp -r $(NO_LOSS_TEST)/eco $(NO_LOSS_TEST)/lower
+	sed -i 's/^\(slack\tmax\tsetup\t0\t\)0.120000\(\tu_window.head\)/\10.119000\2/' $(NO_LOSS_TEST)/lower/timing/func/SS/sta.tsv
+	! $(call no_loss_case,lower) > $(NO_LOSS_TEST)/lower.log
+	grep -q 'FAIL lower than the base' $(NO_LOSS_TEST)/lower.log
+	cp -r $(NO_LOSS_TEST)/eco $(NO_LOSS_TEST)/garbled
+	sed -i '3s/\t/ /g' $(NO_LOSS_TEST)/garbled/timing/func/SS/sta.tsv
+	! $(call no_loss_case,garbled) > $(NO_LOSS_TEST)/garbled.log
+	grep -q 'unparsed line' $(NO_LOSS_TEST)/garbled.log
+	cp -r $(NO_LOSS_TEST)/eco $(NO_LOSS_TEST)/missing
+	rm $(NO_LOSS_TEST)/missing/timing/func/SS/sta.tsv
+	! $(call no_loss_case,missing) > $(NO_LOSS_TEST)/missing.log
+	grep -q 'missing:' $(NO_LOSS_TEST)/missing.log
+	@echo "no-loss self-test: the pair as written passes, and the lowered, garbled and missing runs fail"
+
+# pin tables of both revisions, committed in doc/
+pin-table:
+	$(foreach revision,base eco,DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$(revision)/6_final.odb REVISION=$(revision) \
+		OUTPUT=doc/pins_$(revision).txt $(OPENROAD) scripts/pin_table.tcl &&) true
+
+# hand-off views of each revision into build/views/REVISION: GDS, netlist, LEF abstract, Liberty at SS, TT and FF
+# (each in a session of its own with that corner alone), the SPEF of each corner and the SDC of each mode, from the
+# final database and the extraction of the revision's sign-off run
+VIEWS_SIGNOFF_base ?= $(SIGNOFF_OUT)
+VIEWS_SIGNOFF_eco ?= $(ECO_SIGNOFF_OUT)
+VIEWS_SDC_base := constraints
+VIEWS_SDC_eco := eco
+VIEWS_CORNERS := SS TT FF
+views: views-base views-eco
+
+views-base views-eco: views-%:
+	rm -rf build/views/$*; mkdir -p build/views/$*
+	cp $(FLOW_WORK)/results/asap7/txs/$*/6_final.gds build/views/$*/txs.gds
+	cp $(FLOW_WORK)/results/asap7/txs/$*/6_final.v build/views/$*/txs.v
+	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_SIGNOFF_$*)/parasitics/$(corner).spef build/views/$*/txs_$(corner).spef;)
+	VIEW=lef DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$*/6_final.odb OUTPUT=build/views/$*/txs.lef \
+		$(OPENROAD) -log build/views/$*/lef.log scripts/views.tcl
+	$(foreach corner,$(VIEWS_CORNERS),VIEW=liberty LIBERTY="$(call kit_liberty,$(corner))" \
+		DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$*/6_final.odb SPEF=build/views/$*/txs_$(corner).spef \
+		MODE_SDC=$(VIEWS_SDC_$*)/func.sdc OUTPUT=build/views/$*/txs_$(corner).lib \
+		$(OPENROAD) -log build/views/$*/liberty_$(corner).log scripts/views.tcl &&) true
+	$(foreach mode,func shift,VIEW=sdc LIBERTY="$(call kit_liberty,SS)" \
+		DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$*/6_final.odb SPEF=build/views/$*/txs_SS.spef \
+		MODE_SDC=$(VIEWS_SDC_$*)/$(mode).sdc OUTPUT=build/views/$*/txs_$(mode).sdc \
+		$(OPENROAD) -log build/views/$*/sdc_$(mode).log scripts/views.tcl &&) true
+	ls -l build/views/$*
 
 -include model/model.mk
 -include tb/bench.mk

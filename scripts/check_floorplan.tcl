@@ -145,17 +145,10 @@ proc side_of {box} {
   if {[$box yMin] <= [$die yMin]} { return south }
   return inside
 }
-set pin_rules {
-  {desc_*} west
-  {clk} west
-  {rst_n} west
-  {scan_en} west
-  {scan_in*} west
-  {rel_*} north
-  {iss_*} east
-  {scan_out*} east
-  {ctx_*} south
-}
+# the ECO revision has the context pins on the north edge, over the hot-state row
+set context_edge [expr {[info exists ::env(CONTEXT_EDGE)] ? $::env(CONTEXT_EDGE) : "south"}]
+set pin_rules [list desc_* west clk west rst_n west scan_en west scan_in* west rel_* north iss_* east scan_out* east \
+  ctx_* $context_edge]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -177,14 +170,14 @@ foreach bterm [$block getBTerms] {
   if {[string match desc_* $name] && abs($y - $centre_y) > 0.25 * [$die dy]} {
     fail "ingress port $name is away from the centre of the west edge"
   }
-  if {[info exists hot_west] && $side eq "north" && $x > $hot_west && $x < $hot_east} {
+  if {[info exists hot_west] && $side eq "north" && $x > $hot_west && $x < $hot_east && ![string match ctx_* $name]} {
     fail "port $name stands over the hot-state row"
   }
   if {[string match rel_* $name] && [info exists tag_first] && $x > [$tag_first xMin]} {
     fail "release port $name is not at the west end of the north edge"
   }
   if {[string match ctx_* $name] && [info exists hot_west] && ($x < $hot_west || $x > $hot_east)} {
-    fail "context port $name is not under the hot-state row"
+    fail "context port $name is not along the hot-state row"
   }
 }
 

@@ -7,6 +7,7 @@ SCAN_CHAIN_FILE ?= $(PHYS_RESULTS)/scan_chains.txt
 CLOCK_ODB ?= $(PHYS_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 CLOCK_CORNER ?= slow
+CONTEXT_EDGE ?= south
 PHYS_WORK ?= $(CURDIR)/build/phys
 PHYS_TEST := $(PHYS_WORK)/selftest
 
@@ -21,7 +22,7 @@ cell-mix: | $(PHYS_WORK)
 	DESIGN_FILE=$(PHYS_ODB) $(OPENROAD) -log $(PHYS_WORK)/cell_mix.log scripts/cell_mix.tcl
 
 floorplan-check: | $(PHYS_WORK)
-	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(PHYS_ODB) FLOW_CONFIG=flow/txs/config.mk SCAN_CHAINS=$(SCAN_CHAIN_FILE) \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(PHYS_ODB) FLOW_CONFIG=flow/txs/config.mk SCAN_CHAINS=$(SCAN_CHAIN_FILE) CONTEXT_EDGE=$(CONTEXT_EDGE) \
 		$(OPENROAD) -log $(PHYS_WORK)/check_floorplan.log scripts/check_floorplan.tcl
 
 # a % in CLOCK_SPEF stands for the corner as sign-off names its parasitics (SS for slow, FF for fast). Without a SPEF
