@@ -173,8 +173,10 @@ eco: final
 	$(MAKE) --no-print-directory do-eco
 
 do-eco:
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
+	rm -f $(ECO_RESULTS)/5_5_eco.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $(ECO_RESULTS)/5_5_eco.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish do-gds
 	test -f $(ECO_RESULTS)/6_final.gds

@@ -1,37 +1,134 @@
 Integration notes
 =================
 
-Nantes-TXS is delivered as one hardened block, ``txs``, with its GDS, LEF, Liberty views, netlist, SPEF and SDC. This
-note lists what the surrounding NIC must provide and what it can rely on. The port behaviour is specified in the
-interface document (*Nantes-TXS interface*).
+Nantes-TXS is delivered as one hardened block, ``txs``, in two revisions. The base revision keeps the context memory
+interface on the south edge with the budgets of the current top-level floorplan. The ECO revision moves that interface
+to the north edge and takes the tighter context and issue budgets of the top level's next floorplan. Everything else is
+the same in both: the RTL, the outline, the macros, the clock tree, the power grid and every other pin. The port
+behaviour is specified in the interface document (*Nantes-TXS interface*).
 
-Clock and reset
----------------
+Views
+-----
 
-The block has one clock, ``clk``, at 937.5 MHz, and no internal clock generation. ``rst_n`` is synchronous to ``clk``
-and must meet a 400 ps input budget. The block registers it twice, so it may come from a register of the NIC's reset
-controller without a synchronizer. The peers on all four interfaces must be reset with the block, because a reset
-discards every transfer in flight and every cached context without writing it back.
+``make views`` builds the views of both revisions into ``build/views/base`` and ``build/views/eco`` (``make
+views-base`` or ``make views-eco`` for one). Nothing of them is committed.
+
+=========================== ===================================================================================
+file                        contents
+=========================== ===================================================================================
+``txs.gds``                 layout, streamed by the flow from the final database
+``txs.v``                   final netlist, without physical-only cells
+``txs.lef``                 abstract (``write_abstract_lef -bloat_occupied_layers``)
+``txs_SS.lib`` and so on    timing model at SS, TT and FF, each written in an OpenROAD session with that corner's
+                            Liberty files alone
+``txs_SS.spef`` and so on   parasitics of each corner, as extracted by the revision's sign-off run
+``txs_func.sdc``,           the SDC of each mode as read in an SS session, with the port budgets resolved
+``txs_shift.sdc``
+=========================== ===================================================================================
+
+The timing models are written from the functional mode's SDC without its ``set_driving_cell`` line (the SDC used is
+kept beside each model as ``txs_CORNER_timing_model.sdc``), because ``write_timing_model`` would count the board's
+driving cell into every input arc. The SRAM macros have a typical view only, so every arc in the SS and FF models that
+passes through a macro is an estimate. The views read the revision's sign-off run (``build/signoff/txs`` and
+``build/signoff/txs_eco``; ``VIEWS_SIGNOFF_base`` and ``VIEWS_SIGNOFF_eco`` name another).
+
+Pins
+----
+
+The pins are placed by ``flow/txs/pins.tcl`` in the base revision and by ``eco/pins.tcl`` in the ECO revision, which
+runs the base script and then moves the context group. ``doc/pins_base.txt`` and ``doc/pins_eco.txt`` list every pin
+with its edge, its order along the edge, its layer and its centre. They are written from the final databases by ``make
+pin-table``. Pins on the west and east edges are M4 rectangles of 0.192 um by 0.024 um, and pins on the north and south
+edges are M5 rectangles of 0.024 um by 0.192 um. Within a group, bus bits are placed in ascending order, from south to
+north on the west and east edges and from west to east on the north and south edges.
+
+=================================================== =========== ================================= ==================
+group (in placement order)                          edge        span (um, pin centres)            revision
+=================================================== =========== ================================= ==================
+``scan_en``, ``scan_in[15:0]``                      west        y = 25.93 to 37.26                both
+``clk``, ``rst_n``                                  west        y = 40.33 to 41.87                both
+``desc_valid``, ``desc_ready``, ``desc_data``       west        y = 43.84 to 107.34               both
+``rel_valid``, ``rel_ready``, ``rel_data``          north       x = 3.23 to 4.81                  both
+``scan_out[15:0]``                                  east        y = 11.77 to 16.43                both
+``iss_valid``, ``iss_ready``, ``iss_last``,         east        y = 17.82 to 133.36               both
+``iss_way``, ``iss_data``
+``ctx_req_valid``, ``ctx_req_ready``,               south       x = 127.93 to 220.62              base
+``ctx_req_data``, ``ctx_fill_valid``,
+``ctx_fill_ready``, ``ctx_fill_data``,
+``ctx_wb_valid``, ``ctx_wb_ready``, ``ctx_wb_data``
+the same context group, in the same order           north       x = 127.93 to 220.62              ECO
+=================================================== =========== ================================= ==================
+
+The release pins do not follow the rule above. They stand on 34 neighbouring M5 tracks, 0.048 um apart, with the even
+data bits west of ``rel_valid`` and ``rel_ready`` and the odd ones east of them, because the pin script computes their
+pitch in integers and places every one of them at x = 4 um, where the pin placer moves each to the nearest free track.
+``doc/pins_base.txt`` gives their true order. The ECO revision keeps them where they are.
 
 Port budgets
 ------------
 
-Every input goes straight into a register and every output comes straight from one, so a budget is a wire and a
-buffer on the NIC's side. Budgets count from the mean clock arrival at the block's registers.
+Every input goes straight into a register and every output comes straight from one, except ``iss_ready``,
+``ctx_req_ready`` and ``ctx_wb_ready``, which drive clock-gate enables and skid-buffer control. A budget is the part of
+the cycle that the top level may use outside the block, counted from the mean clock arrival at the block's registers.
+Each ready signal takes its interface's budget in its own direction.
 
-=================== ========== =============== =============== ================================
-interface           edge       input budget    output budget   ECO revision
-=================== ========== =============== =============== ================================
-ingress             west       480 ps          480 ps          unchanged
-release             north      480 ps          480 ps          unchanged
-issue               east       400 ps          400 ps          500 ps, 500 ps
-context memory      south      450 ps          420 ps          north edge, 560 ps, 530 ps
-``rst_n``           west       400 ps                          unchanged
-scan                west, east 40% of 10 ns    40% of 10 ns    unchanged
-=================== ========== =============== =============== ================================
+=================== ============================ ============================ ============================
+interface           base revision (in, out)      ECO revision (in, out)       constraint files
+=================== ============================ ============================ ============================
+ingress             480 ps, 480 ps               480 ps, 480 ps
+release             480 ps, 480 ps               480 ps, 480 ps
+issue               400 ps, 400 ps               500 ps, 500 ps
+context memory      450 ps, 420 ps               560 ps, 530 ps
+``rst_n``           400 ps                       400 ps
+scan ports          400 ps in functional mode, 40% of 10 ns in shift mode, both revisions
+=================== ============================ ============================ ============================
 
-Each ready signal takes its interface's budget in its own direction. The NIC drives each input with a cell no stronger
-than ``BUFx2_ASAP7_75t_L`` and loads each output with 10 fF.
+The base revision's modes are ``constraints/func.sdc`` and ``constraints/shift.sdc``, and the ECO revision's are
+``eco/func.sdc`` and ``eco/shift.sdc``. The NIC drives each input with a cell no stronger than ``BUFx2_ASAP7_75t_L``
+and loads each output with 10 fF.
+
+Clock
+-----
+
+The block has one clock, ``clk``, at 937.5 MHz in functional mode and 100 MHz in shift mode, and no internal clock
+generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree must deliver ``clk`` to that pin so that
+the block's registers see the clock at the top's own registers' time less the insertion delay below. Both revisions
+have the same tree.
+
+@@CLOCK@@
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk``, active low, and must meet a 400 ps input budget. The block registers it twice, so
+it may come from a register of the NIC's reset controller without a synchronizer. The ready outputs fall one edge after
+the first register stage sees ``rst_n`` low, and stay low until the tag memories have been cleared (128 cycles after
+``rst_n`` rises). The peers on all four interfaces must be reset with the block, because a reset discards every
+transfer in flight and every cached context without writing it back.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge, with 996 or 997 flops each
+(15,946 flops). ``scan_en`` high selects shift, and every clock gate then passes the clock. Each chain's flop order is
+written by the flow into ``scan_chains.txt`` beside the final database. Every flop is an ``SDFH`` cell, whose only output is
+inverted, so the shifted value inverts at each flop along a chain. The order is the same in both revisions.
+
+Power
+-----
+
+The block is fed at points on M9 that stand for the chip's bumps: 15 bumps for each rail, 50 um apart in both
+directions, with the VSS bumps offset by half a pitch from the VDD bumps. Each bump is modelled as four points along each
+of the two M9 straps under its 16 um pad (``signoff/txs.power.toml``, written by ``make power-sources`` from the grid).
+VDD bumps are centred at x = 13.2 + 50k um (k = 0 to 4) and y = 14.7, 64.7 and 114.7 um, and VSS bumps at x = 41.2 +
+50k um and y = 39.7, 89.7 and 139.7 um (the easternmost VSS column sits on one strap, at x = 234.9 um). Both revisions
+have the same grid.
+
+@@POWER@@
+
+Static drop is computed with 1.5 mW added to each of the twelve SRAM macros, the specification's assumption, because
+their Liberty views give no realistic power. The block's limit is its own share: the chip's drop from the bumps to the
+block adds to it.
 
 Obligations of the peers
 ------------------------
@@ -42,15 +139,3 @@ Obligations of the peers
   last beat. Pins that are never returned stop the line from being replaced and, at ``PIN_LIMIT``, stop its connection.
 * The packet builder may hold ``iss_ready`` low at any time. Response beats of configuration packets are recognized by
   their opcode (0xF0 to 0xFF in the descriptor field).
-
-Scan
-----
-
-Sixteen chains run from ``scan_in`` at the west edge to ``scan_out`` at the east edge. ``scan_en`` selects shift; the
-clock gates pass the clock while it is high. The chain order is written by the flow with the netlist.
-
-ECO revision
-------------
-
-The ECO revision moves the context-memory pins (``ctx_req_*``, ``ctx_fill_*``, ``ctx_wb_*``) to the north edge, above the
-hot-state row, in the same order, and keeps every other pin. The space there is kept free in the base revision.

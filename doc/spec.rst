@@ -329,6 +329,61 @@ stand for the chip's bumps, 50 um apart for each rail with VSS offset by half a 
 the straps under its 16 um pad. Static drop must stay within 3% of the supply on each rail with 1.5 mW per macro. The
 block's limit is its own share: the chip's drop from the bumps adds to it.
 
+ECO revision
+------------
+
+The top level's next floorplan puts the NIC's context memory controller to the north. The ECO revision follows it
+while the base revision keeps its pins and budgets. It is made on the routed base database (``make eco``, flow variant
+``eco``) by ``eco/eco.tcl``, which moves the pins and repairs the moved paths, and ``eco/eco_route.tcl``, which routes
+the changed nets. The RTL, constraints and flow of the base revision are not changed, so ``make`` still rebuilds the
+base database.
+
+The 302 context pins (``ctx_req_*``, ``ctx_fill_*`` and ``ctx_wb_*``, in the order of the base revision) move to the
+north edge over the hot-state row, from x = 127.8 um to x = 220.76 um, which is the row's span less 1 um at each end
+and the same span that they have on the south edge in the base revision. The north edge holds the release pins at its
+west end and the tag row and the hot-state row flush with it, so the part over the hot-state row is the part that the
+base revision leaves free. The context port registers sit in the strip under the hot-state row, so a pin over the
+row reaches its register by a nearly straight north-south wire. The macros obstruct M1 to M4 only, so those wires
+cross the hot-state macros on M5 to M7. The pins are M5 rectangles of 0.024 um by 0.192 um, like every pin on the
+north and south edges, because M5 is the vertical layer that meets those edges. The span gives 0.308 um a pin, about
+six M5 tracks (0.048 um). The pins are snapped to the track grid, so neighbours stand 0.288 um to 0.336 um apart with
+at least five free tracks between them. ``eco/pins.tcl`` places them with the procedures of the flow's pin script, after
+making the base placement again, and stops when any other pin has moved or a context pin is out of order.
+
+Budgets after the ECO are those of the specification. Every other budget is unchanged.
+
+====================== ================ ================ =====================================================
+ports                  base             ECO              left on chip in the ECO (1066.6 ps less 30 ps less
+                                                         the budget)
+====================== ================ ================ =====================================================
+context inputs         450 ps           560 ps           476.6 ps for the wire, buffers and register setup
+context outputs        420 ps           530 ps           506.6 ps for clock to output, buffers and the wire
+``iss_ready``          400 ps           500 ps           536.6 ps for the gates behind it and their setup
+issue outputs          400 ps           500 ps           536.6 ps for clock to output, buffers and the wire
+====================== ================ ================ =====================================================
+
+The context inputs include ``ctx_req_ready`` and ``ctx_wb_ready``, and the context outputs include ``ctx_fill_ready``.
+``eco/func.sdc`` sources the base revision's functional SDC and sets only these delays again. ``eco/shift.sdc``
+sources the base shift SDC, whose budgets do not change.
+
+The repair works only on the paths between these ports and their registers. Every other cell and net is marked
+``dont_touch`` during the repair, and so are registers, clock gates, macros and clock nets on those paths. It uses
+buffers and sizing only (no pin swap, cloning or buffer removal). Timing during the repair uses the base layout's
+extracted parasitics for every net except the moved and changed ones, which are estimated from the global route. New
+and resized cells are legalized with every other cell locked. Only the nets whose connections or cells changed lose
+their wires and are routed again. The other nets keep their wires, and clock nets are never changed.
+
+Frozen for the ECO: clock buffers and clock gates with every flop on its base clock leaf, the flop count and the macro
+placement. At most 3% of the base revision's instances (fill and tap cells not counted) may be added or moved.
+``signoff/txs_eco.toml`` checks these against the routed base database in its ``[frozen]`` table and in the goal
+``eco_changed_pct``, 100 times the cells added plus the cells moved over the base revision's placed cells.
+
+No loss elsewhere is judged by ``scripts/no_loss.py`` (``make no-loss``) on the sign-off runs of both revisions. For
+each mode and corner it takes every endpoint's worst setup and hold slack from sign-off's timing facts. An endpoint
+belongs to the context or issue interface when it is a ``ctx_*`` or ``iss_*`` port, or when its worst path starts at
+such a port in either revision. Over all other endpoints, the ECO's worst setup slack and worst hold slack, rounded to
+0.1 ps, must be no lower than the base revision's and not negative.
+
 Verification
 ------------
 

@@ -18,6 +18,11 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc eco/func.sdc
 set_propagated_clock [all_clocks]
+
+# the eco variant's flow SDC leaves scan_en free, as the base's does
+unset_case_analysis [get_ports scan_en]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
+set_case_analysis 0 [get_ports scan_en]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -88,7 +93,7 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
-set clock_nets [lmap net [sta::find_all_clk_nets] { sta::sta_to_db_net $net }]
+set clock_nets [sta::find_all_clk_nets]
 set clock_before [dict create]
 foreach net $clock_nets {
   dict set clock_before [$net getName] [net_signature $net]
@@ -147,12 +152,24 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "repair limited to [dict size $free_cells] cells and [dict size $free_nets] nets on the interface paths"
 
-# Buffers and sizing only: no pin swap, cloning or buffer removal (r12x's repair crashed in buffer removal).
+# From here on only the interface paths are timed, so that the repair spends nothing on paths between registers,
+# which it may not change anyway. The exceptions are never removed: unset_path_exceptions over every register pair
+# took this session past 29 GB on r15's tree database. Detailed routing therefore runs in a session of its own
+# (eco/eco_route.tcl). Buffers and sizing only: no pin swap, cloning or buffer removal (r12x's repair crashed in
+# buffer removal).
+set registers [all_registers]
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+set_false_path -from $registers -to $registers
+set_false_path -from $registers -to $clock_gates
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_iterations 2000 -verbose
+if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_iterations 2000 -verbose} message]} {
+  utl::warn FLW 978 "setup repair stopped: $message"
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -max_iterations 2000 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -max_iterations 2000 -verbose} message]} {
+  utl::warn FLW 979 "hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -161,7 +178,8 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized.
+# Unchanged cells are locked while the new and resized ones are legalized. A buffer that the repair put over a macro
+# may be up to 42 um from the nearest row, beyond the placer's default reach of 100 rows (27 um).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -174,7 +192,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement {50 50}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -241,18 +259,4 @@ if {$removed || $changed_clock_nets} {
   utl::error FLW 974 "$removed cells removed, $changed_clock_nets clock nets changed"
 }
 
-# detailed routing of the nets without wires
-source [file join $project_root flow txs route_retry.tcl]
-route_with_retries $::env(LOG_DIR)/5_5_eco.log $::env(REPORTS_DIR)/5_eco_drc.rpt
-if {![design_is_routed]} {
-  utl::error FLW 977 "nets left unrouted after the ECO"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# the flow SDC of the eco variant leaves scan_en free, as the base's does
-unset_case_analysis [get_ports scan_en]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb

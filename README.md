@@ -140,8 +140,11 @@ lacks.
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
 | `make first-pass` | the variant `first` on a copy of the base variant's global route: two detailed-routing iterations, then the final stage and GDS, for an early sign-off run (`-D flow_variant=first`) |
 | `make repair` | the repair stage on the routed database, called the timing ECO in runs up to r14 (setup in functional mode, hold with `scan_en` free, every wire routed again; `REPAIR_REROUTE=changed` routes only the changed nets), finished to GDS in the `repair` variant; sign-off and the own checks read it with `FINAL_VARIANT=repair` (it measured worse than the routed database in r14, see "Closed and open") |
-| `make signoff` | the flow to GDS (and the repair stage with `FINAL_VARIANT=repair`), `signoff run signoff/txs.toml`, then the own checks on the final database and netlist |
-| `make sim-checks`, `phys-checks` | the own checks; `sim-selftest` and `phys-selftest` plant a fault for each |
+| `make eco` | the ECO revision on the routed base database (`eco/eco.tcl`): context pins on the north edge, the ECO's budgets (`eco/func.sdc`, `eco/shift.sdc`), repair of the moved paths and routing of the changed nets, finished to GDS in the variant `eco` |
+| `make signoff` | both revisions to GDS (and the repair stage with `FINAL_VARIANT=repair`), `signoff run` on `signoff/txs.toml` and `signoff/txs_eco.toml`, then the own checks on both final databases and netlists, and the ECO's loss against the base outside the moved interfaces (`make no-loss`) |
+| `make views` | hand-off views of both revisions into `build/views/`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF of each corner and the SDC of each mode (`views-base`, `views-eco` for one) |
+| `make pin-table` | `doc/pins_base.txt` and `doc/pins_eco.txt` from the final databases |
+| `make sim-checks`, `phys-checks` | the own checks; `sim-selftest` and `phys-selftest` plant a fault for each, `no-loss-selftest` damages a copy of the runs in `tests/cases/no_loss/` |
 | `make timing-reports` | constraint, annotation and path reports of each mode at each corner, one session each |
 | `make flow-images`, `layout-image`, `ir-map` | pictures of the placement, the final layout and the drop map; `SIGNOFF_OUT` names the sign-off run that `ir-map`, `timing-excerpts`, `timing-reports` and `own-checks` read (default `build/signoff/txs`) |
 | `make timing-excerpts` | the worst setup and hold path of each mode at SS and FF, copied from the last sign-off run into `runs/signoff_paths/` |
@@ -158,7 +161,9 @@ Build outputs go to `build/`.
 | `model/` | Python reference model and its tests; Murphi models in `model/murphi/` |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/txs/` | flow configuration and hook scripts |
+| `eco/` | the ECO revision: its script, pin placement and SDCs |
 | `scripts/` | flow gates, the floorplan and chain check, and the own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits, the feed points and the pending list |
 | `doc/` | specification, interface, integration notes, review table, model checking |
 | `runs/` | run table, run records, pictures |
+| `tests/cases/` | inputs that the project's own checks are tested on |
