@@ -74,7 +74,6 @@ module txs #(
 
   // tags to scan, lookup event bus
   logic        tags_lookup_event_valid;
-  logic [23:0] tags_lookup_event_qpn;
   logic [1:0]  tags_lookup_event_kind;
   logic [1:0]  tags_lookup_event_way;
   logic        tags_lookup_event_at_limit;
@@ -122,7 +121,8 @@ module txs #(
   logic        issue_batch_done;
   logic [1:0]  issue_batch_done_id;
 
-  // issue to window, handle reads
+  // issue to window, handle reads; the read-open flag also goes to the context data unit
+  logic        issue_read_open;
   logic        issue_handle_read;
   logic [7:0]  issue_handle_slot;
   logic [63:0] window_handle_data;
@@ -244,6 +244,7 @@ module txs #(
     .window_insert_length (window_insert_length),
     .window_insert_slot   (window_insert_slot),
     .scan_insert_ready    (scan_insert_ready),
+    .issue_read_open      (issue_read_open),
     .issue_handle_read    (issue_handle_read),
     .issue_handle_slot    (issue_handle_slot),
     .window_handle_data   (window_handle_data),
@@ -266,7 +267,6 @@ module txs #(
     .scan_lookup_qpn             (scan_lookup_qpn),
     .tags_lookup_ready           (tags_lookup_ready),
     .tags_lookup_event_valid     (tags_lookup_event_valid),
-    .tags_lookup_event_qpn       (tags_lookup_event_qpn),
     .tags_lookup_event_kind      (tags_lookup_event_kind),
     .tags_lookup_event_way       (tags_lookup_event_way),
     .tags_lookup_event_at_limit  (tags_lookup_event_at_limit),
@@ -317,7 +317,6 @@ module txs #(
     .scan_lookup_qpn             (scan_lookup_qpn),
     .tags_lookup_ready           (tags_lookup_ready),
     .tags_lookup_event_valid     (tags_lookup_event_valid),
-    .tags_lookup_event_qpn       (tags_lookup_event_qpn),
     .tags_lookup_event_kind      (tags_lookup_event_kind),
     .tags_lookup_event_way       (tags_lookup_event_way),
     .tags_lookup_event_at_limit  (tags_lookup_event_at_limit),
@@ -385,6 +384,7 @@ module txs #(
     .data_fill_done_valid    (data_fill_done_valid),
     .data_fill_done_set      (data_fill_done_set),
     .data_fill_done_way      (data_fill_done_way),
+    .issue_read_open         (issue_read_open),
     .issue_ctx_read          (issue_ctx_read),
     .issue_ctx_set           (issue_ctx_set),
     .issue_ctx_way           (issue_ctx_way),
@@ -487,6 +487,7 @@ module txs #(
     .scan_member_length  (scan_member_length),
     .issue_batch_done    (issue_batch_done),
     .issue_batch_done_id (issue_batch_done_id),
+    .issue_read_open     (issue_read_open),
     .issue_handle_read   (issue_handle_read),
     .issue_handle_slot   (issue_handle_slot),
     .window_handle_data  (window_handle_data),

@@ -16,6 +16,7 @@ module txs_ctx_data (
   output logic [7:0]   data_fill_done_set,
   output logic [1:0]   data_fill_done_way,
 
+  input  logic         issue_read_open,
   input  logic         issue_ctx_read,
   input  logic [7:0]   issue_ctx_set,
   input  logic [1:0]   issue_ctx_way,
@@ -185,9 +186,11 @@ module txs_ctx_data (
     logic [1:0]   way;
     logic [127:0] state;
 
+    // opened for the merge entry and for the first free one, before the choice between them; a free entry that
+    // loads without being chosen stays invalid
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load[e] || reset),
+      .enable      ((issue_wb_valid && (merge_match[e] || free_first[e])) || reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -300,7 +303,7 @@ module txs_ctx_data (
   // its own running state for a batch that directly follows one of the same line.
   txs_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (issue_ctx_read || reset),
+    .enable      (issue_read_open || reset),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -353,7 +356,7 @@ module txs_ctx_data (
 
   txs_clock_gate u_done_gate (
     .clk         (clk),
-    .enable      (fill_go || reset),
+    .enable      (fill_any || reset),
     .test_enable (scan_en),
     .gated_clk   (done_clk)
   );

@@ -182,10 +182,11 @@ module txs_ctx_port (
   assign pending_pop = fill_move && !fill_drop;
   assign pending_count_next = pending_count + {5'd0, pending_push} - {5'd0, pending_pop};
 
+  // the write place is free while port_req_ready is high, so it loads on that ready alone
   for (genvar i = 0; i < PENDING_DEPTH; i++) begin : g_pending
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((pending_push && pending_write == 5'(i)) || reset),
+      .enable      ((port_req_ready && pending_write == 5'(i)) || reset),
       .test_enable (scan_en),
       .gated_clk   (pending_entry_clk[i])
     );

@@ -9,7 +9,6 @@ module txs_ctx_tags (
   output logic        tags_lookup_ready,
 
   output logic        tags_lookup_event_valid,
-  output logic [23:0] tags_lookup_event_qpn,
   output logic [1:0]  tags_lookup_event_kind,
   output logic [1:0]  tags_lookup_event_way,
   output logic        tags_lookup_event_at_limit,
@@ -373,9 +372,10 @@ module txs_ctx_tags (
     end
   end
 
+  // the stage registers are read only in the cycle after an issue, so their gate opens whenever an issue is possible
   txs_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (issue || reset),
+    .enable      (tags_lookup_ready || head_valid || ingress_flush_valid || reset),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
@@ -643,9 +643,10 @@ module txs_ctx_tags (
     forward_fill_set_match <= issue_qpn[7:0] == fill_head_set;
   end
 
+  // the forwarded word and way are read only with forward_valid, so they may load in any stage cycle
   txs_clock_gate u_forward_gate (
     .clk         (clk),
-    .enable      (rmw_enable || reset),
+    .enable      (stage_valid || reset),
     .test_enable (scan_en),
     .gated_clk   (forward_clk)
   );
@@ -657,7 +658,7 @@ module txs_ctx_tags (
 
   txs_clock_gate u_forward_fill_gate (
     .clk         (clk),
-    .enable      (fill_write || reset),
+    .enable      (fill_count != 3'd0 || reset),
     .test_enable (scan_en),
     .gated_clk   (forward_fill_clk)
   );
@@ -717,6 +718,9 @@ module txs_ctx_tags (
   fill_overflow: assert property (@(posedge clk) disable iff (reset)
     !(data_fill_done_valid && fill_count == 3'd4 && !fill_write));
 
+  alloc_slot_free: assert property (@(posedge clk) disable iff (reset)
+    !((stage_lookup || stage_flush) && alloc_count == 2'd3));
+
   // allocations to the context data unit
   assign alloc_push = (stage_lookup && !hit_any && victim_found) || (stage_flush && flush_status == FLUSH_WRITTEN);
   assign alloc_pop = tags_alloc_valid && data_alloc_ready;
@@ -729,10 +733,11 @@ module txs_ctx_tags (
                       stage_lookup,
                       stage_qpn};
 
+  // an entry loads in every lookup or flush stage cycle while it is the write slot, which is always free then
   for (genvar i = 0; i < 3; i++) begin : g_alloc
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((alloc_push && alloc_write == 2'(i)) || reset),
+      .enable      (((stage_lookup || stage_flush) && alloc_write == 2'(i)) || reset),
       .test_enable (scan_en),
       .gated_clk   (alloc_entry_clk[i])
     );
@@ -748,7 +753,7 @@ module txs_ctx_tags (
 
   txs_clock_gate u_alloc_pointer_gate (
     .clk         (clk),
-    .enable      (alloc_push || alloc_pop || reset),
+    .enable      (stage_lookup || stage_flush || tags_alloc_valid || reset),
     .test_enable (scan_en),
     .gated_clk   (alloc_pointer_clk)
   );
@@ -823,7 +828,6 @@ module txs_ctx_tags (
   );
 
   always_ff @(posedge lookup_event_clk) begin
-    tags_lookup_event_qpn <= stage_qpn;
     tags_lookup_event_kind <= lookup_kind;
     tags_lookup_event_way <= target_way;
     tags_lookup_event_at_limit <= lookup_at_limit;
@@ -851,9 +855,11 @@ module txs_ctx_tags (
     end
   end
 
+  // The event fields load in every stage cycle and are read only with a valid bit. The set is then also the set of
+  // a lookup's victim, so the scan set compares one set field for both buses.
   txs_clock_gate u_line_event_gate (
     .clk         (clk),
-    .enable      (line_event || reset),
+    .enable      (stage_valid || reset),
     .test_enable (scan_en),
     .gated_clk   (line_event_clk)
   );
@@ -877,7 +883,7 @@ module txs_ctx_tags (
 
   txs_clock_gate u_fill_event_gate (
     .clk         (clk),
-    .enable      (fill_write || reset),
+    .enable      (fill_count != 3'd0 || reset),
     .test_enable (scan_en),
     .gated_clk   (fill_event_clk)
   );
@@ -907,7 +913,8 @@ module txs_ctx_tags (
 
   txs_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (unknown_total != 4'd0 || overcount_total != 4'd0 || reset),
+    .enable      (unknown_pending != 4'd0 || overcount_pending != 4'd0 || (stage_operation && stage_release_number != 2'd0)
+                  || reset),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );

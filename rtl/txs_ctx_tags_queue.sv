@@ -97,9 +97,13 @@ module txs_ctx_tags_queue (
     assign load_release = release_new && release_slot == 2'(i);
     assign merge = release_merge && tail == 2'(i);
 
+    // The gate opens for the first free place while a pin can arrive, and for every place that a release could
+    // take, before the pin and tail compares decide. The registers hold unless one of the three loads is taken.
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load_pin || load_release || merge || reset),
+      .enable      ((pin_ready && slot_first == 2'(i))
+                    || (release_push && (slot_first == 2'(i) || slot_second == 2'(i) || tail == 2'(i)))
+                    || reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -122,11 +126,11 @@ module txs_ctx_tags_queue (
         count_first <= release_count;
         count_total <= {1'b0, release_count};
         second_nonzero <= 1'b0;
-      end else if (release_number == 2'd0) begin
+      end else if (merge && release_number == 2'd0) begin
         release_number <= 2'd1;
         count_first <= release_count;
         count_total <= {1'b0, release_count};
-      end else begin
+      end else if (merge) begin
         release_number <= 2'd2;
         count_total <= count_total + {1'b0, release_count};
         second_nonzero <= release_count != 6'd0;
@@ -146,7 +150,7 @@ module txs_ctx_tags_queue (
   // pointers
   txs_clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (pop || pin_push || release_new || reset),
+    .enable      (head_valid || pin_ready || release_push || reset),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );

@@ -54,9 +54,11 @@ module txs_ingress (
   logic         accept;
   logic         input_valid;
   logic [127:0] input_data;
+  logic         input_config;
   logic         input_clk;
 
   logic [127:0] buffer_data [2];
+  logic         buffer_config [2];
   logic [1:0]   buffer_count;
   logic         buffer_read;
   logic         buffer_write;
@@ -80,6 +82,7 @@ module txs_ingress (
   logic         all_idle;
   logic         quiet;
   logic         execute;
+  logic         execute_open;
   logic         response_done;
 
   logic [7:0]   opcode;
@@ -125,8 +128,10 @@ module txs_ingress (
     .gated_clk   (input_clk)
   );
 
+  // the configuration flag is decoded on the way in, to keep the opcode compare out of the valid and the gates
   always_ff @(posedge input_clk) begin
     input_data <= desc_data;
+    input_config <= desc_data[31:28] == 4'hf;
   end
 
   always_ff @(posedge clk) begin
@@ -137,7 +142,7 @@ module txs_ingress (
   assign buffered = buffer_count != 2'd0;
   assign head_valid = buffered || input_valid;
   assign head_data = buffered ? buffer_data[buffer_read] : input_data;
-  assign head_config = head_data[31:28] == 4'hf;
+  assign head_config = buffered ? buffer_config[buffer_read] : input_config;
 
   assign ingress_desc_valid = head_valid && !head_config && !reset;
   assign ingress_desc_data = head_data;
@@ -155,18 +160,23 @@ module txs_ingress (
     logic         buffer_clk;
     logic [127:0] data;
 
+    logic         config_flag;
+
+    // the write place is free whenever the input register holds a beat, so it loads without the push decision
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((push && buffer_write == i) || reset),
+      .enable      ((input_valid && buffer_write == i) || reset),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
 
     always_ff @(posedge buffer_clk) begin
       data <= input_data;
+      config_flag <= input_config;
     end
 
     assign buffer_data[i] = data;
+    assign buffer_config[i] = config_flag;
   end
 
   always_ff @(posedge clk) begin
@@ -299,9 +309,14 @@ module txs_ingress (
     end
   end
 
+  // The response, configuration and counter gates open in every settled cycle of the wait state rather than on
+  // the decoded packet. The response word is read only in the respond state, and the registers behind the other
+  // two keep their values unless written or counted.
+  assign execute_open = config_state == CONFIG_WAIT && settle == 2'd3;
+
   txs_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (execute || tags_flush_done || reset),
+    .enable      (execute_open || tags_flush_done || reset),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
@@ -320,7 +335,7 @@ module txs_ingress (
 
   txs_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write_mtu || write_pin || reset),
+    .enable      (execute_open || reset),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -357,7 +372,7 @@ module txs_ingress (
 
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (counter_event[i] || counter_clear[i] || reset),
+      .enable      (counter_event[i] || execute_open || reset),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );

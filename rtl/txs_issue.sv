@@ -25,6 +25,7 @@ module txs_issue (
   output logic         issue_batch_done,
   output logic [1:0]   issue_batch_done_id,
 
+  output logic         issue_read_open,
   output logic         issue_handle_read,
   output logic [7:0]   issue_handle_slot,
   input  logic [63:0]  window_handle_data,
@@ -82,6 +83,8 @@ module txs_issue (
   logic         current_last;
   logic         member_read;
   logic         start;
+  logic         read_open;
+  logic         start_open;
 
   logic         first_valid;
   logic         first_first;
@@ -160,9 +163,10 @@ module txs_issue (
     logic [1:0]  way;
     logic [3:0]  count;
 
+    // the write slot is free while issue_batch_ready is high, so it may load without a push
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((queue_push && queue_write == i) || reset),
+      .enable      ((issue_batch_ready && queue_write == i) || reset),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
@@ -215,18 +219,27 @@ module txs_issue (
     end
   end
 
+  // Member reads and starts are decided late by the offer from the scan set, so the gates of the registers they
+  // load open on registered conditions that cover them. The engine holds the previous batch for the chain compare,
+  // so it loads on the exact start.
+  assign read_open = room && (active || data_wb_ready) && (active || queued || issue_batch_ready);
+  assign start_open = !active && room && data_wb_ready && (queued || issue_batch_ready);
+  assign issue_read_open = read_open;
+
   txs_clock_gate u_engine_gate (
     .clk         (clk),
-    .enable      (start || reset),
+    .enable      (start_open || reset),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
 
   always_ff @(posedge engine_clk) begin
-    engine_id <= current_id;
-    engine_qpn <= current_qpn;
-    engine_way <= current_way;
-    engine_count <= current_count;
+    if (start) begin
+      engine_id <= current_id;
+      engine_qpn <= current_qpn;
+      engine_way <= current_way;
+      engine_count <= current_count;
+    end
   end
 
   // A batch that follows one of the same line takes the running state, because the final state of the batch
@@ -258,7 +271,7 @@ module txs_issue (
   // first stage, packet count
   txs_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (member_read || reset),
+    .enable      (read_open || reset),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );

@@ -17,7 +17,6 @@ module txs_scan #(
   input  logic        tags_lookup_ready,
 
   input  logic        tags_lookup_event_valid,
-  input  logic [23:0] tags_lookup_event_qpn,
   input  logic [1:0]  tags_lookup_event_kind,
   input  logic [1:0]  tags_lookup_event_way,
   input  logic        tags_lookup_event_at_limit,
@@ -206,7 +205,8 @@ module txs_scan #(
     assign entry_mark[i] = |(mark_source & same[i*DEPTH +: DEPTH]);
   end
 
-  // event buses; the victim of an allocation shares the line compare, since the two buses are never valid together
+  // event buses; the victim of an allocation shares the line compare, since the two buses are never valid together,
+  // and the line bus's set field also holds the set of every lookup result
   logic       victim;
   logic       line_valid;
   logic [7:0] line_set;
@@ -222,7 +222,7 @@ module txs_scan #(
 
   assign victim = tags_lookup_event_valid & tags_lookup_evict_valid;
   assign line_valid = victim | tags_line_event_valid;
-  assign line_set = victim ? tags_lookup_event_qpn[7:0] : tags_line_event_set;
+  assign line_set = tags_line_event_set;
   assign line_way = victim ? tags_lookup_evict_way : tags_line_event_way;
   assign line_evict = victim | (tags_line_event_valid & tags_line_event_evict);
   assign line_limit_valid = tags_line_event_valid & tags_line_event_limit_valid;
@@ -419,6 +419,7 @@ module txs_scan #(
       .mark                   (entry_mark[i]),
       .leader                 (leader_q[i]),
       .candidate              (candidate_q[i] & tags_lookup_ready),
+      .lookup_ready           (tags_lookup_ready),
       .form_valid             (form_valid_q),
       .form_batch             (form_batch_q),
       .form_prepinned         (leader_prepinned),
@@ -570,9 +571,10 @@ module txs_scan #(
 
   logic order_clk;
 
+  // opened whenever a select or a pop is possible; the updates below take the exact conditions
   txs_clock_gate u_gate_order (
     .clk         (clk),
-    .enable      (reset | select_fire | order_pop),
+    .enable      (reset | select_enable | (order_count_q != '0)),
     .test_enable (scan_en),
     .gated_clk   (order_clk)
   );
@@ -633,6 +635,11 @@ module txs_scan #(
     logic done_here;
     logic control_clk;
     logic data_clk;
+    logic        busy_q;
+    logic [2:0]  stage_q;
+    logic [23:0] qpn_q;
+    logic [1:0]  way_q;
+    logic [3:0]  count_q;
 
     assign select_here = select_fire & (free_batch == 2'(b));
     assign form_here = form_valid_q & (form_batch_q == 2'(b));
@@ -642,18 +649,15 @@ module txs_scan #(
     assign cancel_here = head_cancel & (head == 2'(b));
     assign done_here = issue_batch_done & (issue_batch_done_id == 2'(b));
 
+    // a busy batch number waits for an event in every stage but the pin wait, so its gate is open then, and
+    // the stage register below changes only on the exact event
     txs_clock_gate u_gate_control (
       .clk         (clk),
-      .enable      (reset | select_here | form_here | pin_sent_here | pin_result_here | offer_here | cancel_here | done_here),
+      .enable      (reset | (select_enable & (free_batch == 2'(b))) | (busy_q & (stage_q != STAGE_PIN_WAIT))
+                    | (tags_line_event_valid & tags_line_event_pin_valid & (tags_line_event_pin_batch == 2'(b)))),
       .test_enable (scan_en),
       .gated_clk   (control_clk)
     );
-
-    logic        busy_q;
-    logic [2:0]  stage_q;
-    logic [23:0] qpn_q;
-    logic [1:0]  way_q;
-    logic [3:0]  count_q;
 
     always_ff @(posedge control_clk) begin
       if (reset) begin

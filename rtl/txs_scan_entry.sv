@@ -59,6 +59,7 @@ module txs_scan_entry #(
   input  logic                   mark,
   input  logic                   leader,
   input  logic                   candidate,
+  input  logic                   lookup_ready,
   input  logic                   form_valid,
   input  logic [1:0]             form_batch,
   input  logic                   form_prepinned,
@@ -298,15 +299,30 @@ module txs_scan_entry #(
   logic [1:0] lookup_id_next;
   logic       younger_step;
   logic       control_enable;
+  logic       younger_enable;
+  logic       set_hit;
+  logic       fill_set_hit;
+  logic       batch_possible;
   logic       control_clk;
+  logic       younger_clk;
   logic       data_clk;
 
   assign valid_next = insert | (valid_q & ~read_select);
   assign lookup_id_next = insert ? insert_lookup_id : lookup_id_after;
   assign younger_step = insert_fire & insert_match & (younger_q != 3'd7);
-  assign control_enable = reset | insert | copying_q | copy_source | read_select | (lookup_valid & is_look) | looked_up
-                        | line_equal | set_freed | fill_equal | taken_conn | pin_conn | pin_return | batch_reused
-                        | younger_step;
+  // The control gate opens on registered conditions that cover every event of the entry, without the insert, the
+  // connection mark or the copied state, which settle late. Every register below keeps its value when no event
+  // applies, so the extra edges change nothing.
+  assign set_hit = line_valid & (qpn_q[7:0] == line_set);
+  assign fill_set_hit = fill_valid & (qpn_q[7:0] == fill_set);
+  assign batch_possible = copying_q | conn_batch_valid_q;
+  assign control_enable = reset | target | copying_q | copy_source | member_q | leader
+                        | (lookup_valid & (state_q == STATE_LOOK))
+                        | (lookup_ready & valid_q & (state_q == STATE_NEED))
+                        | set_hit | fill_set_hit
+                        | (form_valid & ((valid_q & (state_q == STATE_RES)) | batch_possible))
+                        | (pin_valid & (batch_possible | member_q));
+  assign younger_enable = reset | target | (insert_fire & valid_q & (younger_q != 3'd7));
 
   txs_clock_gate u_gate_control (
     .clk         (clk),
@@ -333,6 +349,18 @@ module txs_scan_entry #(
     end
   end
 
+  // the count of younger entries has a gate of its own, because it steps on inserts of other entries
+  txs_clock_gate u_gate_younger (
+    .clk         (clk),
+    .enable      (younger_enable),
+    .test_enable (scan_en),
+    .gated_clk   (younger_clk)
+  );
+
+  always_ff @(posedge younger_clk) begin
+    younger_q <= insert ? 3'd0 : younger_q + 3'(younger_step);
+  end
+
   // a new connection starts with its own lookup, or waits for one
   always_ff @(posedge control_clk) begin
     if (insert) begin
@@ -342,7 +370,6 @@ module txs_scan_entry #(
       prepinned_q <= 1'b0;
       conn_batch_q <= '0;
       rank_q <= '0;
-      younger_q <= '0;
     end else begin
       state_q <= state_after;
       way_q <= way_after;
@@ -350,7 +377,6 @@ module txs_scan_entry #(
       prepinned_q <= prepinned_after;
       conn_batch_q <= conn_batch_after;
       rank_q <= rank_after;
-      younger_q <= younger_q + 3'(younger_step);
     end
     lookup_id_q <= lookup_id_next;
     lookup_due_q <= lookup_id_next == lookup_next_id;

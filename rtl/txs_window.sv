@@ -14,6 +14,7 @@ module txs_window (
   output logic [7:0]   window_insert_slot,
   input  logic         scan_insert_ready,
 
+  input  logic         issue_read_open,
   input  logic         issue_handle_read,
   input  logic [7:0]   issue_handle_slot,
   output logic [63:0]  window_handle_data,
@@ -109,7 +110,7 @@ module txs_window (
 
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take || give || reset),
+      .enable      ((spare_load && group_any[g]) || give || reset),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
@@ -162,13 +163,15 @@ module txs_window (
   assign direct = allocate && queue_empty && refill_count == 2'd0 && !refill_pending && scan_insert_ready;
   assign queue_push = allocate && !direct;
 
+  // The write place loads on every allocation, direct or not. It is free then, because a free slot exists and
+  // the queue holds only allocated slots.
   for (genvar i = 0; i < 256; i++) begin : g_queue
     logic       queue_clk;
     logic [7:0] slot;
 
     txs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((queue_push && queue_write[7:0] == i) || reset),
+      .enable      ((allocate && queue_write[7:0] == i) || reset),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
@@ -309,9 +312,10 @@ module txs_window (
     end
   end
 
+  // the slot is read only with handle_pending, so it may load whenever a member read is possible
   txs_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (issue_handle_read || reset),
+    .enable      (issue_read_open || reset),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );

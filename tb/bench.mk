@@ -1,20 +1,21 @@
 PYTHON ?= python3
 BENCH_DIR := build/bench
 BENCH_THREADS ?= 4
+BENCH_CPUS ?= 0-$(shell expr $(BENCH_THREADS) - 1)
 BENCH_PERIOD_NS ?= 1.0666
 BENCH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PLUSARGS := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 BENCH_BIN := $(BENCH_DIR)/obj/Vtxs_tb
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-bubbles
 
 bench-build: $(BENCH_BIN)
 
 # the clock gate's cell model stands in for the kit cell, which sign-off models from its Liberty
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/txs_tb_icg.sv design.json
 	mkdir -p $(BENCH_DIR)
-	taskset -c 0-$(shell expr $(BENCH_THREADS) - 1) verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+	taskset -c $(BENCH_CPUS) verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
 		-Wno-fatal -Wno-lint -Wno-style -Irtl -Isim -Itb --top-module txs_tb -Mdir $(BENCH_DIR)/obj -o Vtxs_tb \
 		tb/txs_tb_icg.sv $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
@@ -30,3 +31,21 @@ bench: $(BENCH_BIN)
 		else echo "FAIL  $$name: $$(grep -m1 'BENCH FAIL' $$log)"; status=1; fi; \
 		grep '^FIGURE' $$log | sed 's/^/      /'; \
 	done; exit $$status; }
+
+# the workload with a probe that counts the bubbles of the measurement window by cause, in a build of its own
+BUBBLE_BIN := $(BENCH_DIR)/bubbles/Vtxs_tb
+BUBBLE_SEEDS ?= 1 2 3 4 5 6 7 8
+
+$(BUBBLE_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/txs_tb_icg.sv tb/txs_bubble_probe.sv design.json
+	mkdir -p $(BENCH_DIR)/bubbles
+	taskset -c $(BENCH_CPUS) verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+		-Wno-fatal -Wno-lint -Wno-style -Irtl -Isim -Itb --top-module txs_tb -Mdir $(BENCH_DIR)/bubbles -o Vtxs_tb \
+		tb/txs_tb_icg.sv $(BENCH_RTL) $(BENCH_FILES) tb/txs_bubble_probe.sv > $(BENCH_DIR)/bubbles/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/bubbles/build.log; exit 1)
+
+bench-bubbles: $(BUBBLE_BIN)
+	@for seed in $(BUBBLE_SEEDS); do \
+		$(BUBBLE_BIN) +test=workload +seed=$$seed +bubbles +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/bubbles/seed$$seed.log 2>&1; \
+		echo "seed $$seed: $$(grep 'FIGURE issue_per_kcycle' $(BENCH_DIR)/bubbles/seed$$seed.log) $$(grep -v '^- ' $(BENCH_DIR)/bubbles/seed$$seed.log | grep BENCH | tail -1)"; \
+		grep '^- bubbles' $(BENCH_DIR)/bubbles/seed$$seed.log | grep -v ' output 0 drain idle 0$$' | sed 's/^- /      /'; \
+	done
