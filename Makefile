@@ -21,13 +21,30 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: enable-depth synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
 # flow stages
 synth:
 	$(ORFS) synth
+
+# depth of every clock-gate enable in two-input gate levels, from the RTL mapped without a library
+enable-depth:
+	mkdir -p build/depth
+	taskset -c $(CPUS) yosys -q -l build/depth/yosys.log -p "read_verilog -lib sim/ICGx1_ASAP7_75t_L.v \
+		sim/fakeram_256x128.v sim/fakeregfile_128x64.v; read_slang $(RTL_FILES) --top txs; hierarchy -top txs; \
+		synth -flatten -top txs -noabc; abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; opt_clean; \
+		write_json build/depth/txs.json"
+	$(PYTHON) scripts/enable_depth.py build/depth/txs.json > build/depth/enable_depth.txt
+	head -12 build/depth/enable_depth.txt
+
+# synthesis that keeps each unit as a module of its own, for the specification's cell count of each unit
+UNITS := ingress window scan ctx_tags ctx_data ctx_port release issue
+synth-units:
+	SYNTH_KEEP_MODULES='$(foreach unit,$(UNITS),txs_$(unit)$$txs.u_$(unit))' \
+		$(MAKE) --no-print-directory FLOW_VARIANT=units synth
+	grep -E '^=== |cells$$' $(FLOW_WORK)/reports/asap7/txs/units/synth_stat.txt
 
 floorplan: synth
 	$(ORFS) floorplan

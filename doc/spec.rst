@@ -2,15 +2,18 @@ Nantes-TXS specification
 ========================
 
 Nantes-TXS is the transmit descriptor scheduler with connection-context cache of a 400 Gb/s RDMA NIC. It is one flat
-block of about 50,000 cells and twelve SRAM macros in ASAP7, clocked at 937.5 MHz at the slow corner (SS, 0.63 V,
+block of 77,245 cells after synthesis and twelve SRAM macros in ASAP7, clocked at 937.5 MHz at the slow corner (SS, 0.63 V,
 100 C). Its ports and their behaviour are specified in the interface document (*Nantes-TXS interface*). This document
 specifies how the block is built: units, pipeline, memories, clocking, reset, scan, floorplan and power.
 
 The RTL is frozen at commit ``af0f0b1``. A later change under ``rtl/`` needs a reason from a report, a review or a
-failing test, and its commit message names that reason. Since the freeze, two changes have been made. One raised the
-sustained issue rate, whose goal the bench missed (974 descriptors per 1,000 cycles). The other clocks a scan entry's
+failing test, and its commit message names that reason. Since the freeze, three changes have been made. One raised the
+sustained issue rate, whose goal the bench missed (974 descriptors per 1,000 cycles). Another clocks a scan entry's
 descriptor fields while the entry is the insert target, after the clock-tree report showed those clock-gate enables
-among the worst endpoints and global routing overflowed where placement had gathered the gates.
+among the worst endpoints and global routing overflowed where placement had gathered the gates. The third takes every
+clock-gate enable from registers or a few gate levels (Clock-gate enables), because the worst setup path of r12b's
+sign-off ended at a tag-queue gate's enable after about twenty stages, and run r11d showed that a balanced tree moves
+the worst paths onto the gates' enables.
 
 Sizes and budgets
 -----------------
@@ -33,6 +36,44 @@ macro clock skew                 150 ps            slow corner, each macro clock
 SLVT share                       25% of cells      required limit; LVT and RVT are unrestricted
 core utilization                 50% to 66%        56% at the start; taps, repair and the tree add up to 10 points
 ================================ ================= ===================================================================
+
+Cell count
+~~~~~~~~~~
+
+The planned size is the synthesized count: 77,245 cells after synthesis of the flat block (``make synth`` at commit
+``c9408fa``), among them 15,941 flops, 593 clock gates and the twelve macros, at ``SCAN_DEPTH`` 48, the smallest
+accepted depth. The requirement's figure of about 50,000 cells was a first estimate, which took the scan set's matrices
+and comparators as much smaller than they are. The table divides the count among the units. It comes from a synthesis
+that keeps each unit as a module of its own (``make synth-units``), which counts 79,259 cells, 2,014 more than the flat
+synthesis, because no logic is shared or removed across the unit boundaries.
+
+================ ====== ====== ===== ======= ====== ======================================================================
+unit             cells  flops  gates buffers other  what sets the size
+================ ====== ====== ===== ======= ====== ======================================================================
+``txs_scan``     42,289  7,498   200   4,111 30,480 48 entries of 72 descriptor and 30 control bits (4,896 flops), age and
+                                                    same-connection matrices of 1,128 bit pairs each (2,256 flops), two
+                                                    oldest-entry selects over the age matrix, the connection mark and
+                                                    copy over the same-connection matrix, 48 comparators of 24 bits, the
+                                                    member read multiplexer
+``txs_window``   10,271  2,570   279     682  6,736 arrival queue of 256 slots of 8 bits (2,048 flops, 256 gates), free
+                                                    map of 256 bits with its search, refill buffer, four macros
+``txs_ctx_data``  8,513  1,811    16     708  5,974 write-back table of 8 entries of 138 bits (1,104 flops), two fill
+                                                    entries, read state and writeback data of 128 bits, four macros
+``txs_issue``     5,694  1,514    12     493  3,675 output register and three skid entries of 260 bits (1,040 flops),
+                                                    running state, two stages of descriptor fields, packet-count shifter
+``txs_ctx_tags``  5,223    546    23     529  4,121 tag compare and way choice over four lines, forwarding, pin
+                                                    arithmetic, four macros
+``txs_ctx_port``  3,590  1,228    46     188  2,128 fill input and two fill entries of 138 bits, two writeback entries
+                                                    and the output register of 128 bits, 32 outstanding-fill labels
+``txs_ingress``   3,379    709    13     435  2,222 input register and two buffer entries of 129 bits, eight 32-bit
+                                                    counters
+``txs_release``     283    102     4      12    165 input register and two buffer entries
+``txs``              17      0     0      17      0 port buffers and a tie cell
+total            79,259 15,978   593   7,175 55,501
+================ ====== ====== ===== ======= ====== ======================================================================
+
+The cells of a unit are its flops, clock gates, buffers and other logic plus its macros, four each in the window, the
+tag and the context data units.
 
 Tag read-port budget. Each tag macro has one read port and one write port. A lookup reads all four ways. A single-way
 operation (a later batch's pin or a release) reads one way. Lookups and single-way operations do not share a cycle, so
@@ -124,9 +165,9 @@ per cycle and has the same latency, so events reach the scan set in the order in
 ========== ============================================== ==========================================================
 bus        event and key                                  effect on matching entries
 ========== ============================================== ==========================================================
-lookup     ``HIT(qpn, way, at_limit, pinned)``            ``LOOK`` becomes ``RES``; flags from the event
-lookup     ``ALLOC(qpn, way, at_limit, pinned)``          ``LOOK`` becomes ``FILL``; flags from the event
-lookup     ``BLOCKED(qpn)``                               ``LOOK`` becomes ``BLOCK``
+lookup     ``HIT(way, at_limit, pinned)``                 ``LOOK`` becomes ``RES``; flags from the event
+lookup     ``ALLOC(way, at_limit, pinned)``               ``LOOK`` becomes ``FILL``; flags from the event
+lookup     ``BLOCKED``                                    ``LOOK`` becomes ``BLOCK``
 lookup     victim ``EVICT(set, way)``                     ``RES`` in that set and way becomes ``NEED``
 line       ``LIMIT(set, way, value)``                     ``RES`` in that set and way takes ``at_limit``
 line       ``SET_FREE(set)``                              ``BLOCK`` in that set becomes ``NEED``
@@ -141,7 +182,8 @@ written, and its ``pinned`` bit tells whether it took a pin (it takes none at ``
 line sends ``SET_FREE`` with its ``EVICT``. A ``FILL_DONE`` also returns ``BLOCK`` entries of its set to ``NEED``, because a
 line whose pins an erroneous release has taken to zero becomes replaceable when its fill lands.
 
-Lookup results carry no key that entries compare. The scan set numbers its lookups modulo 4 in the order it sends
+Lookup results carry no key that entries compare. The victim's ``EVICT`` takes its set from the line bus's set field,
+which loads in every cycle of the tag pipeline's stage and so also holds the set of each lookup result. The scan set numbers its lookups modulo 4 in the order it sends
 them, and an entry in ``LOOK`` keeps the number of the lookup that will settle it (an entry that joins a connection whose
 lookup is in flight copies it). The tag pipeline returns exactly one result per lookup, in order, at a fixed latency,
 so no more than two lookups are outstanding and a number is never reused while its lookup is in flight. Line events match by set and way, a 10-bit compare, because an entry in
@@ -243,12 +285,66 @@ reaches control state only; data registers have none. Every clock gate's enable 
 control state is reset too.
 
 Every register group with an enable is clocked through ``txs_clock_gate``, whose ICG cell has its test enable on
-``scan_en``. Only registers that load every cycle are ungated. A scan entry's descriptor fields are clocked while the
+``scan_en``. Only registers that load every cycle are ungated. Every enable comes from registers or a few gate levels,
+as described under Clock-gate enables. A scan entry's descriptor fields are clocked while the
 entry is the insert target rather than on the insert, because the insert settles late in the cycle; the target is a
 register and is always a free entry, so the fields it loads without an insert are never read. Scan uses 16 chains,
 stitched after placement from ``scan_in`` at the west edge to ``scan_out`` at the east edge. Within each chain the flops
 of one clock gate follow each other, so that a shift path crosses between gated branches of the clock tree only at a
 group boundary.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate's clock pin is reached earlier than the registers below it by the gate and its buffers, so its enable has that
+much less of the period. An enable that would be decided late in the cycle (by an insert, an offer from the scan set, a
+tag compare or a port arbitration) is therefore replaced by a wider condition taken from registers, which covers every
+load of the group. On the extra edges that this opens, the registers behind the gate either keep their value, because
+their data input still takes the exact condition, or load a free place or a field that is read only under a valid bit.
+Every enable is ORed with the internal reset as before.
+
+=================================== ======================================================== =========================
+gate group                          opens on                                                 extra edges
+=================================== ======================================================== =========================
+scan entry control                  insert target, copy, member or leader, lookup result     hold
+                                    while in ``LOOK``, ``tags_lookup_ready`` while in
+                                    ``NEED``, line or fill event of the entry's set, batch
+                                    formation, pin result
+scan entry younger count            insert target, or any insert while the entry is valid     hold
+                                    and its count is below 7
+scan batch control                  select possible on this number, busy outside the pin     hold
+                                    wait, pin result for this number
+scan batch order                    a free batch number, or a batch in the order queue       hold
+tag queue entries                   first free place while ``tags_pin_ready``, and every     hold
+                                    place that an accepted release could take
+tag queue pointers                  queue not empty, ``tags_pin_ready``, release accepted    hold
+tag stage                           ``tags_lookup_ready``, queue not empty, flush request    read only after an issue
+tag forwarding, line and fill       stage valid, or a fill completion waiting                read only under valid
+events
+allocation entries                  lookup or flush in the stage, at the write place         free place
+allocation pointers, release        registered stage and count conditions                    hold
+counters
+issue batch queue                   ``issue_batch_ready``, at the write place                free place
+issue engine                        a start possible (idle drain, room, table ready, batch   hold
+                                    queued or ready)
+issue first stage, window slot,     ``issue_read_open``, a member read possible              read only under the next
+context read address                                                                         stage's valid
+write-back table entries            ``issue_wb_valid`` with a matching or first free entry   free entry stays invalid
+fill done                           a fill waiting                                           read only under valid
+window free map                     allocation possible with a free slot in the group, or    hold
+                                    a returned slot
+window arrival queue, ingress       allocation, or a beat in the input register, at the      free place
+buffer                              write place
+ingress response, configuration,    wait state with four idle cycles, a flush result or a    response read only in the
+counters                            counted event                                            respond state, others hold
+context port fill labels            ``port_req_ready``, at the write place                   free place
+=================================== ======================================================== =========================
+
+``make enable-depth`` measures every enable on the RTL: Yosys flattens it and maps it with ABC to two-input gates and
+multiplexers, and the longest chain from a register, a macro output or an input is counted. Before the change the
+deepest enables took 23 to 34 levels (tag event and counter gates, tag queue entries, batch gates, the 48 scan
+entries). Since then every enable takes 10 levels or fewer, except free-map group 0 of the window, whose enable of 17
+inputs the mapper builds from the any-free chain (17 levels).
 
 Unit interfaces
 ---------------
@@ -270,6 +366,8 @@ begins with the unit that drives it. The rules below hold for every group.
 * ``issue_member_read`` with a batch number and member index returns ``scan_member_*`` in the same cycle, including for
   the batch offered in that cycle, and frees that entry at the edge. ``issue_batch_done`` frees the batch number after
   its last member has been read.
+* ``issue_read_open`` is high in every cycle in which a member read is possible. It is decided from registers and
+  opens the gates of the window's slot register and the context data unit's read address registers.
 * ``issue_handle_read`` in cycle k reads the handle macro at edge k and frees the slot. ``window_handle_data`` holds the
   handle in cycle k+2, from the register beside the macro.
 * ``issue_ctx_read`` in cycle k reads the hot-state macro at edge k. ``data_ctx_state`` holds the line's state in cycle

@@ -1,0 +1,105 @@
+// bound into the bench by the bench-bubbles target only, so the bench's own runs do not see it
+module txs_bubble_probe;
+
+  localparam int CAUSES = 7;
+
+  string cause_name [CAUSES] = '{"write-back table full", "lookup backlog", "fill outstanding", "pin round trip",
+                                 "batch numbers busy", "no descriptor", "other"};
+
+  int bubbles;
+  int drain_idle [CAUSES];
+  int cause_history [4];
+  int output_bubble [CAUSES];
+  bit enabled;
+  bit measured;
+
+  initial enabled = $test$plusargs("bubbles");
+
+  // cause of a cycle in which the drain reads no member
+  function automatic int drain_cause();
+    bit need;
+    bit look;
+    bit fill;
+    bit pin;
+    bit any;
+    if (txs_tb.dut.u_issue.member_read || txs_tb.dut.u_issue.active) begin
+      return -1;
+    end
+    if (txs_tb.dut.u_issue.current_valid && !txs_tb.dut.u_issue.data_wb_ready) begin
+      return 0;
+    end
+    if (txs_tb.dut.u_issue.current_valid) begin
+      return 6;
+    end
+    need = 0;
+    look = 0;
+    fill = 0;
+    pin = 0;
+    any = 0;
+    for (int i = 0; i < 48; i++) begin
+      if (txs_tb.dut.u_scan.entry_valid[i]) begin
+        any = 1;
+        need |= txs_tb.dut.u_scan.entry_state[i] == 3'd0;
+        look |= txs_tb.dut.u_scan.entry_state[i] == 3'd1;
+        fill |= txs_tb.dut.u_scan.entry_state[i] == 3'd2;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      pin |= txs_tb.dut.u_scan.batch_busy_q[b]
+          && (txs_tb.dut.u_scan.batch_stage_q[b] == 3'd1 || txs_tb.dut.u_scan.batch_stage_q[b] == 3'd2);
+    end
+    if (&txs_tb.dut.u_scan.batch_busy_q) begin
+      return 4;
+    end
+    if (pin) begin
+      return 3;
+    end
+    if (need || look) begin
+      return 1;
+    end
+    if (fill) begin
+      return 2;
+    end
+    if (!any) begin
+      return 5;
+    end
+    return 6;
+  endfunction
+
+  always @(posedge txs_tb.clk) begin
+    int cause;
+    cause = drain_cause();
+    for (int k = 3; k > 0; k--) begin
+      cause_history[k] = cause_history[k - 1];
+    end
+    cause_history[0] = cause;
+    if (txs_tb.measure) begin
+      measured <= 1;
+      if (cause >= 0) begin
+        drain_idle[cause]++;
+        if ($test$plusargs("bubble_trace")) begin
+          $display("- bubble trace %0t cause %0d lookup_ready %b queue %0d alloc %0d fill %0d stage %b%b need %b look %b sent %b eligible %h valid %h wb_free %0d",
+                   $time, cause, txs_tb.dut.u_ctx_tags.tags_lookup_ready, txs_tb.dut.u_ctx_tags.u_queue.count,
+                   txs_tb.dut.u_ctx_tags.alloc_count, txs_tb.dut.u_ctx_tags.fill_count,
+                   txs_tb.dut.u_ctx_tags.stage_lookup, txs_tb.dut.u_ctx_tags.stage_operation,
+                   |txs_tb.dut.u_scan.entry_need, |txs_tb.dut.u_scan.entry_waiting, txs_tb.dut.u_scan.scan_lookup_valid,
+                   txs_tb.dut.u_scan.entry_eligible, txs_tb.dut.u_scan.entry_valid,
+                   $countones(~txs_tb.dut.u_ctx_data.entry_valid));
+        end
+      end
+      if (txs_tb.dut.iss_ready && !txs_tb.dut.iss_valid) begin
+        bubbles++;
+        output_bubble[cause_history[3] >= 0 ? cause_history[3] : 6]++;
+      end
+    end else if (measured && enabled) begin
+      measured <= 0;
+      $display("- bubbles %0d in the window", bubbles);
+      for (int c = 0; c < CAUSES; c++) begin
+        $display("- bubbles %-22s output %0d drain idle %0d", cause_name[c], output_bubble[c], drain_idle[c]);
+      end
+    end
+  end
+
+endmodule
+
+bind txs_tb txs_bubble_probe u_bubble_probe ();

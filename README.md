@@ -8,7 +8,7 @@ SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![routed layout of r12b, M2 to M7](runs/final_12b_layout.png)
 
-The design is **not signed off**. The RTL is frozen (commit `af0f0b1`, with two later changes that carry their
+The design is **not signed off**. The RTL is frozen (commit `af0f0b1`, with three later changes that carry their
 reasons). Run r12b is the first layout with a clean detailed route: the router's checker finds no marker, and
 sign-off's routing, DRC, LVS and static-drop checks pass on it. Sign-off on r12b's routed database ends
 **SIGNOFF OPEN** (24 checks pass). Timing misses by 250.7 ps at SS after extraction and hold by 42.4 ps at FF, the clock tree's skew and
@@ -39,10 +39,10 @@ their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `r
 | --- | --- | --- | --- |
 | core clock | 937.5 MHz (1066.6 ps) at SS | setup -250.7 ps at SS in func mode (1,466 endpoints, 103.7 ns), +99.1 ps at TT, +258.5 ps at FF; hold -14.9 ps (SS), -24.6 ps (TT), -42.4 ps (FF), 95 endpoints at FF, on scan-input pins | `r12b`, sign-off |
 | shift mode | 100 MHz; hold at FF read (R11) | setup +5.30 ns at SS; hold as in func mode, -42.4 ps at FF | `r12b`, sign-off |
-| sustained issue rate | 1,000 descriptors per 1,000 cycles | 999 (seeds 1 to 8: 997 to 1,000, at commit `a083ba8`, whose RTL is the head's) | bench `test=workload` |
+| sustained issue rate | 1,000 descriptors per 1,000 cycles | 999 (seeds 1 to 8: 999, 999, 1,000, 997, 1,000, 999, 999, 999; 53 bubbles in the eight windows, 8 with the write-back table full and 45 from lookup backlog) | bench `test=workload` and `make bench-bubbles` at commit `c9408fa` |
 | average batch | 2.00 or more | 2.20 | bench `test=workload` |
 | arrival to issue on a hit | at most 8 edges | 7 | bench `test=latency` |
-| cells | about 50,000 | 77,162 after synthesis (sign-off's count), 70,711 logic cells and 91,017 placed cells in the final layout | `r12b`, sign-off |
+| cells | about 50,000; the planned size is the synthesized count | 77,245 after synthesis with the twelve macros, derived unit by unit in the specification (Cell count); for r12b's RTL `make synth` gives 77,174 and sign-off counted 77,162 without the macros, with 70,711 logic cells and 91,017 placed cells in its final layout | `make synth` at commit `c9408fa`; `r12b`, sign-off |
 | SLVT share | at most 25% of cells | 13.30% of cells | `r12b`, `make own-checks` |
 | utilization | 56% at the start | 62.70% in the final layout, macros included | `r12b`, `make own-checks` |
 | outline | about 1.6:1 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um, fixed at RTL freeze | `flow/txs/config.mk` |
@@ -51,8 +51,10 @@ their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `r
 | static IR drop | within 3% per rail | 2.08% on VSS (14.6 mV), 1.67% on VDD (11.7 mV), with 1.5 mW added to each macro's Liberty power | `r12b`, sign-off; map `runs/final_12b_ir_drop.png` |
 | ECO revision | context pins north, tighter budgets | not started | |
 
-Coverage and mutants (sign-off on r12b at `6e464c7`): lines 99.81%, branches 99.31%, mutants 96.7% (29 of 30) of
-the general draw and 85% (17 of 20) in control logic; the bars are 90%, 90%, 26 of 30 and 14 of 20. The run before
+Coverage and mutants (`signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` at commit
+`c9408fa`, 15 minutes at 3 cores): lines 99.43%, branches 99.10%, mutants 90% (27 of 30) of the general draw and 80%
+(16 of 20) in control logic; the bars are 90%, 90%, 26 of 30 and 14 of 20. Before the clock-gate change (sign-off on
+r12b at `6e464c7`) they were 99.81%, 99.31%, 29 of 30 and 17 of 20. The run before
 it (`97caade`) drew mutant 24 as matrix row 21's clock gate held open, which sign-off had proved equivalent on r11c;
 it survived there with no proof (93.3%, 28 of 30).
 
@@ -78,6 +80,14 @@ everything to GDS, ran the ECO stage, sign-off on the ECO's database and the own
 passed, slack, clocks, electrical and goals open), and the own clock-tree check failing at both corners, as on
 r12b. The same sign-off on r14's base database, the default since commit `8940967`, ended **SIGNOFF OPEN** with
 25 checks passed (the record among them), in 17 minutes.
+
+Since commit `c9408fa` every clock gate's enable comes from registers or a few gate levels (the specification's
+Clock-gate enables), which takes away the deep enable cones behind r12b's worst path and r11d's. The bench, coverage and
+mutants pass on it, and a run of the bench with the RTL before and after the change side by side showed no difference
+at the ports. No layout has been built from it yet, so every timing figure above is still r12b's. The planned size
+is the synthesized count, 77,245 cells at that commit with the smallest accepted `SCAN_DEPTH`, against the
+requirement's first figure of about 50,000; the specification derives it unit by unit (Cell count), and the scan set
+alone takes 42,289 cells.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
@@ -107,16 +117,28 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - Clock skew (port registers 131.0 ps at SS against 53.3 ps) and clock-pin slew (100.1 ps at TT against 60 ps, on
   33 pins behind clock gates), from the same tree.
 - Slew over 0.32 ns on 731 pins at SS, on scan-input and scan-enable pins.
-- The sustained rate: 999 descriptors per 1,000 cycles against 1,000. The remaining bubbles come from the write-back
-  table filling during bursts of one-beat batches on one hot-state way, and from lookup backlog.
-- The cell count: 77,162 cells after synthesis against about 50,000 planned, at the smallest accepted `SCAN_DEPTH`.
-- Mutants that survive (sign-off on r12b at `6e464c7`): mutant 11 of the general draw, the test enable of one clock
-  gate inverted where it reaches another gate's SE pin, and three of the control draw. Entry 20's control clock gate held open
-  only reloads values its registers already hold. A zero-count release rewriting its tag word (one write-port cycle)
-  and the tag pipeline's idle flag ignoring pending over-count pulses change timing that the interface leaves free;
-  a status read could see the second only with four or more pending (no run, nor a stress probe of 180
-  burst-and-read trials, held more than one). Matrix row 21's gate held open, proved equivalent by sign-off
-  on r11c, survived with no proof in the run at `97caade` (its mutant 24).
+- The sustained rate: 999 descriptors per 1,000 cycles against 1,000. `make bench-bubbles` counts the bubbles of the
+  workload's window by cause: over seeds 1 to 8 there are 53, 45 of them from lookup backlog (the tag pipeline
+  serves a release ahead of every waiting lookup, so bursts of one-beat batches of new connections need two tag
+  cycles a beat) and 8 with the write-back table full (fewer than three free entries while one hot-state way takes
+  several batches in a row). Serving lookups first while the tag queue holds no pin and at most two entries, for at
+  most three cycles of the head, together with a ten-entry table, gave 1,000 on seven of the eight seeds and 999 on
+  seed 7 in a trial build, but the bench's fills run then failed its setup for scenario e (E1 never accepted 4 to 6
+  cycles after A1's release, because releases were held at the port), and the interface's rule that a release and a
+  lookup accepted more than eight cycles apart keep their order was not checked for it. It is not taken. Serving
+  lookups first only while the queue holds one entry passes the bench but leaves 999 on six of the eight seeds.
+- Mutants that survive (at commit `c9408fa`): mutants 1, 11 and 26 of the general draw and 91, 101, 104 and 109 of
+  the control draw. Mutants 1 and 109 open a scan entry's control gate on more edges (every fill event, every member
+  cycle), on which its registers keep their values. Mutant 11 inverts the test enable of one clock gate where it
+  reaches another gate's SE pin. Mutant 26 loads the issue engine in idle drain cycles too, which changes a beat only
+  when the next batch then starts with a stale batch number of its own at the front of the order queue while it waits
+  for its pin, a case no run reaches. Mutant 104 sends `SET_FREE` for a release that leaves pins, which only sends
+  blocked entries of that set to a new lookup. Mutant 91, a zero-count release rewriting its tag word (one write-port
+  cycle), and mutant 101, the tag pipeline's idle flag ignoring pending over-count pulses, change timing that the
+  interface leaves free; a status read could see the second only with four or more pending (no run, nor a stress
+  probe of 180 burst-and-read trials, held more than one). In the earlier runs, entry 20's control clock gate held
+  open only reloaded values its registers already held, and matrix row 21's gate held open, proved equivalent by
+  sign-off on r11c, survived with no proof in the run at `97caade` (its mutant 24).
 - Scenario c of the model-checking document never sends a pin operation in the bench; the `GONE` result is reached by
   the second round of scenario d instead.
 - Equivalence is compared with `scan_en` low only, and the scan outputs are not compared (sign-off's notes); the
@@ -135,6 +157,9 @@ lacks.
 | --- | --- |
 | `make ci` | the test command: the reference model's tests, sign-off lock, design, bench, coverage and mutant checks, and, side by side with them, synthesis and placement with the flow gates, `signoff run --early` and the floorplan and chain check |
 | `make bench` | the bench runs in Verilator, a few seconds each |
+| `make bench-bubbles` | the sustained workload for seeds 1 to 8 with a probe that counts the bubbles of its window by cause (write-back table full, lookup backlog, fill, pin, batch numbers, supply) |
+| `make synth-units` | synthesis with each unit kept as a module, for the cell count of each unit |
+| `make enable-depth` | the depth of every clock gate's enable in two-input gate levels, from the RTL |
 | `make model` | both Murphi models, and each rule they forced switched back to show its counterexample (outside CI, about 5 minutes) |
 | `make model-python` | the reference model's tests |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
