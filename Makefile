@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: enable-depth synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -149,6 +149,12 @@ LAYOUT_IMAGE ?= build/layout.png
 layout-image:
 	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PYTHON_EXE) flow/txs/gds_image.py $(FINAL)/6_final.gds \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(LAYOUT_IMAGE)
+
+# latest clock-gate enables of the synthesized netlist at SS with ideal clocks and no wires
+enable-timing: synth
+	mkdir -p build/timing
+	DESIGN_FILE=$(RESULTS)/1_synth.odb MODE_SDC=$(RESULTS)/1_synth.sdc LIBERTY="$(call kit_liberty,SS)" \
+		$(OPENROAD) -log build/timing/enable_timing.log scripts/enable_timing.tcl
 
 # worst paths and the reports read before repair, each mode at each corner in a session of its own
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM

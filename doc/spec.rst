@@ -344,7 +344,10 @@ context port fill labels            ``port_req_ready``, at the write place      
 multiplexers, and the longest chain from a register, a macro output or an input is counted. Before the change the
 deepest enables took 23 to 34 levels (tag event and counter gates, tag queue entries, batch gates, the 48 scan
 entries). Since then every enable takes 10 levels or fewer, except free-map group 0 of the window, whose enable of 17
-inputs the mapper builds from the any-free chain (17 levels).
+inputs the mapper builds from the any-free chain (17 levels). ``make enable-timing`` reports the latest enables of the
+synthesized netlist at SS with ideal clocks and no wires: the latest arrives at 607.7 ps (the age matrix rows, behind
+the insert), against 846.6 ps before the change (the tag line-event gate), which leaves 384.3 ps for the gate's early
+clock and the wires.
 
 Unit interfaces
 ---------------

@@ -82,7 +82,9 @@ r12b. The same sign-off on r14's base database, the default since commit `894096
 25 checks passed (the record among them), in 17 minutes.
 
 Since commit `c9408fa` every clock gate's enable comes from registers or a few gate levels (the specification's
-Clock-gate enables), which takes away the deep enable cones behind r12b's worst path and r11d's. The bench, coverage and
+Clock-gate enables), which takes away the deep enable cones behind r12b's worst path and r11d's: on the synthesized
+netlist at SS with ideal clocks and no wires (`make enable-timing`), the latest enable arrives at 607.7 ps, against
+846.6 ps with the RTL before it. The bench, coverage and
 mutants pass on it, and a run of the bench with the RTL before and after the change side by side showed no difference
 at the ports. No layout has been built from it yet, so every timing figure above is still r12b's. The planned size
 is the synthesized count, 77,245 cells at that commit with the smallest accepted `SCAN_DEPTH`, against the
@@ -159,6 +161,7 @@ lacks.
 | `make bench` | the bench runs in Verilator, a few seconds each |
 | `make bench-bubbles` | the sustained workload for seeds 1 to 8 with a probe that counts the bubbles of its window by cause (write-back table full, lookup backlog, fill, pin, batch numbers, supply) |
 | `make synth-units` | synthesis with each unit kept as a module, for the cell count of each unit |
+| `make enable-timing` | the latest clock-gate enables of the synthesized netlist at SS with ideal clocks and no wires |
 | `make enable-depth` | the depth of every clock gate's enable in two-input gate levels, from the RTL |
 | `make model` | both Murphi models, and each rule they forced switched back to show its counterexample (outside CI, about 5 minutes) |
 | `make model-python` | the reference model's tests |
