@@ -126,8 +126,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   several batches in a row). Serving lookups first while the tag queue holds no pin and at most two entries, for at
   most three cycles of the head, together with a ten-entry table, gave 1,000 on seven of the eight seeds and 999 on
   seed 7 in a trial build, but the bench's fills run then failed its setup for scenario e (E1 never accepted 4 to 6
-  cycles after A1's release, because releases were held at the port), and the interface's rule that a release and a
-  lookup accepted more than eight cycles apart keep their order was not checked for it. It is not taken. Serving
+  cycles after A1's release, because releases were held at the port), and a probe of that trial (not kept) measured
+  up to 23 cycles from a release's acceptance to its tag read in the crowding run, against 12 at most at `c9408fa`
+  (fills run), so the interface's rule that a release and a lookup accepted more than eight cycles apart keep their
+  order would need review. It is not taken. Serving
   lookups first only while the queue holds one entry passes the bench but leaves 999 on six of the eight seeds.
 - Mutants that survive (at commit `c9408fa`): mutants 1, 11 and 26 of the general draw and 91, 101, 104 and 109 of
   the control draw. Mutants 1 and 109 open a scan entry's control gate on more edges (every fill event, every member
