@@ -21,13 +21,30 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
 # flow stages
 synth:
 	$(ORFS) synth
+
+# depth of every clock-gate enable in two-input gate levels, from the RTL mapped without a library
+enable-depth:
+	mkdir -p build/depth
+	taskset -c $(CPUS) yosys -q -l build/depth/yosys.log -p "read_verilog -lib sim/ICGx1_ASAP7_75t_L.v \
+		sim/fakeram_256x128.v sim/fakeregfile_128x64.v; read_slang $(RTL_FILES) --top txs; hierarchy -top txs; \
+		synth -flatten -top txs -noabc; abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; opt_clean; \
+		write_json build/depth/txs.json"
+	$(PYTHON) scripts/enable_depth.py build/depth/txs.json > build/depth/enable_depth.txt
+	head -12 build/depth/enable_depth.txt
+
+# synthesis that keeps each unit as a module of its own, for the specification's cell count of each unit
+UNITS := ingress window scan ctx_tags ctx_data ctx_port release issue
+synth-units:
+	SYNTH_KEEP_MODULES='$(foreach unit,$(UNITS),txs_$(unit)$$txs.u_$(unit))' \
+		$(MAKE) --no-print-directory FLOW_VARIANT=units synth
+	grep -E '^=== |cells$$' $(FLOW_WORK)/reports/asap7/txs/units/synth_stat.txt
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -134,6 +151,12 @@ LAYOUT_IMAGE ?= build/layout.png
 layout-image:
 	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(PYTHON_EXE) flow/txs/gds_image.py $(FINAL)/6_final.gds \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(LAYOUT_IMAGE)
+
+# latest clock-gate enables of the synthesized netlist at SS with ideal clocks and no wires
+enable-timing: synth
+	mkdir -p build/timing
+	DESIGN_FILE=$(RESULTS)/1_synth.odb MODE_SDC=$(RESULTS)/1_synth.sdc LIBERTY="$(call kit_liberty,SS)" \
+		$(OPENROAD) -log build/timing/enable_timing.log scripts/enable_timing.tcl
 
 # worst paths and the reports read before repair, each mode at each corner in a session of its own
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
