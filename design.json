@@ -52,7 +52,8 @@
       "+test=config",
       "+test=reset",
       "+test=backpressure",
-      "+test=crowding"
+      "+test=crowding",
+      "+test=refill"
     ]
   },
   "spec": "doc/spec.rst",

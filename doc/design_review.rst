@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each finding below is a concrete case that
 the plan as first written failed, the fix taken into the specification, and the test or run that covers it. Bench runs
-are named by their plusargs. Findings R12 to R15 come from a second reading of the plan, made after the first fixes.
+are named by their plusargs. Findings R12 to R15 come from a second reading of the plan, made after the first fixes, and R17 from a later reading
+of the scan-set refill.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +91,8 @@ are named by their plusargs. Findings R12 to R15 come from a second reading of t
      - After an eviction the waiting entries of the evicted connection lose their resident flag and nothing looks the connection up again, so it hangs
      - The eviction sends the entries to ``NEED`` and the lookup scheduler looks the connection up again, oldest ``NEED`` entry first
      - ``test=fills`` scenario d
+   * - R17
+     - high
+     - The scan set holds SCAN_DEPTH - 1 entries of a connection at ``PIN_LIMIT`` and one entry of a connection about to leave, and X1 waits in the window. The leaving entry is freed and X1's refill reads the head macro. X2 arrives in that cycle and, with a rule that looks only at the free entry, enters directly from the ingress register ahead of X1. X2 of X1's connection then issues first with X1's sequence numbers. A new descriptor of the blocked connection instead fills the scan set, and X1 waits until the blocked line is released
+     - No change to the plan. Inserts reach the scan set in arrival order, so a new descriptor enters directly only while the arrival queue of unscanned slots is empty and no refill read or refilled word is in flight. Otherwise it joins the queue behind the older ones
+     - ``test=refill``: X1 accepted at every edge from 3 before the leaving entry's release to that entry's beat, X2 one to four edges after X1, once of X1's connection and once of the blocked one

@@ -1,6 +1,7 @@
 PYTHON ?= python3
 BENCH_DIR := build/bench
 BENCH_THREADS ?= 4
+BENCH_CPUS ?= 0-$(shell expr $(BENCH_THREADS) - 1)
 BENCH_PERIOD_NS ?= 1.0666
 BENCH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -14,7 +15,7 @@ bench-build: $(BENCH_BIN)
 # the clock gate's cell model stands in for the kit cell, which sign-off models from its Liberty
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/txs_tb_icg.sv design.json
 	mkdir -p $(BENCH_DIR)
-	taskset -c 0-$(shell expr $(BENCH_THREADS) - 1) verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+	taskset -c $(BENCH_CPUS) verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
 		-Wno-fatal -Wno-lint -Wno-style -Irtl -Isim -Itb --top-module txs_tb -Mdir $(BENCH_DIR)/obj -o Vtxs_tb \
 		tb/txs_tb_icg.sv $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
@@ -24,9 +25,10 @@ bench: $(BENCH_BIN)
 	@$(BENCH_PLUSARGS) | { status=0; while read -r args; do \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log=$(BENCH_DIR)/$$name.log; \
-		$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		taskset -c $(BENCH_CPUS) $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 		last=$$(grep -v '^- ' $$log | tail -1); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$name"; \
 		else echo "FAIL  $$name: $$(grep -m1 'BENCH FAIL' $$log)"; status=1; fi; \
 		grep '^FIGURE' $$log | sed 's/^/      /'; \
 	done; exit $$status; }
+

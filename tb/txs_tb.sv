@@ -1551,6 +1551,16 @@ module txs_tb;
     end
   endtask
 
+  // every pin back, then the reset value of PIN_LIMIT
+  task automatic restore_pin_limit();
+    release_hold.delete();
+    wait_quiet();
+    pin_check = 0;
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
+    read_counters();
+    wait_issued();
+  endtask
+
   // d: waiting entries of an evicted connection. The second round leaves nine descriptors of B waiting, so that the
   // batch formed after B1's release takes eight and the ninth waits outside it.
   task automatic scenario_waiting_evicted();
@@ -1594,12 +1604,7 @@ module txs_tb;
       check_follows(waiting[0], b1, "scenario d: B2");
       for (int i = 1; i < waiting.size(); i++)
         check_follows(waiting[i], waiting[i - 1], $sformatf("scenario d: B%0d", i + 2));
-      release_hold.delete();
-      wait_quiet();
-      pin_check = 0;
-      send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
-      read_counters();
-      wait_issued();
+      restore_pin_limit();
     end
   endtask
 
@@ -2253,6 +2258,60 @@ module txs_tb;
     send_flush(x);
   endtask
 
+  // A release with count 0 changes nothing, so it takes no tag write port from a fill completion. Two lines of way 2
+  // get a zero-count release in every cycle while the fills of four new lines of way 2 come back.
+  task automatic zero_releases_against_fills();
+    int lines[2];
+    int newcomers[4];
+    release_t zero;
+    int start;
+    int cycles;
+    configure_memory(2, 2, 2, 8, 0);
+    for (int round = 0; round < 2; round++) begin
+      phase = $sformatf("pins: zero-count releases against fills, round %0d", round);
+      for (int i = 0; i < 2; i++) begin
+        lines[i] = connection(8'hA8 + 2 * round + i, 32'h602 + 4 * i);
+        warm(lines[i]);
+        expect_way(lines[i], 2, "released line");
+      end
+      for (int i = 0; i < 4; i++)
+        newcomers[i] = connection(8'hB0 + 4 * round + i, 32'h702 + 4 * i);
+      fill_hold_qpn = newcomers[0];
+      fill_release_edge = -1;
+      foreach (newcomers[i])
+        send(make_desc(newcomers[i], 32'd1024));
+      cycles = 0;
+      while (!(resident.exists(newcomers[3]) && resident[newcomers[3]]) && cycles < 200) begin
+        tick();
+        cycles++;
+      end
+      zero.kind = REL_ZERO;
+      for (int i = 0; i < 160; i++) begin
+        zero.data = {6'd0, 2'd2, 24'(lines[i % 2])};
+        release_inject_queue.push_back(zero);
+      end
+      tick(20);
+      start = edge_count;
+      fill_release_edge = edge_count + 1;
+      cycles = 0;
+      while ((count_pending(newcomers[0]) + count_pending(newcomers[1]) + count_pending(newcomers[2])
+              + count_pending(newcomers[3]) != 0) && cycles < 60) begin
+        tick();
+        cycles++;
+      end
+      if (release_inject_queue.size() == 0)
+        fail("scenario setup: zero-count releases ran out before the fills were checked");
+      if (cycles >= 60)
+        fail("descriptors of four filled lines still waiting 60 cycles after their fills, behind zero-count releases");
+      foreach (newcomers[i])
+        expect_way(newcomers[i], 2, "new line");
+      $display("pins: zero-count releases against fills, round %0d: new lines issued %0d cycles after the fills were let go",
+               round, edge_count - start);
+      wait_quiet();
+      fill_hold_qpn = -1;
+    end
+  endtask
+
   // pin limit, full sets, release errors and unexpected fills
   task automatic test_pins();
     int a;
@@ -2387,6 +2446,7 @@ module txs_tb;
     wait_issued();
 
     releases_merged();
+    zero_releases_against_fills();
 
     phase = "pins: unexpected fills";
     configure_memory(2, 10, 2, 8, 0);
@@ -2707,6 +2767,183 @@ module txs_tb;
     send_config(OP_WRITE, REG_PIN_LIMIT, 32'd64);
   endtask
 
+  // refill race of the review table (R17)
+  // The blocked connection keeps SCAN_DEPTH - 1 entries at PIN_LIMIT and the leaving connection holds the last one,
+  // so the older descriptor waits in the window until a release lets the leaving entry go.
+  localparam int SCAN_DEPTH = 48;
+
+  // one held pin goes back at edge at, with the timing of send_at
+  task automatic release_at(int qpn, int at);
+    release_t returned;
+    if (edge_count > at - 2)
+      fail($sformatf("scenario setup: release for edge %0d pushed at edge %0d", at, edge_count));
+    while (edge_count < at - 2)
+      tick();
+    for (int i = 0; i < release_queue.size(); i++) begin
+      if (release_queue[i].qpn == qpn) begin
+        release_queue.delete(i);
+        break;
+      end
+    end
+    returned.kind = REL_NORMAL;
+    returned.data = {6'd1, 2'(line_way[qpn]), 24'(qpn)};
+    release_inject_queue.push_back(returned);
+  endtask
+
+  // every transfer done but those of the held connections
+  task automatic wait_settled(int limit = 2000);
+    int cycles;
+    cycles = 0;
+    while ((source_queue.size() != 0 || desc_valid || !released_all() || !memory_idle()) && cycles < limit) begin
+      tick();
+      cycles++;
+    end
+    if (cycles >= limit)
+      fail("scenario setup: block not settled");
+    tick(30);
+  endtask
+
+  task automatic refill_setup(int blocked, int leaving);
+    int count;
+    while (count_pending(blocked) > SCAN_DEPTH - 1) begin
+      count = count_pending(blocked);
+      release_at(blocked, edge_count + 3);
+      wait_for_qpn(blocked, count - 8);
+      wait_settled();
+    end
+    count = count_pending(blocked);
+    for (int i = count; i < SCAN_DEPTH - 1; i++)
+      send(make_desc(blocked, 32'd1024));
+    if (count_pending(leaving) == 0)
+      send(make_desc(leaving, 32'd1024));
+    wait_settled();
+    if (pending.size() != SCAN_DEPTH)
+      fail($sformatf("scenario setup: %0d descriptors waiting, meant %0d", pending.size(), SCAN_DEPTH));
+  endtask
+
+  // the older descriptor is accepted older_at edges after the release, the newer one newer_at edges after it
+  task automatic refill_trial(int blocked, int leaving, int older_qpn, int newer_qpn, int older_at, int newer_at,
+                              output int leave_at, output int older_issue);
+    logic [127:0] older;
+    logic [127:0] newer;
+    logic [127:0] leaver;
+    int base;
+    int cycles;
+    bit sent_release;
+    bit sent_older;
+    bit sent_newer;
+    refill_setup(blocked, leaving);
+    leaver = '0;
+    foreach (pending[i])
+      if (int'(pending[i].data[23:0]) == leaving)
+        leaver = pending[i].data;
+    older = make_desc(older_qpn, 32'd1024);
+    newer = make_desc(newer_qpn, 32'd1024);
+    base = edge_count + 12;
+    watch_release_qpn = leaving;
+    watch_release_edge = -1;
+    sent_release = 0;
+    sent_older = 0;
+    sent_newer = 0;
+    while (!(sent_release && sent_older && sent_newer)) begin
+      if (!sent_release && edge_count == base - 2) begin
+        release_at(leaving, base);
+        sent_release = 1;
+      end
+      if (!sent_older && edge_count == base + older_at - 2) begin
+        send(older);
+        sent_older = 1;
+      end
+      if (!sent_newer && edge_count == base + newer_at - 2) begin
+        send(newer);
+        sent_newer = 1;
+      end
+      tick();
+    end
+
+    cycles = 0;
+    while ((!was_issued(older) || !was_issued(leaver) || (newer_qpn != blocked && !was_issued(newer))) && cycles < 300) begin
+      tick();
+      cycles++;
+    end
+    watch_release_qpn = -1;
+    if (watch_release_edge != base)
+      fail($sformatf("scenario setup: release of the leaving entry taken at edge %0d, meant %0d", watch_release_edge, base));
+    check_accepted(older, base + older_at, "older descriptor");
+    check_accepted(newer, base + newer_at, "newer descriptor");
+    leave_at = was_issued(leaver) ? issue_at[handle_of(leaver)] - base : -1;
+    older_issue = was_issued(older) ? issue_at[handle_of(older)] - base : -1;
+
+    // the older descriptor is among the oldest SCAN_DEPTH waiting once the leaving entry has gone
+    if (!was_issued(older))
+      fail($sformatf("older descriptor of qpn %06h not issued 300 cycles after the release, with %0d waiting: the scan set does not hold the oldest",
+                     older_qpn, pending.size()));
+    if (newer_qpn == older_qpn) begin
+      check_follows(newer, older, "newer descriptor");
+      if (was_issued(older) && was_issued(newer) && issue_at[handle_of(newer)] <= issue_at[handle_of(older)])
+        fail("newer descriptor issued before the older one of its connection");
+    end else if (was_issued(newer)) begin
+      fail($sformatf("descriptor of qpn %06h issued while its line holds PIN_LIMIT pins", newer_qpn));
+    end
+    if (count_pending(blocked) != pending.size())
+      fail($sformatf("%0d descriptors of other connections still waiting", pending.size() - count_pending(blocked)));
+  endtask
+
+  task automatic test_refill();
+    int blocked;
+    int leaving;
+    int stream;
+    int leave_at;
+    int older_issue;
+    int reach;
+    int variants[2];
+    watchdog_edges = 60000;
+    configure_memory(4, 4, 2, 6, 0);
+    blocked = connection(8'h61, 32'h11);
+    leaving = connection(8'h62, 32'h22);
+    stream = connection(8'h63, 32'h33);
+    variants = '{stream, blocked};
+
+    phase = "refill: setup";
+    send_config(OP_WRITE, REG_PIN_LIMIT, 32'd1);
+    wait_issued();
+    pin_check = 1;
+    warm(blocked);
+    warm(leaving);
+    warm(stream);
+    hold(blocked);
+    hold(leaving);
+    send(make_desc(blocked, 32'd1024));
+    send(make_desc(leaving, 32'd1024));
+    wait_issued();
+
+    // the leaving entry's beat bounds the cycles in which its scan entry is freed
+    phase = "refill: calibration";
+    refill_trial(blocked, leaving, stream, stream, -6, -5, leave_at, older_issue);
+    reach = leave_at;
+    $display("refill: leaving entry issued %0d edges and the queued older descriptor %0d edges after the release",
+             leave_at, older_issue);
+    if (reach < 2 || reach > 40) begin
+      fail($sformatf("scenario setup: leaving entry issued %0d edges after its release", reach));
+      reach = 12;
+    end
+
+    foreach (variants[v]) begin
+      for (int older_at = -3; older_at <= reach; older_at++) begin
+        for (int step = 1; step <= 4; step++) begin
+          phase = $sformatf("refill: %s, older at %0d, newer at %0d", v == 0 ? "same connection" : "blocked connection",
+                            older_at, older_at + step);
+          refill_trial(blocked, leaving, stream, variants[v], older_at, older_at + step, leave_at, older_issue);
+        end
+        $display("refill: %s, older descriptor at edge %0d of the release: issued at edge %0d",
+                 v == 0 ? "same connection" : "blocked connection", older_at, older_issue);
+      end
+    end
+
+    phase = "refill: drain";
+    restore_pin_limit();
+  endtask
+
   // main
   initial begin
     int seed;
@@ -2738,6 +2975,7 @@ module txs_tb;
       "config": test_config();
       "reset": test_reset();
       "backpressure": test_backpressure();
+      "refill": test_refill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();
