@@ -32,3 +32,28 @@ bench: $(BENCH_BIN)
 		grep '^FIGURE' $$log | sed 's/^/      /'; \
 	done; exit $$status; }
 
+# A scan entry with its control clock gate held open, proved equal to the entry as designed wherever the scan unit
+# reads it. Each gated register is rewritten as a register with the gate's enable, which is what a latch clock gate
+# makes of it, so the recipe first checks that the two gates still have the enables it writes in.
+PROOF_DIR := build/proof
+ENTRY_CONTROL := always_ff @(posedge control_clk) begin
+ENTRY_DATA := always_ff @(posedge data_clk) begin
+
+.PHONY: proof-entry-gate
+
+proof-entry-gate:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)
+	grep -q '\.enable      (control_enable),' rtl/txs_scan_entry.sv
+	grep -q '\.enable      (reset | target),' rtl/txs_scan_entry.sv
+	test $$(grep -c '$(ENTRY_CONTROL)' rtl/txs_scan_entry.sv) -eq 2
+	test $$(grep -c '$(ENTRY_DATA)' rtl/txs_scan_entry.sv) -eq 1
+	sed -e 's/$(ENTRY_CONTROL)/always_ff @(posedge clk) if (control_enable | scan_en) begin/' \
+	    -e 's/$(ENTRY_DATA)/always_ff @(posedge clk) if (reset | target | scan_en) begin/' \
+	    rtl/txs_scan_entry.sv > $(PROOF_DIR)/entry_design.sv
+	sed -e 's/^module txs_scan_entry /module txs_scan_entry_open /' \
+	    -e "s/$(ENTRY_CONTROL)/always_ff @(posedge clk) if (1'b1) begin/" \
+	    -e 's/$(ENTRY_DATA)/always_ff @(posedge clk) if (reset | target | scan_en) begin/' \
+	    rtl/txs_scan_entry.sv > $(PROOF_DIR)/entry_open.sv
+	cp tb/proof/entry_gate.sby tb/proof/entry_gate_miter.sv tb/proof/clock_gate_enable.sv $(PROOF_DIR)
+	cd $(PROOF_DIR) && taskset -c $(BENCH_CPUS) sby -f entry_gate.sby
