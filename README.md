@@ -51,15 +51,17 @@ their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `r
 | static IR drop | within 3% per rail | 2.08% on VSS (14.6 mV), 1.67% on VDD (11.7 mV), with 1.5 mW added to each macro's Liberty power | `r12b`, sign-off; map `runs/final_12b_ir_drop.png` |
 | ECO revision | context pins north, tighter budgets | not started | |
 
-Coverage and mutants (sign-off on r12b at `6e464c7`): lines 99.81%, branches 99.31%, mutants 96.7% (29 of 30) of
-the general draw and 85% (17 of 20) in control logic; the bars are 90%, 90%, 26 of 30 and 14 of 20. The run before
-it (`97caade`) drew mutant 24 as matrix row 21's clock gate held open, which sign-off had proved equivalent on r11c;
-it survived there with no proof (93.3%, 28 of 30).
+Coverage and mutants (`signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/ver -j 2` at commit `465bc0f`, 10 minutes on two cores): lines 99.81%, branches 99.31%, mutants 96.7%
+(29 of 30) of the general draw and 85% (17 of 20) in control logic; the bars are 90%, 90%, 26 of 30 and 14 of 20.
+Sign-off simulated the twelve bench runs in 4.7 s. Sign-off on r12b at `6e464c7` gave the same figures. Mutant 24 of the
+draw, matrix row 21's clock gate held open, was proved equivalent and replaced, as on r11c; in the run at `97caade` it
+survived with no proof (93.3%, 28 of 30).
 
 ## Closed and open
 
 Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), the
-two Murphi models and the Python reference model, the RTL of every unit and its freeze, the top-level bench (eleven
+two Murphi models and the Python reference model, the RTL of every unit and its freeze, the top-level bench (twelve
 runs), constraints for both modes, the flow to GDS with scan, clock gates, the tree and the power grid, whole
 sign-off runs, the project's own checks with their self-tests, and CI: its model tests, sign-off checks and
 flow run side by side and passed in a clean clone with an empty HOME in 10 minutes 41 seconds at commit `fbaa38f`
@@ -110,13 +112,28 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - The sustained rate: 999 descriptors per 1,000 cycles against 1,000. The remaining bubbles come from the write-back
   table filling during bursts of one-beat batches on one hot-state way, and from lookup backlog.
 - The cell count: 77,162 cells after synthesis against about 50,000 planned, at the smallest accepted `SCAN_DEPTH`.
-- Mutants that survive (sign-off on r12b at `6e464c7`): mutant 11 of the general draw, the test enable of one clock
-  gate inverted where it reaches another gate's SE pin, and three of the control draw. Entry 20's control clock gate held open
-  only reloads values its registers already hold. A zero-count release rewriting its tag word (one write-port cycle)
-  and the tag pipeline's idle flag ignoring pending over-count pulses change timing that the interface leaves free;
-  a status read could see the second only with four or more pending (no run, nor a stress probe of 180
-  burst-and-read trials, held more than one). Matrix row 21's gate held open, proved equivalent by sign-off
-  on r11c, survived with no proof in the run at `97caade` (its mutant 24).
+- Mutants that survive (the run at `465bc0f` above): mutant 11 of the general draw and mutants 91, 101 and 104 of the
+  control draw. No test at the ports can tell any of them from the design, for these reasons:
+  - Mutant 11 inverts the test enable at the SE pin of scan entry 20's control clock gate, so the gate is open in
+    functional mode (the "entry 20's control clock gate held open" of earlier draws). The gate's enable is the OR of
+    every event that changes the registers behind it, so when it is low they reload the values they hold, except
+    `lookup_due`, which the scan unit reads only from an entry in `LOOK`. `make proof-entry-gate` proves this with
+    SymbiYosys (k-induction at depth 8, BMC to 24 cycles) for one entry against the entry as designed, each gate
+    rewritten as a register enable, inserts only into the target entry and lookup numbers kept as the scan unit
+    keeps them. It fails when an event is taken out of the enable in a scratch copy. No run with `scan_en` high was
+    added: this entry's registers would still reload what they hold, the rest of the block with every gate open has
+    no specified behaviour for a bench to predict, and the final netlist shifts its scan chains instead.
+  - Mutant 91 writes a tag word back unchanged after a release of count 0, which takes one cycle of the way's write
+    port. The pins run sends 160 such releases, one a cycle, against the fills of four new lines of that way. On
+    sign-off's mutant build the lines issue 17 cycles after their fills are let go instead of 15, and `rel_ready`
+    falls for 3 cycles, both timing that the interface leaves free.
+  - Mutant 104 sends `SET_FREE` on every release that leaves pins on its line. Entries blocked on that set look
+    their connection up again and are blocked again. Such a lookup writes no tag word and counts neither a hit nor a
+    miss, so only lookup cycles are lost.
+  - Mutant 101 lets the tag pipeline report idle while over-count pulses are still pending. A status read would
+    miss a count only with four or more pending, and no run, nor a stress probe of 180 burst-and-read trials, held
+    more than one. Operations leave the tag queue one a cycle, so merged over-count pairs pile up only while a lookup
+    or waiting fill completions hold the queue.
 - Scenario c of the model-checking document never sends a pin operation in the bench; the `GONE` result is reached by
   the second round of scenario d instead.
 - Equivalence is compared with `scan_en` low only, and the scan outputs are not compared (sign-off's notes); the
@@ -134,7 +151,8 @@ lacks.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: the reference model's tests, sign-off lock, design, bench, coverage and mutant checks, and, side by side with them, synthesis and placement with the flow gates, `signoff run --early` and the floorplan and chain check |
-| `make bench` | the bench runs in Verilator, a few seconds each |
+| `make bench` | the bench runs in Verilator, a few seconds each (`BENCH_CPUS` and `BENCH_THREADS` pin them) |
+| `make proof-entry-gate` | the SymbiYosys proof that a scan entry with its control clock gate held open equals the entry as designed |
 | `make model` | both Murphi models, and each rule they forced switched back to show its counterexample (outside CI, about 5 minutes) |
 | `make model-python` | the reference model's tests |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
