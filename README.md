@@ -172,7 +172,7 @@ Build outputs go to `build/`.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `txs.sv` is the top |
 | `sim/` | simulation models of the two SRAM macros and of the clock-gate cell |
-| `tb/` | the self-checking top-level bench, and the scan-flush and reset benches for the netlist |
+| `tb/` | the self-checking top-level bench, the scan-flush and reset benches for the netlist, and in `tb/proof/` the proof for the scan entry's control clock gate |
 | `model/` | Python reference model and its tests; Murphi models in `model/murphi/` |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/txs/` | flow configuration and hook scripts |
