@@ -1694,6 +1694,16 @@ module txs_tb;
     wait_issued();
   endtask
 
+  // until the fill of qpn has been requested, or 200 cycles
+  task automatic wait_requested(int qpn);
+    int cycles;
+    cycles = 0;
+    while (!(resident.exists(qpn) && resident[qpn]) && cycles < 200) begin
+      tick();
+      cycles++;
+    end
+  endtask
+
   // e again, with way 1's port taken by fill writes and issue reads of other lines, so that A's final state is
   // still in the write-back table when E's allocation needs the victim. E1 waits blocked until A's release.
   task automatic scenario_evict_behind_fills();
@@ -1702,7 +1712,6 @@ module txs_tb;
     logic [127:0] a2;
     logic [127:0] e1;
     int base;
-    int cycles;
     int trial;
     trial = 0;
     for (int offset = -3; offset <= 1; offset += 2) begin
@@ -1720,11 +1729,7 @@ module txs_tb;
         fill_release_edge = -1;
         foreach (newcomers[i])
           send(make_desc(newcomers[i], 32'd1024));
-        cycles = 0;
-        while (!(resident.exists(newcomers[7]) && resident[newcomers[7]]) && cycles < 200) begin
-          tick();
-          cycles++;
-        end
+        wait_requested(newcomers[7]);
         tick(4);
         a1 = make_desc(CONN_A, 32'd1024);
         e1 = make_desc(CONN_E, 32'd1024);
@@ -1814,11 +1819,7 @@ module txs_tb;
       fill_release_edge = -1;
       fill_edge = -1;
       send(make_desc(y, 32'd1024));
-      cycles = 0;
-      while (!(resident.exists(y) && resident[y]) && cycles < 200) begin
-        tick();
-        cycles++;
-      end
+      wait_requested(y);
       tick(4);
       x1 = make_desc(x, 32'd1024);
       x2 = make_desc(x, 32'd1024);
@@ -2096,11 +2097,7 @@ module txs_tb;
         send(make_desc(newcomers[i], 32'd1024));
       for (int i = 0; i < 40 + 4 * round; i++)
         send(make_desc(streams[i % 5], 32'd1024));
-      cycles = 0;
-      while (!(resident.exists(newcomers[7]) && resident[newcomers[7]]) && cycles < 200) begin
-        tick();
-        cycles++;
-      end
+      wait_requested(newcomers[7]);
       tick(2 * round);
       fill_release_edge = edge_count + 1;
       wait_quiet();
@@ -2280,11 +2277,7 @@ module txs_tb;
       fill_release_edge = -1;
       foreach (newcomers[i])
         send(make_desc(newcomers[i], 32'd1024));
-      cycles = 0;
-      while (!(resident.exists(newcomers[3]) && resident[newcomers[3]]) && cycles < 200) begin
-        tick();
-        cycles++;
-      end
+      wait_requested(newcomers[3]);
       zero.kind = REL_ZERO;
       for (int i = 0; i < 160; i++) begin
         zero.data = {6'd0, 2'd2, 24'(lines[i % 2])};
