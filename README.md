@@ -52,9 +52,9 @@ their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `r
 | ECO revision | context pins north, tighter budgets | not started | |
 
 Coverage and mutants (`signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants --out
-build/signoff/ver -j 2` at commit `465bc0f`, 10 minutes on two cores): lines 99.81%, branches 99.31%, mutants 96.7%
+build/signoff/ver -j 2` at commit `faceca8`, 9 minutes on two cores): lines 99.81%, branches 99.31%, mutants 96.7%
 (29 of 30) of the general draw and 85% (17 of 20) in control logic; the bars are 90%, 90%, 26 of 30 and 14 of 20.
-Sign-off simulated the twelve bench runs in 4.7 s. Sign-off on r12b at `6e464c7` gave the same figures. Mutant 24 of the
+Sign-off simulated the twelve bench runs in 4.6 s. Sign-off on r12b at `6e464c7` gave the same figures. Mutant 24 of the
 draw, matrix row 21's clock gate held open, was proved equivalent and replaced, as on r11c; in the run at `97caade` it
 survived with no proof (93.3%, 28 of 30).
 
@@ -112,7 +112,7 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - The sustained rate: 999 descriptors per 1,000 cycles against 1,000. The remaining bubbles come from the write-back
   table filling during bursts of one-beat batches on one hot-state way, and from lookup backlog.
 - The cell count: 77,162 cells after synthesis against about 50,000 planned, at the smallest accepted `SCAN_DEPTH`.
-- Mutants that survive (the run at `465bc0f` above): mutant 11 of the general draw and mutants 91, 101 and 104 of the
+- Mutants that survive (the run at `faceca8` above): mutant 11 of the general draw and mutants 91, 101 and 104 of the
   control draw. No test at the ports can tell any of them from the design, for these reasons:
   - Mutant 11 inverts the test enable at the SE pin of scan entry 20's control clock gate, so the gate is open in
     functional mode (the "entry 20's control clock gate held open" of earlier draws). The gate's enable is the OR of
