@@ -48,6 +48,7 @@ module entry_gate_miter (
   input logic mark,
   input logic leader,
   input logic candidate,
+  input logic lookup_ready,
   input logic form_valid,
   input logic [1:0] form_batch,
   input logic form_prepinned,
