@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -178,6 +178,20 @@ timing-func-slow timing-shift-slow timing-func-fast timing-shift-fast: timing-%:
 EXCERPT_RUN ?= the last sign-off run
 timing-excerpts:
 	$(PYTHON) scripts/timing_excerpts.py $(SIGNOFF_OUT)/timing runs/signoff_paths --run "$(EXCERPT_RUN)"
+
+# shift-mode timing of the scan inputs, flops behind clock gates and on the ungated tree counted apart, from the
+# sign-off run in SIGNOFF_OUT; the self-test adds a flop that sign-off never timed, which must fail
+shift-coverage:
+	mkdir -p build/shift
+	DESIGN_FILE=$(FINAL)/6_final.odb OUTPUT=build/shift/flops.tsv $(OPENROAD) -log build/shift/flops.log scripts/gated_flops.tcl
+	$(PYTHON) scripts/shift_coverage.py build/shift/flops.tsv $(SIGNOFF_OUT)/timing/shift
+
+shift-coverage-selftest: shift-coverage
+	cp build/shift/flops.tsv build/shift/flops_extra.tsv
+	printf 'u_missing.flop\tu_missing.gate\n' >> build/shift/flops_extra.tsv
+	! $(PYTHON) scripts/shift_coverage.py build/shift/flops_extra.tsv $(SIGNOFF_OUT)/timing/shift > build/shift/selftest.log
+	grep -q 'SI pins timed' build/shift/selftest.log
+	@echo "shift-coverage self-test: a flop that sign-off did not time fails the count"
 
 # static drop map of both rails from sign-off's solver output
 IR_IMAGE ?= build/ir_drop.png

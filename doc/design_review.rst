@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each finding below is a concrete case that
 the plan as first written failed, the fix taken into the specification, and the test or run that covers it. Bench runs
-are named by their plusargs. Findings R12 to R15 come from a second reading of the plan, made after the first fixes, and R17 from a later reading
-of the scan-set refill.
+are named by their plusargs. Findings R12 to R15 come from a second reading of the plan, made after the first fixes, and R16 and R17 from a later
+reading of shift-mode timing and of the scan-set refill.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +91,11 @@ of the scan-set refill.
      - After an eviction the waiting entries of the evicted connection lose their resident flag and nothing looks the connection up again, so it hangs
      - The eviction sends the entries to ``NEED`` and the lookup scheduler looks the connection up again, oldest ``NEED`` entry first
      - ``test=fills`` scenario d
+   * - R16
+     - medium
+     - In shift mode ``scan_en`` is held at 1, which holds every clock gate's test enable high. A timer that passes no clock edge through such a gate would leave the 15,564 flops behind gates (of 15,946) untimed in shift mode, with their hold misses on the chains unseen
+     - No change to ``constraints/shift.sdc``. Sign-off times shift mode with the clock propagated through each gate's ``GCLK`` (its hold report at FF shows ``u_scan.g_entry[23].u_entry.u_gate_data.u_icg/GCLK`` on the capture path). In r15's sign-off run every gated flop's ``SI`` pin has a setup and a hold slack at SS and at FF: 15,564 of 15,564 each, worst setup +5,737.4 ps (SS), worst hold -42.4 ps (FF, 65 gated and 1 ungated scan-input pins failing, the same misses as in functional mode)
+     - ``make shift-coverage`` on r15's final database and sign-off run (shift mode, SS and FF)
    * - R17
      - high
      - The scan set holds SCAN_DEPTH - 1 entries of a connection at ``PIN_LIMIT`` and one entry of a connection about to leave, and X1 waits in the window. The leaving entry is freed and X1's refill reads the head macro. X2 arrives in that cycle and, with a rule that looks only at the free entry, enters directly from the ingress register ahead of X1. X2 of X1's connection then issues first with X1's sequence numbers. A new descriptor of the blocked connection instead fills the scan set, and X1 waits until the blocked line is released
