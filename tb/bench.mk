@@ -52,26 +52,52 @@ bench-bubbles: $(BUBBLE_BIN)
 
 # A scan entry with its control clock gate held open, proved equal to the entry as designed wherever the scan unit
 # reads it. Each gated register is rewritten as a register with the gate's enable, which is what a latch clock gate
-# makes of it, so the recipe first checks that the two gates still have the enables it writes in.
-PROOF_DIR := build/proof
+# makes of it, so the recipe first checks that the three gates still have the enables it writes in.
+PROOF_DIR ?= build/proof
+PROOF_ENTRY ?= rtl/txs_scan_entry.sv
 ENTRY_CONTROL := always_ff @(posedge control_clk) begin
+ENTRY_YOUNGER := always_ff @(posedge younger_clk) begin
 ENTRY_DATA := always_ff @(posedge data_clk) begin
 
-.PHONY: proof-entry-gate
+.PHONY: proof-entry-gate proof-entry-gate-selftest
 
 proof-entry-gate:
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)
-	grep -q '\.enable      (control_enable),' rtl/txs_scan_entry.sv
-	grep -q '\.enable      (reset | target),' rtl/txs_scan_entry.sv
-	test $$(grep -c '$(ENTRY_CONTROL)' rtl/txs_scan_entry.sv) -eq 2
-	test $$(grep -c '$(ENTRY_DATA)' rtl/txs_scan_entry.sv) -eq 1
+	grep -q '\.enable      (control_enable),' $(PROOF_ENTRY)
+	grep -q '\.enable      (younger_enable),' $(PROOF_ENTRY)
+	grep -q '\.enable      (reset | target),' $(PROOF_ENTRY)
+	test $$(grep -c '$(ENTRY_CONTROL)' $(PROOF_ENTRY)) -eq 2
+	test $$(grep -c '$(ENTRY_YOUNGER)' $(PROOF_ENTRY)) -eq 1
+	test $$(grep -c '$(ENTRY_DATA)' $(PROOF_ENTRY)) -eq 1
 	sed -e 's/$(ENTRY_CONTROL)/always_ff @(posedge clk) if (control_enable | scan_en) begin/' \
+	    -e 's/$(ENTRY_YOUNGER)/always_ff @(posedge clk) if (younger_enable | scan_en) begin/' \
 	    -e 's/$(ENTRY_DATA)/always_ff @(posedge clk) if (reset | target | scan_en) begin/' \
-	    rtl/txs_scan_entry.sv > $(PROOF_DIR)/entry_design.sv
+	    $(PROOF_ENTRY) > $(PROOF_DIR)/entry_design.sv
 	sed -e 's/^module txs_scan_entry /module txs_scan_entry_open /' \
 	    -e "s/$(ENTRY_CONTROL)/always_ff @(posedge clk) if (1'b1) begin/" \
+	    -e 's/$(ENTRY_YOUNGER)/always_ff @(posedge clk) if (younger_enable | scan_en) begin/' \
 	    -e 's/$(ENTRY_DATA)/always_ff @(posedge clk) if (reset | target | scan_en) begin/' \
-	    rtl/txs_scan_entry.sv > $(PROOF_DIR)/entry_open.sv
+	    $(PROOF_ENTRY) > $(PROOF_DIR)/entry_open.sv
 	cp tb/proof/entry_gate.sby tb/proof/entry_gate_miter.sv tb/proof/clock_gate_enable.sv $(PROOF_DIR)
 	cd $(PROOF_DIR) && taskset -c $(BENCH_CPUS) sby -f entry_gate.sby
+
+# the proof on entries with one condition taken out of the control gate's enable, each of which must fail
+PROOF_TEST := build/proof-selftest
+PROOF_FAULTS := leader lookup_ready set_hit
+
+proof-entry-gate-selftest:
+	rm -rf $(PROOF_TEST)
+	mkdir -p $(PROOF_TEST)
+	sed 's/ | member_q | leader$$/ | member_q/' rtl/txs_scan_entry.sv > $(PROOF_TEST)/leader.sv
+	sed '/(lookup_ready & valid_q & (state_q == STATE_NEED))/d' rtl/txs_scan_entry.sv > $(PROOF_TEST)/lookup_ready.sv
+	sed 's/| set_hit | fill_set_hit$$/| fill_set_hit/' rtl/txs_scan_entry.sv > $(PROOF_TEST)/set_hit.sv
+	@for fault in $(PROOF_FAULTS); do \
+		if cmp -s rtl/txs_scan_entry.sv $(PROOF_TEST)/$$fault.sv; then echo "fault $$fault not planted"; exit 1; fi; \
+		if $(MAKE) --no-print-directory proof-entry-gate PROOF_ENTRY=$(PROOF_TEST)/$$fault.sv \
+			PROOF_DIR=$(PROOF_TEST)/$$fault > $(PROOF_TEST)/$$fault.log 2>&1; then \
+			echo "proof passed with fault $$fault"; exit 1; fi; \
+		grep -q 'DONE (FAIL' $(PROOF_TEST)/$$fault.log || { echo "proof did not run with fault $$fault"; exit 1; }; \
+		echo "fault $$fault: $$(grep -m1 'Assert failed' $(PROOF_TEST)/$$fault.log | sed 's/.*miter: //')"; \
+	done
+	@echo "self-test: the proof failed on every planted fault"

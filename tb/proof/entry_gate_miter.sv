@@ -72,6 +72,16 @@ module entry_gate_miter (
       assume (target);
   end
 
+  // The control gate opens on the registered leader and on a ready tag pipeline, not on the events themselves, so
+  // the proof needs the scan unit's own conditions: it reads a batch leader only from last cycle's leader, and
+  // sends a lookup only while the tag pipeline is ready.
+  always_comb begin
+    if (read_leader)
+      assume (leader);
+    if (lookup_sent)
+      assume (lookup_ready);
+  end
+
   // lookup numbers as the scan unit keeps them
   logic [1:0] lookup_result_id_q = 2'd0;
   logic [1:0] lookup_next_id;
