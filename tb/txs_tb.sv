@@ -1509,6 +1509,57 @@ module txs_tb;
     wait_issued();
   endtask
 
+  // A connection flushed, given a new context in context memory and refilled into another way, with no batch of
+  // another connection between its last batch and its next. The beats must carry the new context, not the final
+  // state of the batch before. Ways 1 to 3 of set 05 are taken by E, B and C in that order, and A searches from way 1.
+  // The last batch of A runs alone, or right behind a batch in the way that A moves to, formed while the issue port
+  // is held.
+  task automatic scenario_moved_line();
+    int holders[$];
+    int moved_from;
+    int moved_to;
+    logic [127:0] ctx;
+    configure_memory(4, 4, 0, 0, 0);
+    holders = '{CONN_E, CONN_B, CONN_C};
+    for (int behind = 0; behind < 2; behind++) begin
+      for (int taken = 1; taken <= 3; taken++) begin
+        for (int freed = 0; freed < taken; freed++) begin
+          moved_from = (taken + 1) % 4;
+          moved_to = freed + 1;
+          phase = $sformatf("order: line moved from way %0d to way %0d", moved_from, moved_to);
+          if (behind)
+            phase = {phase, ", behind a batch in that way"};
+          clear_set(8'h05);
+          for (int i = 0; i < taken; i++) begin
+            warm(holders[i]);
+            expect_way(holders[i], i + 1, "holder");
+          end
+
+          warm(CONN_A);
+          expect_way(CONN_A, moved_from, "A");
+          if (behind) begin
+            ready_mode[PORT_ISS] = RDY_LOW;
+            send(make_desc(holders[freed], 32'd1024));
+          end
+          for (int i = 0; i < 3; i++)
+            send(make_desc(CONN_A, 32'd1024));
+          tick(20);
+          ready_mode[PORT_ISS] = RDY_HIGH;
+          wait_quiet();
+
+          send_flush(holders[freed]);
+          send_flush(CONN_A);
+          ctx = memory_read(CONN_A);
+          set_context(CONN_A, int'(ctx[23:0]) + 1000 * (taken * 4 + freed + 1), int'(ctx[47:24]) + 77);
+          for (int i = 0; i < 3; i++)
+            send(make_desc(CONN_A, 32'd1024));
+          wait_quiet();
+          expect_way(CONN_A, moved_to, "A refilled");
+        end
+      end
+    end
+  endtask
+
   // c: eviction between the select and the pin of a later batch; E1 at edge 5 would meet A2 on the port
   task automatic scenario_evict_before_pin();
     logic [127:0] a1;
@@ -2069,6 +2120,7 @@ module txs_tb;
     wait_quiet();
 
     scenario_zero_length();
+    scenario_moved_line();
   endtask
 
   // fills into way 1 while a stream of batches keeps way 1's hot-state macro busy with issue reads, so the fill
