@@ -50,9 +50,10 @@ bench-bubbles: $(BUBBLE_BIN)
 		grep '^- bubbles' $(BENCH_DIR)/bubbles/seed$$seed.log | grep -v ' output 0 drain idle 0$$' | sed 's/^- /      /'; \
 	done
 
-# A scan entry with its control clock gate held open, proved equal to the entry as designed wherever the scan unit
-# reads it. Each gated register is rewritten as a register with the gate's enable, which is what a latch clock gate
-# makes of it, so the recipe first checks that the three gates still have the enables it writes in.
+# A scan entry whose control clock gate also opens on any other cycles (open_enable, a free input of the miter),
+# proved equal to the entry as designed wherever the scan unit reads it. Each gated register is rewritten as a
+# register with the gate's enable, which is what a latch clock gate makes of it, so the recipe first checks that the
+# three gates still have the enables it writes in.
 PROOF_DIR ?= build/proof
 PROOF_ENTRY ?= rtl/txs_scan_entry.sv
 ENTRY_CONTROL := always_ff @(posedge control_clk) begin
@@ -70,12 +71,14 @@ proof-entry-gate:
 	test $$(grep -c '$(ENTRY_CONTROL)' $(PROOF_ENTRY)) -eq 2
 	test $$(grep -c '$(ENTRY_YOUNGER)' $(PROOF_ENTRY)) -eq 1
 	test $$(grep -c '$(ENTRY_DATA)' $(PROOF_ENTRY)) -eq 1
+	grep -q '^  input  logic                   scan_en,$$' $(PROOF_ENTRY)
 	sed -e 's/$(ENTRY_CONTROL)/always_ff @(posedge clk) if (control_enable | scan_en) begin/' \
 	    -e 's/$(ENTRY_YOUNGER)/always_ff @(posedge clk) if (younger_enable | scan_en) begin/' \
 	    -e 's/$(ENTRY_DATA)/always_ff @(posedge clk) if (reset | target | scan_en) begin/' \
 	    $(PROOF_ENTRY) > $(PROOF_DIR)/entry_design.sv
 	sed -e 's/^module txs_scan_entry /module txs_scan_entry_open /' \
-	    -e "s/$(ENTRY_CONTROL)/always_ff @(posedge clk) if (1'b1) begin/" \
+	    -e 's/^  input  logic                   scan_en,$$/&\n  input  logic                   open_enable,/' \
+	    -e 's/$(ENTRY_CONTROL)/always_ff @(posedge clk) if (control_enable | open_enable | scan_en) begin/' \
 	    -e 's/$(ENTRY_YOUNGER)/always_ff @(posedge clk) if (younger_enable | scan_en) begin/' \
 	    -e 's/$(ENTRY_DATA)/always_ff @(posedge clk) if (reset | target | scan_en) begin/' \
 	    $(PROOF_ENTRY) > $(PROOF_DIR)/entry_open.sv

@@ -1,6 +1,7 @@
 module entry_gate_miter (
   input logic clk,
   input logic reset,
+  input logic open_enable,
   input logic target,
   input logic insert,
   input logic insert_fire,
@@ -141,7 +142,7 @@ module entry_gate_miter (
   logic open_tail_open;
   logic [5:0] open_rank;
 
-  // the entry as designed, and with its control clock gate held open
+  // the entry as designed, and with its control clock gate opened on any further cycles
   txs_scan_entry u_design (
     .*,
     .scan_en(1'b0),
