@@ -1512,8 +1512,9 @@ module txs_tb;
   // A connection flushed, given a new context in context memory and refilled into another way, with no batch of
   // another connection between its last batch and its next. The beats must carry the new context, not the final
   // state of the batch before. Ways 1 to 3 of set 05 are taken by E, B and C in that order, and A searches from way 1.
-  // The last batch of A runs alone, or right behind a batch in the way that A moves to, formed while the issue port
-  // is held.
+  // Before the last batch of A, the holder of the way that A moves to runs four batches at once behind a held issue
+  // port, so that every batch number has last served that way. The last batch of A then runs alone, or right behind
+  // another batch of the holder.
   task automatic scenario_moved_line();
     int holders[$];
     int moved_from;
@@ -1534,9 +1535,18 @@ module txs_tb;
             warm(holders[i]);
             expect_way(holders[i], i + 1, "holder");
           end
-
           warm(CONN_A);
           expect_way(CONN_A, moved_from, "A");
+
+          ready_mode[PORT_ISS] = RDY_LOW;
+          for (int i = 0; i < 25; i++)
+            send(make_desc(holders[freed], 32'd1024));
+          while (source_queue.size() != 0)
+            tick();
+          tick(40);
+          ready_mode[PORT_ISS] = RDY_HIGH;
+          wait_quiet();
+
           if (behind) begin
             ready_mode[PORT_ISS] = RDY_LOW;
             send(make_desc(holders[freed], 32'd1024));
