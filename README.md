@@ -51,12 +51,19 @@ their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `r
 | static IR drop | within 3% per rail | 2.08% on VSS (14.6 mV), 1.67% on VDD (11.7 mV), with 1.5 mW added to each macro's Liberty power | `r12b`, sign-off; map `runs/final_12b_ir_drop.png` |
 | ECO revision | context pins north, tighter budgets | not started | |
 
-Coverage and mutants (`signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants --out
-build/signoff/ver -j 2` at commit `faceca8`, 9 minutes on two cores): lines 99.81%, branches 99.31%, mutants 96.7%
-(29 of 30) of the general draw and 85% (17 of 20) in control logic; the bars are 90%, 90%, 26 of 30 and 14 of 20.
-Sign-off simulated the twelve bench runs in 4.6 s. Sign-off on r12b at `6e464c7` gave the same figures. Mutant 24 of the
-draw, matrix row 21's clock gate held open, was proved equivalent and replaced, as on r11c; in the run at `97caade` it
-survived with no proof (93.3%, 28 of 30).
+Coverage and mutants (`signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ver2
+-j 2` at commit `6daed8b`, 20 minutes on two cores of a loaded machine): lines 99.43% (1,042 of 1,048), branches
+99.10% (438 of 442), mutants 93.3% (28 of 30) of the general draw and 80% (16 of 20) in control logic; the bars are
+90%, 90%, 26 of 30 and 14 of 20. Sign-off simulated the twelve bench runs in 6.4 s. Every caught mutant's last run
+ends on a BENCH FAIL line, so none was counted as caught for a run that only ran long. Before the clock-gate enable
+change the figures were 99.81%, 99.31%, 29 of 30 and 17 of 20 (run at `faceca8`). The four branches not reached are
+listed in the run's `coverage/uncovered.txt` (`txs_ctx_tags.sv` line 564, `txs_ctx_tags_queue.sv` 129,
+`txs_ingress.sv` 283, and `txs_scan_entry.sv` 254, a `LIMIT` pin result). Mutant 26, the issue engine's way register
+loaded in idle drain cycles, survived the runs at `8240074` and `0b3d820`. It changes a beat only when a connection's
+next batch follows its own last batch in another way and context memory changed the context in between, because
+otherwise the running state equals the refilled one. Since `6daed8b` the order run does this and catches it. The
+holder of the new way first takes all four batch numbers there, because the stale batch number that the mutant reads
+depends on the registers' start. The survivors and their reasons are listed under "Closed and open".
 
 ## Closed and open
 
@@ -131,28 +138,25 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   (fills run), so the interface's rule that a release and a lookup accepted more than eight cycles apart keep their
   order would need review. It is not taken. Serving
   lookups first only while the queue holds one entry passes the bench but leaves 999 on six of the eight seeds.
-- Mutants that survive (the run at `faceca8` above): mutant 11 of the general draw and mutants 91, 101 and 104 of the
-  control draw. No test at the ports can tell any of them from the design, for these reasons:
-  - Mutant 11 inverts the test enable at the SE pin of scan entry 20's control clock gate, so the gate is open in
-    functional mode (the "entry 20's control clock gate held open" of earlier draws). The gate's enable is the OR of
-    every event that changes the registers behind it, so when it is low they reload the values they hold, except
-    `lookup_due`, which the scan unit reads only from an entry in `LOOK`. `make proof-entry-gate` proves this with
-    SymbiYosys (k-induction at depth 8, BMC to 24 cycles) for one entry against the entry as designed, each gate
-    rewritten as a register enable, inserts only into the target entry and lookup numbers kept as the scan unit
-    keeps them. It fails when an event is taken out of the enable in a scratch copy. No run with `scan_en` high was
-    added: this entry's registers would still reload what they hold, the rest of the block with every gate open has
-    no specified behaviour for a bench to predict, and the final netlist shifts its scan chains instead.
+- Mutants that survive (the run at `6daed8b` above): mutants 1 and 11 of the general draw and mutants 91, 101, 104
+  and 109 of the control draw. No test at the ports can tell any of them from the design, for these reasons:
+  - Mutants 1, 11 and 109 open a scan entry's control clock gate on more cycles: 1 on every fill event (entry 4),
+    11 in every cycle (the SE pin of entry 20's gate inverted), 109 on every pin result (entry 2). When no event
+    applies, the registers behind the gate reload what they hold, except `lookup_due`, which the scan unit reads only
+    from an entry in `LOOK`. `make proof-entry-gate` proves with SymbiYosys (k-induction at depth 8, BMC to 24
+    cycles) that an entry whose control gate also opens on any other cycles equals the entry as designed at every
+    output that the scan unit reads. It assumes only what the scan unit drives: inserts into the target entry alone,
+    lookup numbers as the scan unit keeps them, a leader read only from last cycle's leader, and a lookup sent only
+    while the tag pipeline is ready. `make proof-entry-gate-selftest` plants three enables that each lack one
+    condition, and the proof fails on each.
   - Mutant 91 writes a tag word back unchanged after a release of count 0, which takes one cycle of the way's write
-    port. The pins run sends 160 such releases, one a cycle, against the fills of four new lines of that way. On
-    sign-off's mutant build the lines issue 17 cycles after their fills are let go instead of 15, and `rel_ready`
-    falls for 3 cycles, both timing that the interface leaves free.
+    port. The pins run sends 160 such releases against the fills of four new lines of that way, and only the issue
+    and `rel_ready` timing change, which the interface leaves free.
   - Mutant 104 sends `SET_FREE` on every release that leaves pins on its line. Entries blocked on that set look
-    their connection up again and are blocked again. Such a lookup writes no tag word and counts neither a hit nor a
-    miss, so only lookup cycles are lost.
+    their connection up again and are blocked again, so only lookup cycles are lost.
   - Mutant 101 lets the tag pipeline report idle while over-count pulses are still pending. A status read would
     miss a count only with four or more pending, and no run, nor a stress probe of 180 burst-and-read trials, held
-    more than one. Operations leave the tag queue one a cycle, so merged over-count pairs pile up only while a lookup
-    or waiting fill completions hold the queue.
+    more than one.
 - Scenario c of the model-checking document never sends a pin operation in the bench; the `GONE` result is reached by
   the second round of scenario d instead.
 - Equivalence is compared with `scan_en` low only, and the scan outputs are not compared (sign-off's notes); the
@@ -175,7 +179,7 @@ lacks.
 | `make synth-units` | synthesis with each unit kept as a module, for the cell count of each unit |
 | `make enable-timing` | the latest clock-gate enables of the synthesized netlist at SS with ideal clocks and no wires |
 | `make enable-depth` | the depth of every clock gate's enable in two-input gate levels, from the RTL |
-| `make proof-entry-gate` | the SymbiYosys proof that a scan entry with its control clock gate held open equals the entry as designed |
+| `make proof-entry-gate` | the SymbiYosys proof that a scan entry whose control clock gate opens on further cycles equals the entry as designed; `proof-entry-gate-selftest` plants three faults in the enable |
 | `make model` | both Murphi models, and each rule they forced switched back to show its counterexample (outside CI, about 5 minutes) |
 | `make model-python` | the reference model's tests |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
