@@ -1,6 +1,7 @@
 module entry_gate_miter (
   input logic clk,
   input logic reset,
+  input logic open_enable,
   input logic target,
   input logic insert,
   input logic insert_fire,
@@ -72,6 +73,16 @@ module entry_gate_miter (
       assume (target);
   end
 
+  // The control gate opens on the registered leader and on a ready tag pipeline, not on the events themselves, so
+  // the proof needs the scan unit's own conditions: it reads a batch leader only from last cycle's leader, and
+  // sends a lookup only while the tag pipeline is ready.
+  always_comb begin
+    if (read_leader)
+      assume (leader);
+    if (lookup_sent)
+      assume (lookup_ready);
+  end
+
   // lookup numbers as the scan unit keeps them
   logic [1:0] lookup_result_id_q = 2'd0;
   logic [1:0] lookup_next_id;
@@ -131,7 +142,7 @@ module entry_gate_miter (
   logic open_tail_open;
   logic [5:0] open_rank;
 
-  // the entry as designed, and with its control clock gate held open
+  // the entry as designed, and with its control clock gate opened on any further cycles
   txs_scan_entry u_design (
     .*,
     .scan_en(1'b0),
