@@ -154,6 +154,10 @@ order, so a fill that follows a writeback of the same connection returns the wri
 A cache line is written back when it is replaced or flushed. Every valid line is dirty, because the allocation pins its
 first batch, whose beats update the context. A reset discards every line without writing it back.
 
+While a connection has no line in the cache, its context belongs to the context memory, which may change it (for
+example after a flush). The next fill of that connection carries whatever the context memory returns, and the beats
+that follow start from it.
+
 ``ctx_fill_ready`` is low during reset and the tag clear, and may also fall while the fill buffer is full, for a few
 cycles at a time, because fill writes into the hot-state macros wait for the issue reads. A fill beat that arrives with no
 fill outstanding is dropped and counted in ``FILL_UNEXPECTED``.
