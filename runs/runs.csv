@@ -40,3 +40,5 @@ r13,commit ad34182 in a clean clone (make signoff FINAL_VARIANT=eco; base at 7 t
 r14,commit ad34182 in a clean clone on a new machine (make signoff FINAL_VARIANT=eco; 7 threads; base reproduced r12b; ECO without clock moves),ECO detailed route (clean at iteration 14); final stage; GDS; sign-off (FAIL on record); own checks,77162,62.9,-706.3 (sign-off SS),-837.8 (sign-off SS),-302.6 (sign-off SS),,0,13892,eco_13_reroute.rst
 r14-changed,working tree on commit ad34182 (ECO on r14's base with ECO_REROUTE=changed and Vt swaps kept out of the changed nets; 8 threads),"ECO detailed route (stopped: 9,138 after iteration 1, then DRT-1231 and a restart at 52,698)",77162,,,,,,9138 (router),,eco_13_reroute.rst
 r14-base,"r14's base variant (= r12b) judged at commit 8940967, where it became the default sign-off database","sign-off (OPEN, 25 checks pass, record among them); own checks",77162,62.7,-250.7 (sign-off SS),-103.7 (sign-off SS),-42.4 (sign-off FF),0,0,13838,eco_13_reroute.rst
+r15,commit 4f0fa4d in a clean clone on a new machine (make final; 7 threads; reproduced r12b),"detailed route (clean); final stage; GDS; sign-off (OPEN, 25 checks pass)",77162,62.7,-250.7 (sign-off SS),-103.7 (sign-off SS),-42.4 (sign-off FF),0,0,13838,repair_15_incremental.rst
+repair-15,working tree of commit 2946494 on r15 (repair with sign-off's extraction; changed nets only; clock nets kept; 4 threads),"repair (estimated setup -131.6 ps, hold +10.0 ps); detailed route stopped at 70% of iteration 0 (27,057 violations) to free memory",77162,,-131.6 (repair estimate),,+10.0 (repair estimate),,27057 (router; unfinished),,repair_15_incremental.rst
