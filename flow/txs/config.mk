@@ -54,11 +54,20 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree; port budgets are set again from the built tree before repair
 export TXS_SDC = $(TXS_ROOT)/constraints/flow.sdc
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay -apply_ndr none
+# Clock gates, leaf buffers and the tree are SLVT: about 2,000 cells, two points of the 25% share, for a shorter
+# insertion and so less of the 5% derate between launch and capture. cts_pre.tcl builds every stage below the
+# tree itself, so the builder balances only the stage inputs and adds no insertion delay of its own.
+export TXS_CLOCK_VT = SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -no_insertion_delay -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TXS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TXS_FLOW)/cts_post.tcl
-export TNS_END_PERCENT = 5
+# At 5% r12b left 1,466 failing endpoints at sign-off. At 100% the tree stage's repair had not ended after 30 minutes
+# on r16a's 2,167 endpoints (iteration 1,146, WNS -63.0 ps from -209.6), so half of them are worked through.
+export TNS_END_PERCENT = 50
+export TXS_SETUP_ITERATIONS = 100
+# At 1% hold repair stopped with RSZ-0060 and left 95 scan inputs failing at sign-off.
+export TXS_HOLD_BUFFER_PERCENT = 5
 
 # routing; the stock repair after global routing is replaced by a bounded one in POST_GLOBAL_ROUTE_TCL
 export SKIP_INCREMENTAL_REPAIR = 1

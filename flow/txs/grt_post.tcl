@@ -7,11 +7,7 @@ report_worst_slack -min
 report_tns
 
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
-  utl::warn FLW 936 "hold repair stopped: $message"
-}
+source [file join [file dirname [info script]] repair.tcl]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
