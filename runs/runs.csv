@@ -40,3 +40,10 @@ r13,commit ad34182 in a clean clone (make signoff FINAL_VARIANT=eco; base at 7 t
 r14,commit ad34182 in a clean clone on a new machine (make signoff FINAL_VARIANT=eco; 7 threads; base reproduced r12b; ECO without clock moves),ECO detailed route (clean at iteration 14); final stage; GDS; sign-off (FAIL on record); own checks,77162,62.9,-706.3 (sign-off SS),-837.8 (sign-off SS),-302.6 (sign-off SS),,0,13892,eco_13_reroute.rst
 r14-changed,working tree on commit ad34182 (ECO on r14's base with ECO_REROUTE=changed and Vt swaps kept out of the changed nets; 8 threads),"ECO detailed route (stopped: 9,138 after iteration 1, then DRT-1231 and a restart at 52,698)",77162,,,,,,9138 (router),,eco_13_reroute.rst
 r14-base,"r14's base variant (= r12b) judged at commit 8940967, where it became the default sign-off database","sign-off (OPEN, 25 checks pass, record among them); own checks",77162,62.7,-250.7 (sign-off SS),-103.7 (sign-off SS),-42.4 (sign-off FF),0,0,13838,eco_13_reroute.rst
+r15-tree,parent of commit 46097f9 (= r12b's flow; read again for r16),clock tree with repair,88294,62.1,-143.1,-20.5 (func read),-76.9,,,13801,cts_16_tree.rst
+r15-grt,parent of commit 46097f9 (= r12b's flow; read again for r16),global route after the hook,91017,62.7,-167.6,-34.9 (func read),-33.5,0,,14017,cts_16_tree.rst
+r16a,working tree on commit 46097f9 (r15's placement; first stage tree; setup repair at 100%),clock tree (stopped in setup repair after 30 minutes),,,-63.0 (repair in progress),,,,,,cts_16_tree.rst
+r16b,working tree (r15's placement; stage tree and balance trials without repair),clock tree without repair,,,,,,,,,cts_16_tree.rst
+r16c,tree of commit ad7cad4 on r15's placement (tree stage before the isolation lookup was corrected; global route with it),clock tree with repair; global route after the hook (one design repair),87717,61.8,-84.5,-4.9 (func read),-56.9,0,,13714,cts_16_tree.rst
+r16d,commit ad7cad4 with the corrected isolation and the second design repair (r15's placement),clock tree with repair; global route after the hook,87935,61.9,-79.1,-4.2 (func read),+8.6,0,,13726,cts_16_tree.rst
+r16e,r16d's flow with trees of the builder under wide clock gates (r15's placement),clock tree with repair; global route after the hook,89254,62.4,-150.5,-15.1 (func read),-25.0,0,,13895,cts_16_tree.rst

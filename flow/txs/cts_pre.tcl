@@ -131,6 +131,8 @@ foreach inst [$block getInsts] {
     incr buffered
     # A gate whose leaves lie too far apart for its own drive gets one strong buffer beside it: on r16a the gates of
     # u_ctx_data's entries, 138 registers over 150 um, took 139 ps from gate to registers against 78 ps typical.
+    # After global routing these drivers still clock their farthest leaves 107 to 152 ps late (r16c, r16d). Trees of
+    # the builder in their place (r16e) measured worse: port registers 62.2 ps from the mean, setup -150.5 ps.
     if {$load > $gate_load_limit} {
       set driver [txs_leaf $gated $buffers $drive_master clkdrive]
       lappend skip_nets "[$driver getName]_net"

@@ -12,6 +12,14 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
+# Design rules once more on the routes of the repaired nets: on r16c 57 pins were over the slew limit after the
+# incremental route, where the repair had left none by its estimate.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -verbose
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

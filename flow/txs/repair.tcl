@@ -17,11 +17,15 @@ set isolated_scan 0
 set isolated_other 0
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max $hold_margin] {
-  set pin [get_property $path_end endpoint]
+# Path ends go stale once the timing is updated (r16c's global-route hook stopped on one), so the pin names are
+# read first, then their setup slacks, then the netlist changes.
+set failing [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                              -slack_max $hold_margin] { get_full_name [get_property $path_end endpoint] }]
+set failing [lmap pin_name $failing { list $pin_name [get_property [sta::find_pin $pin_name] slack_max] }]
+foreach entry $failing {
+  lassign $entry pin_name setup
   # the database keeps the brackets of bus names escaped
-  set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   set loads [llength [lmap load [[$iterm getNet] getITerms] { if {![$load isInputSignal]} continue; set load }]]
   if {$loads < 2} continue
@@ -29,7 +33,6 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
     set cell HB4xp67_ASAP7_75t_L
     incr isolated_scan
   } else {
-    set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup < 100.0} continue
     set cell BUFx2_ASAP7_75t_L
     incr isolated_other
@@ -37,8 +40,9 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
   set box [[$iterm getInst] getBBox]
   # without names of its own insert_buffer crashed in makeNewInstName (r16c's first attempt)
   set buffer_name "hold_isolation_[incr ::txs_isolation_index]"
-  insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] \
-    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin $pin_name]] \
+    -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] -buffer_name $buffer_name \
+    -net_name ${buffer_name}_net
 }
 utl::info FLW 962 "hold: $isolated_scan scan inputs and $isolated_other other pins given a buffer of their own"
 
