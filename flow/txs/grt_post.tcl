@@ -7,14 +7,18 @@ report_worst_slack -min
 report_tns
 
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
-  utl::warn FLW 936 "hold repair stopped: $message"
-}
+source [file join [file dirname [info script]] repair.tcl]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Design rules once more on the routes of the repaired nets: on r16c 57 pins were over the slew limit after the
+# incremental route, where the repair had left none by its estimate.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -verbose
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_worst_slack -max
