@@ -166,8 +166,9 @@ flow-clean:
 # the ECO revision on the routed base database: context pins on the north edge, the ECO's budgets, repair of the
 # moved paths and routing of the changed nets only, finished to GDS in the variant eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/txs/eco
-ECO_SPEF ?= $(FLOW_WORK)/results/asap7/txs/base/6_final.spef
-ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)) ECO_FROM=../base ECO_SPEF=$(ECO_SPEF)
+# a command put before the detailed-routing session, such as a lock shared with other routing runs on the machine
+DRT_PREFIX ?=
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)) ECO_FROM=../base
 
 eco: final
 	$(MAKE) --no-print-directory do-eco
@@ -176,7 +177,7 @@ do-eco:
 	rm -f $(ECO_RESULTS)/5_5_eco.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(ECO_RESULTS)/5_5_eco.odb
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	$(DRT_PREFIX) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish do-gds
 	test -f $(ECO_RESULTS)/6_final.gds

@@ -368,8 +368,9 @@ sources the base shift SDC, whose budgets do not change.
 
 The repair works only on the paths between these ports and their registers. Every other cell and net is marked
 ``dont_touch`` during the repair, and so are registers, clock gates, macros and clock nets on those paths. It uses
-buffers and sizing only (no pin swap, cloning or buffer removal). Timing during the repair uses the base layout's
-extracted parasitics for every net except the moved and changed ones, which are estimated from the global route. New
+buffers and sizing only (no pin swap, cloning or buffer removal). Timing during the repair uses parasitics estimated from
+placement for every net, because the tool cannot mix extracted and estimated parasitics in one session. Sign-off
+extracts the result afresh. New
 and resized cells are legalized with every other cell locked. Only the nets whose connections or cells changed lose
 their wires and are routed again. The other nets keep their wires, and clock nets are never changed.
 

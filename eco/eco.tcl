@@ -6,15 +6,11 @@ set eco_dir [file dirname [file normalize [info script]]]
 set project_root [file dirname $eco_dir]
 cd $project_root
 
-# extracted parasitics of the base layout (a % stands for the corner), read before the SDC, whose port budgets
-# count from the mean clock arrival
-foreach corner {slow fast} {
-  set spef [string map [list % $corner] $::env(ECO_SPEF)]
-  if {![file exists $spef]} {
-    utl::error FLW 970 "no parasitics for corner $corner: $spef"
-  }
-  read_spef -corner $corner $spef
-}
+# Parasitics are estimated from placement. This OpenROAD cannot mix the base layout's extracted parasitics with
+# estimates: after read_spef, a net estimated again kept its extracted values, and the repair stopped with EST-0104
+# (inconsistent parasitics state), as it did with global-route estimates of the moved nets alone. Sign-off extracts
+# the result afresh.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc eco/func.sdc
 set_propagated_clock [all_clocks]
@@ -102,8 +98,8 @@ foreach net $clock_nets {
 # pins
 source eco/pins.tcl
 
-# The wires to the old south pins go, and the global route is made again with the flow's settings so that every net
-# has guides and the moved nets run to their new pins.
+# The wires to the old south pins go. The global router leaves nets that have wires alone, so with the flow's settings
+# it gives guides to the moved nets only.
 foreach name $context_pins {
   set net [[$block findBTerm $name] getNet]
   if {[$net getWire] ne "NULL"} {
@@ -114,14 +110,8 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 
-# Only the moved nets are estimated from the global route; every other net keeps its extracted parasitics. Nets that
-# the repair changes are estimated again as it goes.
-est::set_parasitics_src global_routing
-foreach pin [concat [get_fanout -from $context_in -flat -pin_levels 1] [get_fanin -to $context_out -flat -pin_levels 1]] {
-  if {![$pin is_top_level_port]} {
-    est::estimate_parasitic_net [$pin net]
-  }
-}
+# every net estimated again, the moved ones to their new pins
+estimate_parasitics -placement
 report_interfaces "north pins"
 
 # The repair may touch only the paths between the interface ports and their registers: every other cell and net is
