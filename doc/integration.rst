@@ -95,7 +95,22 @@ generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree 
 the block's registers see the clock at the top's own registers' time less the insertion delay below. Both revisions
 have the same tree.
 
-@@CLOCK@@
+Insertion delay from the ``clk`` pin to the register clock pins, measured on the base revision's final database with
+the extracted parasitics of its sign-off run (run r15, ``make clock-tree-slow clock-tree-fast``):
+
+=========== ============ ============ ============ ============================================================
+corner      earliest     latest       mean         note
+=========== ============ ============ ============ ============================================================
+SS          342.2 ps     597.0 ps     484.7 ps     macro clock pins at 502.7 ps to 560.3 ps
+TT          not measured                           the project's clock check runs at the slow and fast corners
+FF          209.6 ps     393.4 ps     301.7 ps     macro clock pins at 301.3 ps to 352.2 ps
+=========== ============ ============ ============ ============================================================
+
+The port budgets count from the mean, so a top-level tree that balances ``clk`` at the block's pin against its own
+registers should aim at the mean of the corner it is built for. The spread between the earliest and the latest
+register (254.8 ps at SS) is over the specification's 150 ps and stands on the block's pending list. Paths that go
+through a macro rest on its typical-only timing view and are estimates. The ECO revision keeps every clock buffer and
+clock gate in place (the ``[frozen]`` clock-tree check of ``signoff/txs_eco.toml``).
 
 Reset
 -----
@@ -124,7 +139,10 @@ VDD bumps are centred at x = 13.2 + 50k um (k = 0 to 4) and y = 14.7, 64.7 and 1
 50k um and y = 39.7, 89.7 and 139.7 um (the easternmost VSS column sits on one strap, at x = 234.9 um). Both revisions
 have the same grid.
 
-@@POWER@@
+Static drop on run r15's base revision, from its sign-off run at the typical corner (0.70 V) with the bench's
+sustained workload: 1.67% on VDD (11.7 mV) and 2.08% on VSS (14.6 mV), against the specification's 3% for each
+rail. The ECO revision changes no supply wiring and adds a handful of buffers, so its drop is expected to be the
+same. Its own figure is in its sign-off run.
 
 Static drop is computed with 1.5 mW added to each of the twelve SRAM macros, the specification's assumption, because
 their Liberty views give no realistic power. The block's limit is its own share: the chip's drop from the bumps to the
