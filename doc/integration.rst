@@ -91,20 +91,22 @@ Clock
 -----
 
 The block has one clock, ``clk``, at 937.5 MHz in functional mode and 100 MHz in shift mode, and no internal clock
-generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree must deliver ``clk`` to that pin so that
-the block's registers see the clock at the top's own registers' time less the insertion delay below. Both revisions
+generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree should deliver ``clk`` to that pin early
+by the insertion delay below, so that the block's registers are clocked with the top's own. Both revisions
 have the same tree.
 
-Insertion delay from the ``clk`` pin to the register clock pins, measured on the base revision's final database with
-the extracted parasitics of its sign-off run (run r15, ``make clock-tree-slow clock-tree-fast``):
+Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run r15. The mean arrival is
+sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which the port budgets count. The range comes from the
+project's clock check on the same database with sign-off's extracted parasitics (``make clock-tree-slow
+clock-tree-fast``), which runs at the slow and fast corners only.
 
-=========== ============ ============ ============ ============================================================
-corner      earliest     latest       mean         note
-=========== ============ ============ ============ ============================================================
-SS          342.2 ps     597.0 ps     484.7 ps     macro clock pins at 502.7 ps to 560.3 ps
-TT          not measured                           the project's clock check runs at the slow and fast corners
-FF          209.6 ps     393.4 ps     301.7 ps     macro clock pins at 301.3 ps to 352.2 ps
-=========== ============ ============ ============ ============================================================
+=========== ============ ============ ================ ========================================================
+corner      earliest     latest       mean (sign-off)  macro clock pins
+=========== ============ ============ ================ ========================================================
+SS          342.2 ps     597.0 ps     454.1 ps         502.7 ps to 560.3 ps
+TT          not measured not measured 343.1 ps         not measured
+FF          209.6 ps     393.4 ps     283.1 ps         301.3 ps to 352.2 ps
+=========== ============ ============ ================ ========================================================
 
 The port budgets count from the mean, so a top-level tree that balances ``clk`` at the block's pin against its own
 registers should aim at the mean of the corner it is built for. The spread between the earliest and the latest
