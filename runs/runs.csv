@@ -40,3 +40,4 @@ r13,commit ad34182 in a clean clone (make signoff FINAL_VARIANT=eco; base at 7 t
 r14,commit ad34182 in a clean clone on a new machine (make signoff FINAL_VARIANT=eco; 7 threads; base reproduced r12b; ECO without clock moves),ECO detailed route (clean at iteration 14); final stage; GDS; sign-off (FAIL on record); own checks,77162,62.9,-706.3 (sign-off SS),-837.8 (sign-off SS),-302.6 (sign-off SS),,0,13892,eco_13_reroute.rst
 r14-changed,working tree on commit ad34182 (ECO on r14's base with ECO_REROUTE=changed and Vt swaps kept out of the changed nets; 8 threads),"ECO detailed route (stopped: 9,138 after iteration 1, then DRT-1231 and a restart at 52,698)",77162,,,,,,9138 (router),,eco_13_reroute.rst
 r14-base,"r14's base variant (= r12b) judged at commit 8940967, where it became the default sign-off database","sign-off (OPEN, 25 checks pass, record among them); own checks",77162,62.7,-250.7 (sign-off SS),-103.7 (sign-off SS),-42.4 (sign-off FF),0,0,13838,eco_13_reroute.rst
+r15-eco,ECO on r15's routed base (eco/eco.tcl and eco/eco_route.tcl at commit d85f350; 4 threads),ECO repair of the interface paths; detailed route of the changed nets (clean at iteration 5); final stage; GDS; sign-off (FAIL: slack clocks electrical goal record),91022,62.7,-250.7 (sign-off SS),-103 (sign-off SS),-42.4 (sign-off FF),0,0,13840,eco_15_north_pins.rst

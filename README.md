@@ -19,6 +19,13 @@ the ECO's database measured worse at sign-off (setup -706.3 ps at SS, hold -302.
 checks read the routed database before it by default: on r14's, at commit `8940967`, sign-off ends **SIGNOFF
 OPEN** (25 checks pass, the record among them) with r12b's figures to the last digit. See "Closed and open" below.
 
+The ECO revision (`make eco`, `signoff/txs_eco.toml`) moves the 302 context pins to the north edge over the
+hot-state row and repairs only the moved paths. On r15's routed base it added 5 cells and moved 7 (0.013% of
+91,017), routed clean, and passes sign-off's `[frozen]` checks, so its clock network is the base's. Its sign-off run
+ends **SIGNOFF FAIL** on the base's own misses (slack, clocks, electrical, issue rate, each now pending for
+`txs_eco` too) and on its record, which has no row yet. The project's no-loss check fails by 0.1 ps of hold at TT
+and up to 1.8 ps of shift-mode setup. See `runs/eco_15_north_pins.rst`.
+
 ## Targets and results
 
 Figures name their run. r12b is the base variant at commit `9b7524d` (grid, placement and tree of commit
@@ -49,7 +56,7 @@ their records. Records: `runs/eco_13_reroute.rst`, `runs/drt_12_hotspot.rst`, `r
 | clock tree | skew and insertion within the specification's 150 ps and 600 ps | register skew 254.8 ps and macro skew 218.1 ps at SS, 183.7 ps at FF; insertion 342.2 to 597.0 ps at SS; sign-off: port-register skew 131.0 ps at SS against 53.3, clock-pin slew 100.1 ps at TT against 60 | `r12b`, `make own-checks`, sign-off |
 | routing layers | signals M1 to M7, power M8 and M9 | kept; no global-route overflow; detailed route clean (0 router violations, 1,156,203 um, 1,320,686 vias); no DRC marker outside the stock classes; LVS trace clean | `r12b`, sign-off |
 | static IR drop | within 3% per rail | 2.08% on VSS (14.6 mV), 1.67% on VDD (11.7 mV), with 1.5 mW added to each macro's Liberty power | `r12b`, sign-off; map `runs/final_12b_ir_drop.png` |
-| ECO revision | context pins north, tighter budgets | not started | |
+| ECO revision | context pins north, context 560/530 ps, issue 500 ps, no loss elsewhere, at most 3% of instances added or moved, clock network as the base | 302 pins on the north edge over the hot-state row (M5); 5 cells added, 7 moved, 27 resized (0.013%); routed clean (369 nets); `[frozen]` passes (clock tree unchanged); moved paths meet the ECO budgets where they are their endpoint's worst path (context inputs +7.9 ps at SS); setup -250.7 ps and hold -42.4 ps elsewhere, the base's own misses | `r15-eco`, sign-off; `runs/eco_15_north_pins.rst` |
 
 Coverage and mutants (sign-off on r12b at `6e464c7`): lines 99.81%, branches 99.31%, mutants 96.7% (29 of 30) of
 the general draw and 85% (17 of 20) in control logic; the bars are 90%, 90%, 26 of 30 and 14 of 20. The run before
