@@ -114,6 +114,11 @@ The frozen figures: cells_added 5, cells_removed 0, cells_resized 27, cells_move
 ``eco_changed_pct`` 0.0132 (at most 3). The router rerouted 15 nets beyond the 369 whose connections changed. The
 worst setup path at FF is now a context input (188.8 ps), inside the ECO's budget.
 
+The constraints as sign-off read them (``timing/func/SS/sta.tsv`` of the run) carry the ECO's budgets: 0.560 ns on
+``ctx_fill_data[0]`` and ``ctx_req_ready``, 0.530 ns on ``ctx_wb_data[0]``, 0.500 ns on ``iss_ready`` and
+``iss_data[0]``, and 0.480 ns, unchanged, on ``desc_data[0]``. The sdc check passes its 20 items. A separate ``--only
+sdc -v`` run was started on the database before routing and stopped to keep memory free for the routing session.
+
 The ``[frozen]`` checks pass on the final database: ports, logic, clock tree (every clock buffer and clock gate in
 place, every flop on its base leaf), pins and pin order (the 302 context pins excepted) and outline.
 
