@@ -49,3 +49,4 @@ r16b,working tree (r15's placement; stage tree and balance trials without repair
 r16c,tree of commit ad7cad4 on r15's placement (tree stage before the isolation lookup was corrected; global route with it),clock tree with repair; global route after the hook (one design repair),87717,61.8,-84.5,-4.9 (func read),-56.9,0,,13714,cts_16_tree.rst
 r16d,commit ad7cad4 with the corrected isolation and the second design repair (r15's placement),clock tree with repair; global route after the hook,87935,61.9,-79.1,-4.2 (func read),+8.6,0,,13726,cts_16_tree.rst
 r16e,r16d's flow with trees of the builder under wide clock gates (r15's placement),clock tree with repair; global route after the hook,89254,62.4,-150.5,-15.1 (func read),-25.0,0,,13895,cts_16_tree.rst
+r15-eco,ECO on r15's routed base (eco/eco.tcl and eco/eco_route.tcl at commit d85f350; 4 threads),ECO repair of the interface paths; detailed route of the changed nets (clean at iteration 5); final stage; GDS; sign-off (FAIL: slack clocks electrical goal record),91022,62.7,-250.7 (sign-off SS),-103 (sign-off SS),-42.4 (sign-off FF),0,0,13840,eco_15_north_pins.rst
