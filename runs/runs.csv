@@ -50,3 +50,6 @@ r16c,tree of commit ad7cad4 on r15's placement (tree stage before the isolation 
 r16d,commit ad7cad4 with the corrected isolation and the second design repair (r15's placement),clock tree with repair; global route after the hook,87935,61.9,-79.1,-4.2 (func read),+8.6,0,,13726,cts_16_tree.rst
 r16e,r16d's flow with trees of the builder under wide clock gates (r15's placement),clock tree with repair; global route after the hook,89254,62.4,-150.5,-15.1 (func read),-25.0,0,,13895,cts_16_tree.rst
 r15-eco,ECO on r15's routed base (eco/eco.tcl and eco/eco_route.tcl at commit d85f350; 4 threads),ECO repair of the interface paths; detailed route of the changed nets (clean at iteration 5); final stage; GDS; sign-off (FAIL: slack clocks electrical goal record),91022,62.7,-250.7 (sign-off SS),-103 (sign-off SS),-42.4 (sign-off FF),0,0,13840,eco_15_north_pins.rst
+r17a,commit 6d0a0f2 in a clean clone (clock-gate enable RTL; r15's flow; 7 threads),global route after the hook,,,-406.4 (flow SS),-217.6 (flow SS),-60.8 (flow),0,,,grt_17_gate_enables.rst
+r17,r17a's placement with the tree and global route of commit 73305f9 (stage-built tree; 7 threads),clock tree (-16.9 ps; hold met); global route after the hook,87587,,-211.6 (GRT estimate SS),-65.9 (GRT estimate SS),-16.1 (flow),0,,,grt_17_gate_enables.rst
+r17-diag,r17's global-route stage again with a slack report after each hook step (diagnostic copy of the hook),global route after the hook (same as r17),87587,,-211.6 (GRT estimate SS),,-16.1 (flow),0,,,grt_17_gate_enables.rst
