@@ -165,6 +165,9 @@ setup and hold remain. Not done for lack of time: a repair of the lost hold marg
 
 Own checks on the ECO netlist: the scan flush through all 16 chains passes (15,946 flops, 2,058 shift edges, every
 flop probed 67 times), and so does the four-state reset simulation (``make sim-checks``, at commit d85f350's
-scripts). The floorplan and clock-tree checks of ``make own-checks-eco`` were not run on the ECO database. The ECO's
-hand-off views were not built (``make views-eco``); the base's were, from r15's sign-off extraction.
+scripts). The physical own checks ran afterwards on the ECO database (``make -k phys-checks`` with the ECO's database, its
+sign-off extraction and ``CONTEXT_EDGE=north``, at commit 5afb5e9): the floorplan check passes with the context pins
+on the north edge, the cell mix passes (SLVT 13.33% of cells, utilization 62.70%), and the clock-tree check fails
+at both corners as on the base (register skew 254.9 ps at SS, the base's frozen tree). ``make views-eco`` then built
+the ECO's hand-off views from its sign-off extraction in 6 minutes; the base's were built from r15's.
 
