@@ -76,7 +76,8 @@ reference model, the RTL of every unit, the top-level bench (twelve runs), const
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the ECO revision's script, the
 hand-off views of both revisions (`make views`, built from r15 and r15-eco), whole sign-off runs of both revisions,
 the project's own checks with their self-tests, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean
-clone with an empty HOME at commit `73305f9` in 11 minutes 43 seconds on 4 cores.
+clone with an empty HOME at commit `cddbab6` in 9 minutes 54 seconds on 8 cores (and at `73305f9` in 11 minutes 43
+seconds on 4); later commits change the README only.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
