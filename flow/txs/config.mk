@@ -68,6 +68,8 @@ export TNS_END_PERCENT = 50
 export TXS_SETUP_ITERATIONS = 100
 # At 1% hold repair stopped with RSZ-0060 and left 95 scan inputs failing at sign-off.
 export TXS_HOLD_BUFFER_PERCENT = 5
+# rounds of full estimate and repair at the end of the global-route hook (grt_post.tcl)
+export TXS_GRT_ROUNDS ?= 2
 
 # routing; the stock repair after global routing is replaced by a bounded one in POST_GLOBAL_ROUTE_TCL
 export SKIP_INCREMENTAL_REPAIR = 1

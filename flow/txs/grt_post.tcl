@@ -12,15 +12,32 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-# Design rules once more on the routes of the repaired nets: on r16c 57 pins were over the slew limit after the
-# incremental route, where the repair had left none by its estimate.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -verbose
-detailed_placement
-global_route -end_incremental
+# Every net estimated again from the finished global routes, then design rules and setup repaired on that, in rounds.
+# r17-diag: the hook's setup repair reached -96.3 ps by its own estimate, and nothing after it cost slack by the
+# timer's reading until every net was estimated again after the incremental route (-176.9 ps); the second design
+# repair and its route then read -211.6 ps. Each round therefore starts from a full estimate, and its design repair
+# is followed by a setup repair on the same estimate, with a small hold repair to mend what the setup repair breaks.
+for {set round 1} {$round <= $::env(TXS_GRT_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  utl::info FLW 964 [format "global-route round %d starts at setup %.2f ps, TNS %.1f ps, hold %.2f ps" $round \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min]]
+  global_route -start_incremental
+  repair_design -verbose
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(TXS_SETUP_ITERATIONS) -verbose
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+    utl::warn FLW 965 "hold repair in round $round stopped: $message"
+  }
+  set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  detailed_placement
+  global_route -end_incremental
+}
 
 estimate_parasitics -global_routing
+utl::info FLW 966 [format "global-route hook ends at setup %.2f ps, TNS %.1f ps, hold %.2f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min]]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
