@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: do-grt-repair shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -55,8 +55,18 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# the global-route stage, then timing repair on its routes in a session of its own (flow/txs/grt_repair.tcl), once
+# for each database that the stage writes; the stage's own result is kept as 5_1_grt_hook.odb
 grt: cts
 	$(ORFS) grt
+	if [ ! -f $(RESULTS)/5_1_grt_repair.stamp ] || [ $(RESULTS)/5_1_grt.odb -nt $(RESULTS)/5_1_grt_repair.stamp ]; then \
+		$(MAKE) --no-print-directory do-grt-repair; fi
+
+do-grt-repair:
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_hook.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt_hook.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/txs/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	touch $(RESULTS)/5_1_grt_repair.stamp
 
 route: grt
 	$(ORFS) route
