@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: do-grt-repair shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: release do-grt-repair shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -232,11 +232,19 @@ do-eco:
 	test -f $(ECO_RESULTS)/6_final.gds
 
 # sign-off from a clean checkout: both revisions to GDS, the command on each, then the checks it leaves to the project
+# SIGNOFF_FLAGS passes options to both runs, such as --record for the run whose figures runs/signoff.csv keeps
+SIGNOFF_FLAGS ?=
 signoff: $(if $(filter repair,$(FINAL_VARIANT)),repair,final) eco
-	signoff run signoff/txs.toml -D flow_variant=$(FINAL_VARIANT); status=$$?; \
-	signoff run signoff/txs_eco.toml || status=1; \
+	signoff run signoff/txs.toml -D flow_variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/txs_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; exit $$status
+
+# the release bars on both revisions as built (signoff run --release, every check, an open item fails), each run in a
+# folder of its own
+release:
+	signoff run signoff/txs.toml --release -D flow_variant=$(FINAL_VARIANT) --out build/signoff-release/txs; status=$$?; \
+	signoff run signoff/txs_eco.toml --release --out build/signoff-release/txs_eco || status=1; exit $$status
 
 # every own check runs, whichever fails, and the target fails if any did
 own-checks:
