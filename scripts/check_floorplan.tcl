@@ -199,7 +199,8 @@ proc driver_net {net} {
   while {$net ne "NULL"} {
     set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      # buffers, and the kit's hold delay cells (HB*, non-inverting), which hold repair puts on scan-enable nets
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm A] getNet]
       }
     }

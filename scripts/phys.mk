@@ -11,7 +11,7 @@ CONTEXT_EDGE ?= south
 PHYS_WORK ?= $(CURDIR)/build/phys
 PHYS_TEST := $(PHYS_WORK)/selftest
 
-.PHONY: phys-checks cell-mix floorplan-check clock-tree clock-tree-slow clock-tree-fast phys-selftest \
+.PHONY: selftest-scan-enable phys-checks cell-mix floorplan-check clock-tree clock-tree-slow clock-tree-fast phys-selftest \
 	selftest-slvt selftest-chain-broken selftest-chain-order selftest-clock-limit selftest-clock-unclocked \
 	selftest-clock-ideal
 
@@ -66,13 +66,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr seen
   if {$$seen < 5000} continue
   puts "$$::env(PIN) of [$$inst getName] disconnected"
-  [$$inst findITerm $$::env(PIN)] disconnect
+  # the repair on the global routes marks clock nets dont_touch, which odb keeps
+  set iterm [$$inst findITerm $$::env(PIN)]
+  if {[$$iterm getNet] ne "NULL"} { [$$iterm getNet] setDoNotTouch 0 }
+  $$iterm disconnect
   break
 }
 write_db $$::env(OUTPUT_FILE)
 endef
 
-phys-selftest: selftest-slvt selftest-chain-broken selftest-chain-order selftest-clock-limit selftest-clock-unclocked \
+phys-selftest: selftest-slvt selftest-chain-broken selftest-chain-order selftest-scan-enable selftest-clock-limit selftest-clock-unclocked \
 	selftest-clock-ideal
 	@echo "self-test: every check failed on its bad input"
 
@@ -83,13 +86,18 @@ selftest-slvt: | $(PHYS_TEST)
 		|| $(call passed_on_bad_input,$@)
 	@$(call expect_failure,$@,SLVT share)
 
-selftest-chain-broken: | $(PHYS_TEST)
+# the floorplan check on a copy of the database with one flop's scan input or scan enable disconnected
+selftest-chain-broken: SELFTEST_PIN = SI
+selftest-chain-broken: SELFTEST_MESSAGE = is broken after
+selftest-scan-enable: SELFTEST_PIN = SE
+selftest-scan-enable: SELFTEST_MESSAGE = takes SE from elsewhere
+selftest-chain-broken selftest-scan-enable: | $(PHYS_TEST)
 	$(file > $(PHYS_TEST)/disconnect.tcl,$(disconnect_tcl))
-	DESIGN_FILE=$(PHYS_ODB) OUTPUT_FILE=$(PHYS_TEST)/chain_broken.odb PIN=SI $(OPENROAD) $(PHYS_TEST)/disconnect.tcl
-	! FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(PHYS_TEST)/chain_broken.odb FLOW_CONFIG=flow/txs/config.mk \
+	DESIGN_FILE=$(PHYS_ODB) OUTPUT_FILE=$(PHYS_TEST)/$@.odb PIN=$(SELFTEST_PIN) $(OPENROAD) $(PHYS_TEST)/disconnect.tcl
+	! FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(PHYS_TEST)/$@.odb FLOW_CONFIG=flow/txs/config.mk \
 		SCAN_CHAINS=$(SCAN_CHAIN_FILE) $(OPENROAD) scripts/check_floorplan.tcl > $(PHYS_TEST)/$@.log 2>&1 \
 		|| $(call passed_on_bad_input,$@)
-	@$(call expect_failure,$@,is broken after)
+	@$(call expect_failure,$@,$(SELFTEST_MESSAGE))
 
 # the fourth and fifth flops of chain 0 change places in the file only
 selftest-chain-order: | $(PHYS_TEST)
