@@ -95,24 +95,30 @@ generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree 
 by the insertion delay below, so that the block's registers are clocked with the top's own. Both revisions
 have the same tree.
 
-Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run r15. The mean arrival is
-sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which the port budgets count. The range comes from the
-project's clock check on the same database with sign-off's extracted parasitics (``make clock-tree-slow
-clock-tree-fast``), which runs at the slow and fast corners only.
+Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run r18c (the head's flow;
+commit 3905637). The mean arrival is sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which the port
+budgets count. The range comes from the project's clock check on the same database with sign-off's extracted
+parasitics (``make clock-tree-slow clock-tree-fast``), which runs at the slow and fast corners only.
 
 =========== ============ ============ ================ ========================================================
 corner      earliest     latest       mean (sign-off)  macro clock pins
 =========== ============ ============ ================ ========================================================
-SS          342.2 ps     597.0 ps     454.1 ps         502.7 ps to 560.3 ps
-TT          not measured not measured 343.1 ps         not measured
-FF          209.6 ps     393.4 ps     283.1 ps         301.3 ps to 352.2 ps
+SS          396.6 ps     668.4 ps     422.5 ps         438.5 ps to 471.3 ps
+TT          not measured not measured 325.9 ps         not measured
+FF          248.0 ps     492.5 ps     274.3 ps         278.0 ps to 301.5 ps
 =========== ============ ============ ================ ========================================================
 
 The port budgets count from the mean, so a top-level tree that balances ``clk`` at the block's pin against its own
 registers should aim at the mean of the corner it is built for. The spread between the earliest and the latest
-register (254.8 ps at SS) is over the specification's 150 ps and stands on the block's pending list. Paths that go
-through a macro rest on its typical-only timing view and are estimates. The ECO revision keeps every clock buffer and
-clock gate in place (the ``[frozen]`` clock-tree check of ``signoff/txs_eco.toml``).
+register (271.8 ps at SS, from the wide clock gates' driver nets) and the latest insertion (668.4 ps against 600 ps)
+are over the specification's limits and stand on the block's pending list. Paths that go through a macro rest on its
+typical-only timing view and are estimates.
+
+The ECO revision described here, r15-eco, was made on the earlier base r15, whose tree it keeps in place (the
+``[frozen]`` clock-tree check of ``signoff/txs_eco.toml``): on r15 the registers were clocked from 342.2 to 597.0 ps
+at SS (sign-off mean 454.1 ps, TT 343.1 ps) and from 209.6 to 393.4 ps at FF (283.1 ps), the macros from 502.7 to
+560.3 ps at SS and 301.3 to 352.2 ps at FF. ``make signoff`` at the head makes the ECO on r18c, which has not been
+run, so the ECO revision's own figures on that base are not yet known.
 
 Reset
 -----
@@ -141,10 +147,10 @@ VDD bumps are centred at x = 13.2 + 50k um (k = 0 to 4) and y = 14.7, 64.7 and 1
 50k um and y = 39.7, 89.7 and 139.7 um (the easternmost VSS column sits on one strap, at x = 234.9 um). Both revisions
 have the same grid.
 
-Static drop on run r15's base revision, from its sign-off run at the typical corner (0.70 V) with the bench's
-sustained workload: 1.67% on VDD (11.7 mV) and 2.08% on VSS (14.6 mV), against the specification's 3% for each
-rail. The ECO revision changes no supply wiring and adds a handful of buffers, so its drop is expected to be the
-same. Its own figure is in its sign-off run.
+Static drop on run r18c's base revision, from its sign-off run at the typical corner (0.70 V) with the bench's
+sustained workload: 1.67% on VDD (11.7 mV) and 2.10% on VSS (14.7 mV), against the specification's 3% for each rail
+(r15: 1.67% and 2.08%). The ECO revision changes no supply wiring and adds a handful of buffers, so its drop is
+expected to be the same. Its own figure is in its sign-off run.
 
 Static drop is computed with 1.5 mW added to each of the twelve SRAM macros, the specification's assumption, because
 their Liberty views give no realistic power. The block's limit is its own share: the chip's drop from the bumps to the

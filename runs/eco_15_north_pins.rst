@@ -171,3 +171,45 @@ on the north edge, the cell mix passes (SLVT 13.33% of cells, utilization 62.70%
 at both corners as on the base (register skew 254.9 ps at SS, the base's frozen tree). ``make views-eco`` then built
 the ECO's hand-off views from its sign-off extraction in 6 minutes; the base's were built from r15's.
 
+
+The budgets that sign-off applied
+---------------------------------
+
+``signoff run signoff/txs_eco.toml --only sdc -v -j 1`` on r15-eco's database (signoff 1.6d, at commit 888825f,
+whose ECO SDCs are those of r15-eco; 33 minutes): SIGNOFF PARTIAL with the ``sdc`` check passing all 20 items, among
+them ``input_delay`` and ``output_delay`` in both modes at three corners. The run's constraint audit
+(``timing/func/SS/audit.tsv``) lists the ``-max`` delay it applied on every port; counted by port group:
+
+==========  =====================  =====  ==========
+direction   ports                  count  delay, ps
+==========  =====================  =====  ==========
+input       ``ctx_fill_data``        128         560
+input       ``ctx_fill_valid``         1         560
+input       ``ctx_req_ready``          1         560
+input       ``ctx_wb_ready``           1         560
+input       ``desc_data``            128         480
+input       ``desc_valid``             1         480
+input       ``iss_ready``              1         500
+input       ``rel_data``              32         480
+input       ``rel_valid``              1         480
+input       ``rst_n``                  1         400
+input       ``scan_en``                1         400
+input       ``scan_in``               16         400
+output      ``ctx_fill_ready``         1         530
+output      ``ctx_req_data``          40         530
+output      ``ctx_req_valid``          1         530
+output      ``ctx_wb_data``          128         530
+output      ``ctx_wb_valid``           1         530
+output      ``desc_ready``             1         480
+output      ``iss_data``             256         500
+output      ``iss_last``               1         500
+output      ``iss_valid``              1         500
+output      ``iss_way``                2         500
+output      ``rel_ready``              1         480
+output      ``scan_out``              16         400
+==========  =====================  =====  ==========
+
+The context inputs (``ctx_fill_valid``, ``ctx_fill_data``, ``ctx_req_ready`` and ``ctx_wb_ready``) take 560 ps,
+the context outputs (``ctx_fill_ready`` with the request and write-back ports) 530 ps, ``iss_ready`` and the issue
+outputs 500 ps, and every other port keeps the base's budget (480 ps for the descriptor and release ports, 400 ps
+for reset and scan). This reading is of r15-eco; the ECO has not been run on a later base.

@@ -34,7 +34,7 @@ r11e,branch layout-r11e (r11b's tree; hook in functional mode with stronger scan
 r12x,branch layout-r12x (r11b's tree; global-route adjustments 0.5/0.4/0.2 on M2 to M4),detailed route (clean at iteration 47); final stage; ECO repair (routing stopped),77174,,-328.4 (global route after the hook); -399.0 (finish extraction),-225.6; -468.4,-44.1; -71.0,0 (0.5/0.4/0.2),0,,drt_12_hotspot.rst
 r12a,commit 6a3d94c (grid with 12.5 um top straps and M7 every 5.4 um; placer and router at 0.4-0.5/0.3-0.4/0.2),global route (stopped before the hook's repair),77174,,-584.5 (before repair),-637.7 (before repair),-122.4 (before repair),0,,,drt_12_hotspot.rst
 r12b,commit 9b7524d (r12a's tree; adjustments 0.35/0.3/0.15 and critical nets first),detailed route (clean at iteration 14); final stage and GDS,77174,,-167.6 (global route after the hook),-46.0,-33.5,0,0,,drt_12_hotspot.rst
-r12b-eco,commit 250f98d (ECO stage on r12b's routed database; 14 threads),ECO detailed route (stopped at 6,645 violations after iteration 10 of its second pass),77174,,-145.9 (estimated after repair),-26.5 (estimated),+10.0 (estimated),,6645 (router),,drt_12_hotspot.rst
+r12b-eco,commit 250f98d (ECO stage on r12b's routed database; 14 threads),ECO detailed route (stopped at 6645 violations after iteration 10 of its second pass),77174,,-145.9 (estimated after repair),-26.5 (estimated),+10.0 (estimated),,6645 (router),,drt_12_hotspot.rst
 r12b-eco2,commit 40e9e51 (ECO stage on r12b's routed database: design repair; 61 leaf clock buffers moved; every wire routed again; 8 threads),ECO detailed route (clean at iteration 12); final stage; GDS; sign-off,77162,62.9,-408.9 (sign-off SS),-324.0 (sign-off SS),-194.7 (sign-off FF),0,0,13892,eco_13_reroute.rst
 r13,commit ad34182 in a clean clone (make signoff FINAL_VARIANT=eco; base at 7 threads reproduced r12b; ECO without clock moves),ECO detailed route (clean); final stage; GDS; stopped in sign-off by the machine's stop,77162,,,,,,0 (router),,eco_13_reroute.rst
 r14,commit ad34182 in a clean clone on a new machine (make signoff FINAL_VARIANT=eco; 7 threads; base reproduced r12b; ECO without clock moves),ECO detailed route (clean at iteration 14); final stage; GDS; sign-off (FAIL on record); own checks,77162,62.9,-706.3 (sign-off SS),-837.8 (sign-off SS),-302.6 (sign-off SS),,0,13892,eco_13_reroute.rst
@@ -53,3 +53,7 @@ r15-eco,ECO on r15's routed base (eco/eco.tcl and eco/eco_route.tcl at commit d8
 r17a,commit 6d0a0f2 in a clean clone (clock-gate enable RTL; r15's flow; 7 threads),global route after the hook,,,-406.4 (flow SS),-217.6 (flow SS),-60.8 (flow),0,,,grt_17_gate_enables.rst
 r17,r17a's placement with the tree and global route of commit 73305f9 (stage-built tree; 7 threads),clock tree (-16.9 ps; hold met); global route after the hook,87587,,-211.6 (GRT estimate SS),-65.9 (GRT estimate SS),-16.1 (flow),0,,,grt_17_gate_enables.rst
 r17-diag,r17's global-route stage again with a slack report after each hook step (diagnostic copy of the hook),global route after the hook (same as r17),87587,,-211.6 (GRT estimate SS),,-16.1 (flow),0,,,grt_17_gate_enables.rst
+r18a,r17's tree database through the global-route stage of commit d500da4 (hook rounds; earlier estimates; 7 threads),global route after the hook (two rounds),,,-131.4 (flow SS),-32.9 (flow SS),+10.0 (flow),0,,,grt_18_calibration.rst
+r18a-repair,r18a's hook database through flow/txs/grt_repair.tcl of commit 3905637 (raised estimates; 7 threads),repair on the global routes in a session of its own,,,-82.9 (GRT estimate SS),-18.8 (GRT estimate SS),+10.0 (flow),,,,grt_18_calibration.rst
+r18c,commit d500da4 in a clean clone (raised estimates; hook rounds; 8 threads) then flow/txs/grt_repair.tcl and make final at commit 3905637,clock tree (-20.6 ps; skew 96.8 ps); global route after the hook (-50.7 ps; hold -105.5 ps) and the repair session (-15.6 ps by estimate); detailed route clean after 17 iterations; final stage; GDS; sign-off (OPEN: slack clocks electrical goal),89542,62.44,-73.9 (sign-off SS),-13.2 (sign-off SS),-15.8 (sign-off FF),0,0,13748,grt_18_calibration.rst
+r19,r18c's placement with the tree of commit 78f5980 (wide gates copied by region) and two repair passes on the global routes (commit b602c8d; 8 threads),clock tree (-27.8 ps; skew 42.2 ps); global route after the hook (-82.6 ps; hold +9.1 ps); repair pass 1 (-59.4 ps) and pass 2 (-49.9 ps by estimate); detailed routing started,,,-49.9 (GRT estimate SS),-2.56 (GRT estimate SS),+10.0 (flow),0,,,grt_18_calibration.rst

@@ -7,55 +7,62 @@ sends one 256-bit descriptor-plus-context beat per cycle to the packet builder. 
 SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C). It comes in two revisions: the base, and
 the ECO revision, which moves the context-memory interface to the north edge with tighter port budgets.
 
-![routed layout of r12b and r15, M2 to M7](runs/final_12b_layout.png)
+![routed layout of r18c, M2 to M7](runs/final_18c_layout.png)
 
-The design is **not signed off**, and release 1.0 is not named: no `make signoff` of both revisions has yet run in
-a clean clone. The routed base database is r15, `make final` in a clean clone at commit `4f0fa4d` (the RTL and flow of
-r12b, which it reproduced exactly). Sign-off on it ends **SIGNOFF OPEN** with 25 checks passing: setup misses by
-250.7 ps at SS and hold by 42.4 ps at FF, the port-register skew and clock-pin slew are over their limits, slew on
-scan pins is over 0.32 ns, and the sustained rate is 999 against 1,000. The ECO revision r15-eco was made on r15's
-routed database by `make eco`: 302 pins moved, 5 cells added, 7 moved (0.013% of the 3% allowed), routed clean. Its
-sign-off ends **SIGNOFF FAIL**, on the base's own misses, on its record (not yet written), and the frozen checks
-pass, so its clock network matches the base's. Every miss stands in `signoff/pending`.
+The design is **not signed off**, and release 1.0 is not named. The best routed base database is now r18c: commit
+`3905637` (the RTL of `6d0a0f2`, the stage-built tree of `73305f9`, flow estimates raised to sign-off's extraction
+and timing repair on the global routes in a session of its own), built in a clean clone with `make final
+NUM_CORES=8`. Sign-off on it ends **SIGNOFF OPEN** with 24 checks passing: setup misses by 73.9 ps at SS (r15:
+250.7 ps) and hold by 15.8 ps at FF (r15: 42.4 ps), the port-register skew now passes, 2 clock pins are 1.2 ps over
+the 60 ps slew limit at TT, slew is over 0.32 ns on 411 pins at SS (143 of them on the wide clock gates' driver
+nets), and the sustained rate is 999 against 1,000. The ECO revision has so far been made only on the earlier base
+r15 (r15-eco, `make eco`: 302 pins moved, 5 cells added, 7 moved, 0.013% of the 3% allowed, routed clean); its
+sign-off ends **SIGNOFF FAIL** on r15's own misses and on its record, and its frozen checks pass. Every miss stands in
+`signoff/pending`.
 
-The head differs from r15 in two change sets, neither of them routed yet: every clock gate's enable now comes from
-registers or a few gate levels (RTL, commit `c9408fa`), and the clock tree is built stage by stage with its gates at
-their registers (flow, commit `73305f9`). Together they read -16.9 ps after the tree with hold met, but -211.6 ps at
-global route (r17), so `make signoff` at the head builds a design that no run has taken past global routing. See
-"Closed and open".
+`make signoff` at the head builds r18c's base (reproduced by the flow at a fixed thread count) and then the ECO
+revision on it, which no run has made yet. The branch `r19` copies each wide clock gate by region in place of its
+BUFx24 driver net: at global route it reads register skew 167.4 ps (r18c 241.7 ps), one pin over 0.32 ns (r18c 35),
+but setup -49.9 ps against -15.6 ps by the flow's estimate; it is being routed and is not signed off. See "Closed and
+open".
 
 ## Targets and results
 
-Figures name their run and commit. r15 and its sign-off (`signoff run signoff/txs.toml --out build/signoff/r15 -j 6`,
-signoff 1.6d, 31 minutes) are at commit `4f0fa4d` with the limits of commit `46097f9`; its own checks ran at commit
-`5a5d40f` on r15's database (`make own-checks`, `make sim-selftest phys-selftest`). r15-eco is `make do-eco` with
-the ECO scripts merged at commit `5afb5e9`, on r15's database, and `signoff run signoff/txs_eco.toml --out
-build/signoff/txs_eco -j 4` (42 minutes); its physical own checks ran at `5afb5e9`. Records:
-`runs/repair_15_incremental.rst` (r15), `runs/eco_15_north_pins.rst` (r15-eco), `runs/grt_17_gate_enables.rst` and
-`runs/cts_16_tree.rst` (the head's changes at the tree and global route), `runs/runs.csv`, `runs/signoff.csv`
-(recorded from r12b, whose figures r15 equals).
+Figures name their run and commit. r18c: `make grt NUM_CORES=8` in a clean clone at `d500da4`, the repair session of
+`3905637` (`make do-grt-repair`), then `make final` at `3905637`; sign-off `signoff run signoff/txs.toml -D
+flow_variant=base --record -j 7` (signoff 1.6d, 35 minutes), which wrote `runs/signoff.csv`; own checks on its
+database and netlist with the checks of the head (`make own-checks`, the floorplan check and the netlist
+simulations again after the fixes of the head). r15 and its sign-off are at commit `4f0fa4d` with the limits of
+`46097f9` (`runs/repair_15_incremental.rst`). r15-eco is `make do-eco` with the ECO scripts of `5afb5e9` on r15's
+database, signed off with `signoff run signoff/txs_eco.toml -j 4` (`runs/eco_15_north_pins.rst`). Records:
+`runs/grt_18_calibration.rst` (r18a, r18c, r19), `runs/grt_17_gate_enables.rst`, `runs/cts_16_tree.rst`,
+`runs/runs.csv`, and the worst paths of r18c's sign-off in `runs/signoff_paths/`.
 
-| target | requirement | base, r15 | ECO revision, r15-eco |
-| --- | --- | --- | --- |
-| core clock, setup | 937.5 MHz (1066.6 ps) at SS | -250.7 ps at SS (1,466 endpoints, 103.7 ns), +99.1 ps at TT, +258.5 ps at FF | -250.7 ps at SS (1,463 endpoints), +99.2 ps at TT, +188.8 ps at FF |
-| hold | met at every corner | -14.9 ps (SS), -24.6 ps (TT), -42.4 ps (FF), 95 endpoints at FF, on scan-input pins | -14.9, -24.7, -42.4 ps, 101 endpoints at FF |
-| shift mode | 100 MHz | setup +5.30 ns at SS; hold as in func mode; every gated flop's scan input timed (`make shift-coverage`, R16) | setup +5.44 ns at SS |
-| port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path | met: context inputs +7.9 ps at SS, context outputs +176.6 ps, `iss_ready` +157.1 ps, issue outputs +197.8 ps |
-| no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: the base's negative setup and hold remain; hold at TT 0.1 ps and shift setup 0.2 to 1.8 ps below the base (`make no-loss`) |
-| frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 5 cells added, 7 moved, 27 resized: 0.013% |
-| sustained issue rate | 1,000 descriptors per 1,000 cycles | 999 (bench `test=workload`; seeds 1 to 8: 997 to 1,000 at commit `c9408fa`) | same RTL |
-| average batch, hit latency | 2.00 or more; at most 8 edges | 2.20; 7 | same RTL |
-| cells | about 50,000; the planned size is the synthesized count | 77,162 after synthesis (sign-off), 91,017 placed in the final layout; at the head `make synth` gives 77,245, derived unit by unit in the specification | 91,022 placed |
-| SLVT share | at most 25% of cells | 13.30% | 13.33% |
-| utilization | 56% at the start | 62.70% in the final layout | 62.70% |
-| outline | about 1.6:1, die area at most 36,600 um2 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um (36,578 um2) | same |
-| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | register skew 254.8 ps SS, 183.7 ps FF; port registers 131.0 ps; clock-pin slew 100.1 ps | the base's tree: 254.9 ps; port registers 131.9 ps; 100.1 ps |
-| routing layers | signals M1 to M7, power M8 and M9 | kept; clean detailed route; DRC and LVS pass | kept; ECO routing clean after 5 iterations; DRC and LVS pass |
-| static IR drop | within 3% per rail | 2.08% on VSS, 1.67% on VDD, with 1.5 mW for each macro (estimate: typical-only SRAM models) | 2.08% on VSS |
-| pins | base: context south; ECO: context north, the rest in place | `doc/pins_base.txt` | `doc/pins_eco.txt` |
+| target | requirement | base, r18c | base, r15 | ECO revision, r15-eco (on r15) |
+| --- | --- | --- | --- | --- |
+| core clock, setup | 937.5 MHz (1066.6 ps) at SS | -73.9 ps at SS (735 endpoints, 13.2 ns), +162.2 ps at TT, +282.0 ps at FF | -250.7 ps at SS (1,466 endpoints, 103.7 ns), +99.1 ps at TT, +258.5 ps at FF | -250.7 ps at SS (1,463 endpoints), +99.2 ps at TT, +188.8 ps at FF |
+| hold | met at every corner | +17.7 ps (SS), +14.4 ps (TT), -15.8 ps (FF), 30 endpoints at FF | -14.9 ps (SS), -24.6 ps (TT), -42.4 ps (FF), 95 endpoints at FF, on scan-input pins | -14.9, -24.7, -42.4 ps, 101 endpoints at FF |
+| shift mode | 100 MHz | setup +5.45 ns at SS; hold as in func mode | setup +5.30 ns at SS; hold as in func mode; every gated flop's scan input timed (`make shift-coverage`, R16) | setup +5.44 ns at SS |
+| port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path | met on every port path | met: context inputs +7.9 ps at SS, context outputs +176.6 ps, `iss_ready` +157.1 ps, issue outputs +197.8 ps; the applied budgets read from the run's SDC audit (`runs/eco_15_north_pins.rst`) |
+| no loss outside the moved interfaces | ECO no worse than the base, never negative | | | fails: the base's negative setup and hold remain; hold at TT 0.1 ps and shift setup 0.2 to 1.8 ps below the base (`make no-loss`) |
+| frozen clock network, flops, macros; at most 3% changed | ECO | | | frozen checks pass; 5 cells added, 7 moved, 27 resized: 0.013% |
+| sustained issue rate | 1,000 descriptors per 1,000 cycles | 999 (bench `test=workload`; seeds 1 to 8: 997 to 1,000) | same RTL figure | r15's RTL |
+| average batch, hit latency | 2.00 or more; at most 8 edges | 2.20; 7 | 2.20; 7 | 2.20; 7 |
+| cells | about 50,000; the planned size is the synthesized count | 77,233 after synthesis (sign-off), 89,542 placed in the final layout | 77,162 after synthesis, 91,017 placed | 91,022 placed |
+| SLVT share | at most 25% of cells | 14.85% | 13.30% | 13.33% |
+| utilization | 56% at the start | 62.44% in the final layout | 62.70% | 62.70% |
+| outline | about 1.6:1, die area at most 36,600 um2 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um (36,578 um2) | same | same |
+| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | register skew 271.8 ps SS, 244.6 ps FF, insertion up to 668.4 ps (600); port registers 44.7 ps (pass); clock-pin slew 61.2 ps on 2 pins | register skew 254.8 ps SS, 183.7 ps FF; port registers 131.0 ps; clock-pin slew 100.1 ps | the base's tree: 254.9 ps; port registers 131.9 ps; 100.1 ps |
+| slew | Liberty limit 0.32 ns | 411 pins over at SS, 135 at TT, 131 at FF | 731 pins over at SS | 738 at SS |
+| routing layers | signals M1 to M7, power M8 and M9 | kept; clean detailed route (17 iterations); DRC and LVS pass | kept; clean detailed route; DRC and LVS pass | kept; ECO routing clean after 5 iterations; DRC and LVS pass |
+| static IR drop | within 3% per rail | 2.10% on VSS, 1.67% on VDD, with 1.5 mW for each macro (estimate: typical-only SRAM models) | 2.08% on VSS, 1.67% on VDD | 2.08% on VSS |
+| power | reported | 106.9 mW at TT on the workload | 101.4 mW | |
+| pins | base: context south; ECO: context north, the rest in place | as r15 | `doc/pins_base.txt` | `doc/pins_eco.txt` |
 
-Coverage and mutants (`signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ver2
--j 2` at commit `6daed8b`, 20 minutes on two cores of a loaded machine): lines 99.43% (1,042 of 1,048), branches
+Coverage and mutants: r18c's whole sign-off run gave the same figures and the same survivors as the run below: lines
+99.43%, branches 99.10%, mutants 28 of 30 and 16 of 20, the twelve bench runs and 24 gate-level runs passing (12 on
+the synthesized and 12 on the final netlist). Coverage and mutants (`signoff run signoff/txs.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/ver2 -j 2` at commit `6daed8b`, 20 minutes on two cores of a loaded machine): lines 99.43% (1,042 of 1,048), branches
 99.10% (438 of 442), mutants 93.3% (28 of 30) of the general draw and 80% (16 of 20) in control logic; the bars are
 90%, 90%, 26 of 30 and 14 of 20. Sign-off simulated the twelve bench runs in 6.4 s. Every caught mutant's last run
 ends on a BENCH FAIL line, so none was counted as caught for a run that only ran long. Before the clock-gate enable
@@ -74,44 +81,51 @@ Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), integra
 (`doc/integration.rst`), review table (`doc/design_review.rst`, R1 to R17), the two Murphi models and the Python
 reference model, the RTL of every unit, the top-level bench (twelve runs), constraints for both modes and the ECO's
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the ECO revision's script, the
-hand-off views of both revisions (`make views`, built from r15 and r15-eco), whole sign-off runs of both revisions,
-the project's own checks with their self-tests, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean
-clone with an empty HOME at commit `cddbab6` in 9 minutes 54 seconds on 8 cores (and at `73305f9` in 11 minutes 43
-seconds on 4); later commits change the README only.
+hand-off views (`make views`, built from r15 and r15-eco), whole sign-off runs of both revisions, the project's own
+checks with their self-tests, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty
+HOME at commit `b602c8d` (branch `r19`, whose CI inputs equal the head's) in 12 minutes 22 seconds on 8 cores beside
+a detailed route, and at `cddbab6` in 9 minutes 54 seconds.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
-| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 2,058 shift edges | final netlists of r12b and r15-eco |
-| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of r12b and r15-eco |
-| SLVT share and utilization | `make cell-mix` | pass: 13.30% and 62.70% (r15), 13.33% and 62.70% (r15-eco) | final databases |
-| floorplan, pins, macros, chains traced in the database | `make floorplan-check` | pass on r15, and on r15-eco with the context pins north | final databases, CI |
-| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | fail: register skew 254.8 ps (SS) and 183.7 ps (FF) over 150 ps; the ECO keeps the tree | r15, r15-eco |
+| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 2,058 shift edges | final netlists of r18c, r12b and r15-eco |
+| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of r18c, r12b and r15-eco |
+| SLVT share and utilization | `make cell-mix` | pass: 14.85% and 62.44% (r18c), 13.30% and 62.70% (r15), 13.33% and 62.70% (r15-eco) | final databases |
+| floorplan, pins, macros, chains and scan enables traced in the database | `make floorplan-check` | pass on r18c and r15, and on r15-eco with the context pins north | final databases, CI |
+| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | fail: r18c register skew 271.8 ps (SS) and 244.6 ps (FF) over 150 ps, insertion 668.4 ps over 600 ps at SS; r15 254.8 and 183.7 ps; the ECO keeps the base's tree | r18c, r15, r15-eco |
 | shift-mode timing of the scan inputs, gated and ungated flops | `make shift-coverage` | all 15,564 gated and 382 ungated flops timed for setup and hold at SS and FF | r15 |
 | ECO's loss outside the moved interfaces | `make no-loss` | fail (see the table above) | r15 against r15-eco |
-| self-tests (each check on a planted fault) | `make sim-selftest phys-selftest no-loss-selftest shift-coverage-selftest proof-entry-gate-selftest` | every check fails as it should | r15's final netlist and database (the ideal-clock test on r15's placement); the proof on the head's RTL |
+| self-tests (each check on a planted fault) | `make sim-selftest phys-selftest no-loss-selftest shift-coverage-selftest proof-entry-gate-selftest` | every check fails as it should; `selftest-scan-enable` is new | sim and phys self-tests on r18c's final netlist and database (the ideal-clock test on r18c's placement); no-loss and shift-coverage on r15's runs; the proof on the head's RTL |
+
+The head fixes two of the own checks, which r18c's database showed up. The floorplan check followed the scan-enable
+net through buffers only, and failed on 637 flops whose enable passes a hold delay cell (HB4xp67, 762 of them on
+those paths); it now follows the kit's HB cells too, and `selftest-scan-enable` disconnects one flop's SE and sees it
+fail. The netlist simulations had a model of ICGx1 in LVT only, and stopped on the stage-built tree's ICGx1 to ICGx4
+in SLVT (Icarus status 82); `scripts/sim.mk` now writes a wrapper of that model for every other clock-gate cell in
+the kit's Liberty (`build/own-sim/cells/asap7_icg.v`, generated, not committed). The self-test that unclocks a flop
+now clears the dont_touch mark that the repair on the global routes leaves on clock nets in the database.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing on the routed base: setup -250.7 ps at SS, hold -42.4 ps at FF (r15 = r12b). The worst path ends at a tag-queue
-  clock gate's enable after about twenty stages from `u_window.refill_count`.
-  - The RTL change of commit `c9408fa` takes every gate enable out of the worst 100 endpoints after the tree (r17).
-  - The stage-built tree of commit `73305f9` meets the skew, port-register and clock-pin slew targets after the tree
-    on r15's RTL (r16d) and on the head's (r17: 115.9 ps, 38.8 ps, 48.7 ps at SS), with hold met.
-  - At global route r17 reads -211.6 ps. The hook's setup repair reached -96.3 ps by its own estimate, and 80.6 ps
-    of the difference appear only when every net is estimated again after its incremental route (r17-diag). That is
-    the next change, before r17 is routed.
-- The repair stage on the routed database (`make repair`) now reads sign-off's extraction (its timer read -250.74 ps
-  and -42.41 ps, sign-off's figures), keeps clock nets and the wires of unchanged nets, and routes only the 2,054
-  changed nets. On r15 it reached -131.6 ps and +10.0 ps by estimate, and its routing was stopped at 27,057 violations
-  in its first iteration to free memory for the ECO's routing (repair-15). It is not judged.
-- Clock skew and slew of the routed base (port registers 131.0 ps at SS against 53.3, clock-pin slew 100.1 ps at TT
-  against 60, register skew 254.8 ps), from r15's tree, which the ECO keeps.
-- Slew over 0.32 ns on 731 pins at SS (738 on r15-eco), on scan-input and scan-enable pins. The head's flow runs
-  design repair in the tree and global-route hooks; r17 has 14 pins over at global route.
-- The ECO revision's sign-off: FAIL on the base's misses and on `record`, which needs a run with `--record`; the
-  no-loss check fails by 0.1 ps of hold at TT and 0.2 to 1.8 ps of shift setup, not traced.
-- Release 1.0: not named, since no `make signoff` of both revisions has run in a clean clone, and the base is not
-  signed off.
+- Timing on the routed base r18c: setup -73.9 ps at SS (735 endpoints), hold -15.8 ps at FF (30 endpoints).
+  - The worst path starts at `u_scan.leader_q[31]`, an SDFHx1 whose output drives 20.9 fF at 268.7 ps of slew,
+    where the flow's global-route estimate read -15.6 ps: the flow's estimates, raised by 9% and 19% to sign-off's
+    extraction (`runs/grt_18_calibration.rst`), still read about 58 ps better than sign-off on this database.
+  - The repair stage on the routed database (`make repair`) reads sign-off's extraction and keeps clock nets and the
+    wires of unchanged nets; it has not been run on r18c. On r15 it reached -131.6 ps and +10.0 ps by estimate and
+    its routing was stopped (repair-15, not judged).
+- Clock tree: the wide clock gates drive their leaves through BUFx24 driver nets that their global routes make far
+  longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so r18c's register skew
+  is 271.8 ps (own check), two clock pins are 1.2 ps over the 60 ps slew limit at TT, and 143 leaf inputs are over
+  0.32 ns. The branch `r19` copies each such gate by region; it reads 167.4 ps of skew and one pin over 0.32 ns by
+  the global-route estimate, and loses setup (-49.9 ps against -15.6 ps by the same estimate); it is routed next.
+- Slew over 0.32 ns on 411 pins at SS: besides the 143 leaf inputs, data pins (SI, QN, SE and others) whose nets the
+  flow's estimate put under the limit.
+- The ECO revision has been made on r15 only. Its sign-off there is FAIL on r15's misses and on `record`, which needs a
+  run with `--record`; the no-loss check fails by 0.1 ps of hold at TT and 0.2 to 1.8 ps of shift setup, not traced.
+  `make signoff` at the head makes it on r18c, which has not been run.
+- Release 1.0: not named. No `make signoff` of both revisions has run in a clean clone at one commit, no `signoff run
+  --release` has run (`make release` runs it on both), and the base is not signed off.
 - The sustained rate: 999 descriptors per 1,000 cycles against 1,000. `make bench-bubbles` counts 53 bubbles over
   seeds 1 to 8, 45 from lookup backlog (the tag read ports) and 8 with the write-back table full. Three attempts have
   been made. The third (branch `rate-attempt-3`: pins and releases in queues of their own, lookups ahead of waiting
@@ -165,10 +179,12 @@ lacks.
 | `make model` | both Murphi models, and each rule they forced switched back to show its counterexample (outside CI, about 5 minutes) |
 | `make model-python` | the reference model's tests |
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
+| `make do-grt-repair` | timing repair on the global routes in a session of its own (`flow/txs/grt_repair.tcl`); `make grt` runs it once for each database that the global-route stage writes, and keeps the stage's own result as `5_1_grt_hook.odb` |
 | `make first-pass` | the variant `first` on a copy of the base variant's global route: two detailed-routing iterations, then the final stage and GDS, for an early sign-off run (`-D flow_variant=first`) |
 | `make repair` | the repair stage on the routed database, called the timing ECO in runs up to r14: sign-off's extraction of the base (`SIGNOFF_OUT`) read in, setup in functional mode, hold with `scan_en` free, clock nets and unchanged wires kept, only the changed nets routed again (`REPAIR_REROUTE=all` routes everything), finished to GDS in the `repair` variant; sign-off and the own checks read it with `FINAL_VARIANT=repair` (not yet judged, see "Closed and open") |
 | `make eco` | the ECO revision on the routed base database (`eco/eco.tcl`): context pins on the north edge, the ECO's budgets (`eco/func.sdc`, `eco/shift.sdc`), repair of the moved paths and routing of the changed nets, finished to GDS in the variant `eco` |
 | `make signoff` | both revisions to GDS (and the repair stage with `FINAL_VARIANT=repair`), `signoff run` on `signoff/txs.toml` and `signoff/txs_eco.toml`, then the own checks on both final databases and netlists, and the ECO's loss against the base outside the moved interfaces (`make no-loss`) |
+| `make release` | `signoff run --release` on both revisions as built, each into a folder of its own under `build/signoff-release/` (every check; an open item fails it); `make signoff SIGNOFF_FLAGS=--record` records a run's figures |
 | `make views` | hand-off views of both revisions into `build/views/`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF of each corner and the SDC of each mode (`views-base`, `views-eco` for one) |
 | `make pin-table` | `doc/pins_base.txt` and `doc/pins_eco.txt` from the final databases |
 | `make sim-checks`, `phys-checks` | the own checks; `sim-selftest` and `phys-selftest` plant a fault for each, `no-loss-selftest` damages a copy of the runs in `tests/cases/no_loss/` |
