@@ -20,8 +20,9 @@ r15 (r15-eco, `make eco`: 302 pins moved, 5 cells added, 7 moved, 0.013% of the 
 sign-off ends **SIGNOFF FAIL** on r15's own misses and on its record, and its frozen checks pass. Every miss stands in
 `signoff/pending`.
 
-`make signoff` at the head builds r18c's base (reproduced by the flow at a fixed thread count) and then the ECO
-revision on it, which no run has made yet. The branch `r19` copies each wide clock gate by region in place of its
+`make signoff NUM_CORES=8` at the head builds r18c's configuration (r18c itself was built once; at a fixed thread
+count the flow has repeated exactly before, as r15 did r12b) and then the ECO revision on it, which no run has made
+yet. The branch `r19` copies each wide clock gate by region in place of its
 BUFx24 driver net: at global route it reads register skew 167.4 ps (r18c 241.7 ps), one pin over 0.32 ns (r18c 35),
 but setup -49.9 ps against -15.6 ps by the flow's estimate; it is being routed and is not signed off. See "Closed and
 open".
@@ -83,8 +84,8 @@ reference model, the RTL of every unit, the top-level bench (twelve runs), const
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the ECO revision's script, the
 hand-off views (`make views`, built from r15 and r15-eco), whole sign-off runs of both revisions, the project's own
 checks with their self-tests, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty
-HOME at commit `b602c8d` (branch `r19`, whose CI inputs equal the head's) in 12 minutes 22 seconds on 8 cores beside
-a detailed route, and at `cddbab6` in 9 minutes 54 seconds.
+HOME at commit `3e0696a` in 9 minutes 29 seconds on 8 cores beside a detailed route (and at `b602c8d` of the branch
+`r19` in 12 minutes 22 seconds); the later commit changes the README only.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
