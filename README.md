@@ -11,8 +11,8 @@ the ECO revision, which moves the context-memory interface to the north edge wit
 
 The design is **not signed off**, and release 1.0 is not named. The best routed base database is now r18c: commit
 `3905637` (the RTL of `6d0a0f2`, the stage-built tree of `73305f9`, flow estimates raised to sign-off's extraction
-and timing repair on the global routes in a session of its own), built in a clean clone with `make final
-NUM_CORES=8`. Sign-off on it ends **SIGNOFF OPEN** with 24 checks passing: setup misses by 73.9 ps at SS (r15:
+and timing repair on the global routes in a session of its own), built in one clean clone at 8 threads (`make grt` at
+`d500da4`, then the repair session and `make final` at `3905637`). Sign-off on it ends **SIGNOFF OPEN** with 24 checks passing: setup misses by 73.9 ps at SS (r15:
 250.7 ps) and hold by 15.8 ps at FF (r15: 42.4 ps), the port-register skew now passes, 2 clock pins are 1.2 ps over
 the 60 ps slew limit at TT, slew is over 0.32 ns on 411 pins at SS (143 of them on the wide clock gates' driver
 nets), and the sustained rate is 999 against 1,000. The ECO revision has so far been made only on the earlier base
@@ -22,8 +22,7 @@ sign-off ends **SIGNOFF FAIL** on r15's own misses and on its record, and its fr
 
 `make signoff NUM_CORES=8` at the head builds r18c's configuration (r18c itself was built once; at a fixed thread
 count the flow has repeated exactly before, as r15 did r12b) and then the ECO revision on it, which no run has made
-yet. The branch `r19` copies each wide clock gate by region in place of its
-BUFx24 driver net: at global route it reads register skew 167.4 ps (r18c 241.7 ps), one pin over 0.32 ns (r18c 35),
+yet. The branch `r19` copies each wide clock gate by region in place of its BUFx24 driver net: at global route it reads register skew 167.4 ps (r18c 241.7 ps), one pin over 0.32 ns (r18c 35),
 but setup -49.9 ps against -15.6 ps by the flow's estimate; it is being routed and is not signed off. See "Closed and
 open".
 
