@@ -112,8 +112,9 @@ Open, each with its figure in `signoff/pending`:
     where the flow's global-route estimate read -15.6 ps: the flow's estimates, raised by 9% and 19% to sign-off's
     extraction (`runs/grt_18_calibration.rst`), still read about 58 ps better than sign-off on this database.
   - The repair stage on the routed database (`make repair`) reads sign-off's extraction and keeps clock nets and the
-    wires of unchanged nets; it has not been run on r18c. On r15 it reached -131.6 ps and +10.0 ps by estimate and
-    its routing was stopped (repair-15, not judged).
+    wires of unchanged nets. On r18c (repair-18c) its setup repair of 5% of the failing endpoints reached -42.3 ps by
+    its own estimate (968 Vt swaps, 31 cells sized up, 6 buffers); its routing had not ended when this was written, so it
+    is not judged. On r15 it reached -131.6 ps and +10.0 ps by estimate and its routing was stopped (repair-15).
 - Clock tree: the wide clock gates drive their leaves through BUFx24 driver nets that their global routes make far
   longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so r18c's register skew
   is 271.8 ps (own check), two clock pins are 1.2 ps over the 60 ps slew limit at TT, and 143 leaf inputs are over
