@@ -84,7 +84,8 @@ own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, t
 hand-off views (`make views`, built from r15 and r15-eco), whole sign-off runs of both revisions, the project's own
 checks with their self-tests, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty
 HOME at commit `3e0696a` in 9 minutes 29 seconds on 8 cores beside a detailed route (and at `b602c8d` of the branch
-`r19` in 12 minutes 22 seconds); the later commit changes the README only.
+`r19` in 12 minutes 22 seconds); later commits change the README, the pending list and the repair stage's script
+(`flow/txs/route_repair.tcl`), which CI does not run.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
@@ -113,8 +114,10 @@ Open, each with its figure in `signoff/pending`:
     extraction (`runs/grt_18_calibration.rst`), still read about 58 ps better than sign-off on this database.
   - The repair stage on the routed database (`make repair`) reads sign-off's extraction and keeps clock nets and the
     wires of unchanged nets. On r18c (repair-18c) its setup repair of 5% of the failing endpoints reached -42.3 ps by
-    its own estimate (968 Vt swaps, 31 cells sized up, 6 buffers); its routing had not ended when this was written, so it
-    is not judged. On r15 it reached -131.6 ps and +10.0 ps by estimate and its routing was stopped (repair-15).
+    its own estimate (968 Vt swaps, 31 cells sized up, 6 buffers, then 226 hold buffers). Two fixes of commit `86d9c71` took it to
+    detailed routing: legality is checked without the padding the placer could not keep among locked cells, and the
+    incremental route allows congestion as the stage's first global route does. Its routing had not ended when this
+    was written, so it is not judged. On r15 it reached -131.6 ps and +10.0 ps by estimate and its routing was stopped (repair-15).
 - Clock tree: the wide clock gates drive their leaves through BUFx24 driver nets that their global routes make far
   longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so r18c's register skew
   is 271.8 ps (own check), two clock pins are 1.2 ps over the 60 ps slew limit at TT, and 143 leaf inputs are over
