@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: release do-repair-vt do-grt-repair shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: vt do-vt release do-repair-vt do-grt-repair shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -99,14 +99,19 @@ REPAIR_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/%.spef
 REPAIR_SETUP_ITERATIONS ?= 100
 REPAIR_TNS_PERCENT ?= 5
 REPAIR_HOLD_BUFFER_PERCENT ?= 4
-REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/txs/repair
+# the variant that a repair writes, and the one it starts from
+REPAIR_VARIANT ?= repair
+REPAIR_FROM_VARIANT ?= $(FLOW_VARIANT)
+REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/txs/$(REPAIR_VARIANT)
 
-# the database that sign-off and the own checks read: the routed one (base), or FINAL_VARIANT=repair for the
-# repair stage's, which measured worse at sign-off in r14 (setup -706.3 ps at SS and hold -302.6 ps, against -250.7
-# and -42.4)
-FINAL_VARIANT ?= base
+# the database that sign-off and the own checks read, and that the ECO revision starts from: vt, the routed database
+# after the Vt-swap repair rounds (make vt); base, the routed database; or repair, the repair stage with sizing,
+# buffers and rerouting (make repair), which measured worse at sign-off in r14 (setup -706.3 ps at SS and hold
+# -302.6 ps, against -250.7 and -42.4) and did not route in repair-19
+FINAL_VARIANT ?= vt
 FINAL := $(FLOW_WORK)/results/asap7/txs/$(FINAL_VARIANT)
-ORFS_REPAIR = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=repair,$(ORFS)) REPAIR_FROM=../$(FLOW_VARIANT) \
+FINAL_STAGE := $(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT))
+ORFS_REPAIR = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REPAIR_VARIANT),$(ORFS)) REPAIR_FROM=../$(REPAIR_FROM_VARIANT) \
 	REPAIR_SPEF=$(REPAIR_SPEF) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) \
 	REPAIR_HOLD_BUFFER_PERCENT=$(REPAIR_HOLD_BUFFER_PERCENT)
 
@@ -119,7 +124,7 @@ do-repair:
 	rm -f $(REPAIR_RESULTS)/5_4_repair_placed.odb
 	$(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/txs/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	test -f $(REPAIR_RESULTS)/5_4_repair_placed.odb
-	$(call route_sessions,$(REPAIR_RESULTS)/5_4_repair_retry.odb,$(DRT_PREFIX) $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/txs/repair_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route,$(FLOW_WORK)/logs/asap7/txs/repair/5_4_repair_route.log,$(REPAIR_RESULTS)/5_route.odb)
+	$(call route_sessions,$(REPAIR_RESULTS)/5_4_repair_retry.odb,$(DRT_PREFIX) $(ORFS_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/txs/repair_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route,$(FLOW_WORK)/logs/asap7/txs/$(REPAIR_VARIANT)/5_4_repair_route.log,$(REPAIR_RESULTS)/5_route.odb)
 	test -f $(REPAIR_RESULTS)/5_route.odb
 	$(ORFS_REPAIR) do-finish do-gds
 	test -f $(REPAIR_RESULTS)/6_final.gds
@@ -136,6 +141,25 @@ do-repair-vt:
 	test -f $(REPAIR_RESULTS)/5_route.odb
 	$(ORFS_REPAIR) do-finish do-gds
 	test -f $(REPAIR_RESULTS)/6_final.gds
+
+# the Vt-swap repair on the routed database, judged with sign-off's extraction of the database before it (signoff run
+# --only parasitics), in VT_ROUNDS rounds: round N writes the variant vtN from the one before (base first), and the
+# last round writes the variant vt, finished to GDS. The repair session keeps the extraction through its swaps, so
+# its figures equal sign-off's (vtA: setup -37.30 ps on 51 endpoints and hold -9.45 ps on 11 in both), and one
+# round serves.
+VT_ROUNDS ?= 1
+vt: final
+	$(MAKE) --no-print-directory do-vt
+
+do-vt:
+	from=base; for round in $$(seq 1 $(VT_ROUNDS)); do \
+		to=vt$$round; if [ $$round = $(VT_ROUNDS) ]; then to=vt; fi; \
+		signoff run signoff/txs.toml --only parasitics -D flow_variant=$$from --out build/signoff/extract-$$from \
+			|| exit 1; \
+		$(MAKE) --no-print-directory do-repair-vt REPAIR_VARIANT=$$to REPAIR_FROM_VARIANT=$$from \
+			REPAIR_SPEF=$(CURDIR)/build/signoff/extract-$$from/parasitics/%.spef || exit 1; \
+		from=$$to; \
+	done
 
 # flow gates on the placed database
 flow-gates: place
@@ -246,9 +270,9 @@ define route_sessions
 endef
 # a command put before the detailed-routing session, such as a lock shared with other routing runs on the machine
 DRT_PREFIX ?=
-ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)) ECO_FROM=../base
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)) ECO_FROM=../$(FINAL_VARIANT)
 
-eco: final
+eco: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory do-eco
 
 do-eco:
@@ -263,9 +287,9 @@ do-eco:
 # sign-off from a clean checkout: both revisions to GDS, the command on each, then the checks it leaves to the project
 # SIGNOFF_FLAGS passes options to both runs, such as --record for the run whose figures runs/signoff.csv keeps
 SIGNOFF_FLAGS ?=
-signoff: $(if $(filter repair,$(FINAL_VARIANT)),repair,final) eco
+signoff: $(FINAL_STAGE) eco
 	signoff run signoff/txs.toml -D flow_variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run signoff/txs_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/txs_eco.toml -D base_variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; exit $$status
 
@@ -273,7 +297,8 @@ signoff: $(if $(filter repair,$(FINAL_VARIANT)),repair,final) eco
 # folder of its own
 release:
 	signoff run signoff/txs.toml --release -D flow_variant=$(FINAL_VARIANT) --out build/signoff-release/txs; status=$$?; \
-	signoff run signoff/txs_eco.toml --release --out build/signoff-release/txs_eco || status=1; exit $$status
+	signoff run signoff/txs_eco.toml --release -D base_variant=$(FINAL_VARIANT) --out build/signoff-release/txs_eco \
+		|| status=1; exit $$status
 
 # every own check runs, whichever fails, and the target fails if any did
 own-checks:
@@ -324,7 +349,7 @@ no-loss-selftest:
 
 # pin tables of both revisions, committed in doc/
 pin-table:
-	$(foreach revision,base eco,DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$(revision)/6_final.odb REVISION=$(revision) \
+	$(foreach revision,base eco,DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$(VARIANT_$(revision))/6_final.odb REVISION=$(revision) \
 		OUTPUT=doc/pins_$(revision).txt $(OPENROAD) scripts/pin_table.tcl &&) true
 
 # hand-off views of each revision into build/views/REVISION: GDS, netlist, LEF abstract, Liberty at SS, TT and FF
@@ -335,21 +360,24 @@ VIEWS_SIGNOFF_eco ?= $(ECO_SIGNOFF_OUT)
 VIEWS_SDC_base := constraints
 VIEWS_SDC_eco := eco
 VIEWS_CORNERS := SS TT FF
+# the flow variant of each revision: the base revision is the final variant
+VARIANT_base = $(FINAL_VARIANT)
+VARIANT_eco = eco
 views: views-base views-eco
 
 views-base views-eco: views-%:
 	rm -rf build/views/$*; mkdir -p build/views/$*
-	cp $(FLOW_WORK)/results/asap7/txs/$*/6_final.gds build/views/$*/txs.gds
-	cp $(FLOW_WORK)/results/asap7/txs/$*/6_final.v build/views/$*/txs.v
+	cp $(FLOW_WORK)/results/asap7/txs/$(VARIANT_$*)/6_final.gds build/views/$*/txs.gds
+	cp $(FLOW_WORK)/results/asap7/txs/$(VARIANT_$*)/6_final.v build/views/$*/txs.v
 	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_SIGNOFF_$*)/parasitics/$(corner).spef build/views/$*/txs_$(corner).spef;)
-	VIEW=lef DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$*/6_final.odb OUTPUT=build/views/$*/txs.lef \
+	VIEW=lef DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$(VARIANT_$*)/6_final.odb OUTPUT=build/views/$*/txs.lef \
 		$(OPENROAD) -log build/views/$*/lef.log scripts/views.tcl
 	$(foreach corner,$(VIEWS_CORNERS),VIEW=liberty LIBERTY="$(call kit_liberty,$(corner))" \
-		DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$*/6_final.odb SPEF=build/views/$*/txs_$(corner).spef \
+		DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$(VARIANT_$*)/6_final.odb SPEF=build/views/$*/txs_$(corner).spef \
 		MODE_SDC=$(VIEWS_SDC_$*)/func.sdc OUTPUT=build/views/$*/txs_$(corner).lib \
 		$(OPENROAD) -log build/views/$*/liberty_$(corner).log scripts/views.tcl &&) true
 	$(foreach mode,func shift,VIEW=sdc LIBERTY="$(call kit_liberty,SS)" \
-		DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$*/6_final.odb SPEF=build/views/$*/txs_SS.spef \
+		DESIGN_FILE=$(FLOW_WORK)/results/asap7/txs/$(VARIANT_$*)/6_final.odb SPEF=build/views/$*/txs_SS.spef \
 		MODE_SDC=$(VIEWS_SDC_$*)/$(mode).sdc OUTPUT=build/views/$*/txs_$(mode).sdc \
 		$(OPENROAD) -log build/views/$*/sdc_$(mode).log scripts/views.tcl &&) true
 	ls -l build/views/$*

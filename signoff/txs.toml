@@ -2,10 +2,10 @@ include = ["signoff/txs.limits.toml", "signoff/txs.power.toml"]
 design = "design.json"
 patience = 3
 
-# the routed database by default: the repair stage's (flow_variant = "repair") measured worse in r14 (setup -706.3 ps
-# at SS, hold -302.6 ps, against -250.7 ps and -42.4 ps before it)
+# the final variant by default: the routed database after the Vt-swap repair rounds (make vt); flow_variant = "base"
+# reads the routed database before them
 [vars]
-flow_variant = "base"
+flow_variant = "vt"
 
 [files]
 synth = "build/flow/results/asap7/txs/base/1_2_yosys.v"

@@ -2,7 +2,11 @@ include = ["signoff/txs.limits.toml", "signoff/txs.power.toml"]
 design = "design.json"
 patience = 3
 
-# the routed base database with the context pins moved north and the moved paths repaired (make eco)
+# the final base database (base_variant, the Makefile's FINAL_VARIANT) with the context pins moved north and the
+# moved paths repaired (make eco)
+[vars]
+base_variant = "vt"
+
 [files]
 synth = "build/flow/results/asap7/txs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/txs/eco/6_final.odb"
@@ -45,7 +49,7 @@ input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [frozen]
-start = "build/flow/results/asap7/txs/base/6_final.odb"
+start = "build/flow/results/asap7/txs/$base_variant/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["ctx_*"]
 reason = "the context pins move from the south edge to the north edge by the specification's late change, in the same order (eco/pins.tcl checks the order and that no other pin moves)"
