@@ -15,11 +15,14 @@ set wired_before [wired_nets]
 set stream [open $::env(RESULTS_DIR)/5_4_vt_swaps.txt]
 set swapped 0
 foreach line [split [string trim [read $stream]] "\n"] {
-  lassign $line name master_name
+  # a name keeps its backslashes (u_ctx_data.g_entry\[3\]...), so the line is split at its space, not read as a list
+  if { ![regexp {^(\S+) (\S+)$} $line -> name master_name] } {
+    utl::error FLW 960 "unreadable swap: $line"
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
-  if { $inst eq "NULL" || $master eq "NULL" || [llength $line] != 2 } {
-    utl::error FLW 960 "unreadable swap: $line"
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    utl::error FLW 960 "unknown cell or master: $line"
   }
   if { [$master getWidth] != [[$inst getMaster] getWidth] || [$master getHeight] != [[$inst getMaster] getHeight] } {
     utl::error FLW 961 "the swap of $name to $master_name changes its footprint"
