@@ -78,9 +78,11 @@ proc path_drivers {delay} {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if { [get_property $pin direction] ne "output" } { continue }
-      set pin_name [get_full_name $pin]
-      set db_pin [$::block findITerm $pin_name]
-      if { $db_pin eq "NULL" } { continue }
+      # the database's pin, and its name as the database and sta::find_pin spell it (get_full_name spells a name
+      # with brackets otherwise, and findITerm missed every register: vtA swapped none)
+      set db_pin [sta::sta_to_db_pin $pin]
+      if { $db_pin eq "NULL" || $db_pin eq "" } { continue }
+      set pin_name "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]"
       set net [$db_pin getNet]
       if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } { continue }
       set inst [$db_pin getInst]
