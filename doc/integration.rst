@@ -95,8 +95,9 @@ generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree 
 by the insertion delay below, so that the block's registers are clocked with the top's own. Both revisions
 have the same tree.
 
-Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run r18c (the head's flow;
-commit 3905637). The mean arrival is sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which the port
+Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run rel2 (the variant vt,
+commit bb37590), whose tree is r18c's: the Vt-swap repair leaves clock nets alone, and every figure below is the
+same on r18c. The mean arrival is sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which the port
 budgets count. The range comes from the project's clock check on the same database with sign-off's extracted
 parasitics (``make clock-tree-slow clock-tree-fast``), which runs at the slow and fast corners only.
 
@@ -114,10 +115,10 @@ register (271.8 ps at SS, from the wide clock gates' driver nets) and the latest
 are over the specification's limits and stand on the block's pending list. Paths that go through a macro rest on its
 typical-only timing view and are estimates.
 
-The ECO revision, made on r18c by the ECO of release 1.0 (run eco18, ``runs/eco_18_north_pins.rst``), keeps the
-base's tree in place (the ``[frozen]`` clock-tree check of ``signoff/txs_eco.toml`` passes): its sign-off means are
+The ECO revision, made on vt by run rel2 (``runs/repair_20_vt_signoff.rst``; on r18c, release 1.0's eco18 gave the
+same figures within 0.1 ps), keeps the base's tree in place (the ``[frozen]`` clock-tree check of ``signoff/txs_eco.toml`` passes): its sign-off means are
 424.0 ps at SS, 327.1 ps at TT and 275.3 ps at FF, and the project's clock check on it reads registers from 398.6 to
-670.1 ps at SS and from 249.2 to 493.6 ps at FF.
+670.1 ps at SS and from 249.3 to 493.6 ps at FF.
 
 Reset
 -----
@@ -146,9 +147,9 @@ VDD bumps are centred at x = 13.2 + 50k um (k = 0 to 4) and y = 14.7, 64.7 and 1
 50k um and y = 39.7, 89.7 and 139.7 um (the easternmost VSS column sits on one strap, at x = 234.9 um). Both revisions
 have the same grid.
 
-Static drop on run r18c's base revision, from its sign-off run at the typical corner (0.70 V) with the bench's
+Static drop on run rel2's base revision (vt; r18c's reads the same), from its sign-off run at the typical corner (0.70 V) with the bench's
 sustained workload: 1.67% on VDD (11.7 mV) and 2.10% on VSS (14.7 mV), against the specification's 3% for each rail
-(r15: 1.67% and 2.08%). The ECO revision changes no supply wiring and adds one buffer; its own sign-off run (eco18)
+(r15: 1.67% and 2.08%). The ECO revision changes no supply wiring and adds one buffer; its own sign-off run (rel2)
 reads 1.67% on VDD and 2.10% on VSS.
 
 Static drop is computed with 1.5 mW added to each of the twelve SRAM macros, the specification's assumption, because

@@ -62,3 +62,5 @@ eco18b,as eco18 with each context port cell moved under its pin (commit cf3276b)
 rel,release 1.0: make signoff NUM_CORES=8 in a clean clone of commit 248ab7e fast-forwarded to c1b2b7c during detailed routing,base flow (identical to r18c byte for byte); ECO (identical to eco18); signoff run --release on both (FAIL: slack clocks electrical goal; record passes); own checks on both (clock tree and no-loss fail); 235 minutes,89542,62.44,-73.9 (sign-off SS),-13.2 (sign-off SS),-15.8 (sign-off FF),0,0,13748,README.md
 rep19,r18c's routed database with its sign-off extraction through make do-repair of branch repair-19 (commit cd18047; 8 threads),repair on the extraction (-7.2 ps by it; 650 resizings; 103 buffers; 1 hold buffer); legalization moved 1021 cells; 3521 nets routed again in route sessions; stopped at 6295 violations after iteration 9 of the third session,,,-7.2 (repair estimate SS),-0.84 (repair estimate SS),,,6295,,repair_19_routed.rst
 repair-vt,r18c's routed database with its sign-off extraction through make do-repair-vt (commits eb88203 to a625234; 8 threads),Vt swaps alone on the extraction: 591 swaps (-42.37 ps; total -1.51 ns; hold -15.75 ps unchanged); attempts 1 to 5 stopped or gave a database with 1576 open nets (the router's incremental state dropped their wires); attempt 6 made the swaps in a session with no router (every net keeps its wires); finish; GDS; sign-off (FAIL: record; OPEN: slack clocks electrical goal; routing DRC LVS IR pass),89542,62.44,-48.5 (sign-off SS),-3.97 (sign-off SS),-15.8 (sign-off FF),,,,repair_19_routed.rst
+vtA,r18c's routed database (release 1.0's copy) with release 1.0's extraction through flow/txs/vt_repair.tcl of commit 1ab6ad2 without slew passes (4 threads),Vt swaps with the extraction kept: 2163 swaps; session setup -37.30 ps (51 endpoints) and hold -9.45 ps (11); swaps made with no router; finish; GDS; sign-off equal to the session (FAIL: record; OPEN: slack clocks electrical goal),89542,62.44,-37.3 (sign-off SS),-0.45 (sign-off SS),-9.4 (sign-off FF),,0,13748,repair_20_vt_signoff.rst
+rel2,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record at commit bb37590 in a clone whose build folder holds release 1.0's base stages,extraction; Vt-swap repair (2294 swaps: setup; slew; hold) into the variant vt; ECO on vt (two route sessions; clean); sign-off of both (OPEN: slack clocks electrical goal; record written); own checks (clock tree and no-loss fail); 88 minutes,89542,62.44,-37.3 (sign-off SS),-0.24 (sign-off SS),-7.9 (sign-off FF),,0,13748,repair_20_vt_signoff.rst
