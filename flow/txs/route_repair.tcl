@@ -57,7 +57,12 @@ foreach inst [$block getInsts] {
 
 # slew and capacitance first: on r12b's extraction 731 pins at SS stood over the Liberty's 0.32 ns (scan-input pins
 # behind long chain links, and scan-enable pins), which the repair after global routing had not seen
-if { [catch { repair_design -verbose } message] } {
+# REPAIR_STEPS names the repairs to run (design, setup, hold; all three by default), and REPAIR_HOLD_MARGIN (ns) the
+# hold margin (the flow's HOLD_SLACK_MARGIN by default): a hold-only repair with no margin buffers only the endpoints
+# that miss at sign-off
+set steps [expr {[info exists ::env(REPAIR_STEPS)] && $::env(REPAIR_STEPS) ne "" ? $::env(REPAIR_STEPS) : "design setup hold"}]
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] && $::env(REPAIR_HOLD_MARGIN) ne "" ? $::env(REPAIR_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+if { "design" in $steps && [catch { repair_design -verbose } message] } {
   utl::warn FLW 948 "design repair stopped: $message"
 }
 
@@ -66,13 +71,15 @@ if { [catch { repair_design -verbose } message] } {
 # without rebuffering, in the buffer-removal move (UnbufferMove, estimateSlewsAfterBufferRemoval, stitchTrees).
 # On r11c's unfinished routing the repair stopped after 60 moves on a net whose global route missed pins
 # (RSZ-0074); what it changed stands.
-if { [catch { repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations $::env(REPAIR_SETUP_ITERATIONS) -verbose } message] } {
+if { "setup" in $steps && [catch { repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations $::env(REPAIR_SETUP_ITERATIONS) -verbose } message] } {
   utl::warn FLW 945 "setup repair stopped: $message"
 }
 unset_case_analysis [get_ports scan_en]
-if { [catch { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PERCENT) -verbose } message] } {
+if { "hold" in $steps && [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PERCENT) -verbose } message] } {
   utl::warn FLW 942 "hold repair stopped: $message"
 }
+report_worst_slack -max
+report_worst_slack -min
 # only new and resized cells are legalized; the rest stay where they were routed
 set locked {}
 foreach inst [$block getInsts] {
