@@ -100,4 +100,23 @@ stages as built; then ``make signoff NUM_CORES=8 CPUS=0-7 SIGNOFF_FLAGS=--record
 What stays open after this run: setup on one family of paths that only new wires would mend, hold on six registers
 behind the wide gates' driver nets, and the tree itself (skew, insertion, two clock pins, 143 leaf inputs). The next
 step for hold is a small ECO with delay cells at those six D pins (``insert_buffer -load_pins``) and the route
-sessions, which eco18 and rel2 show route a few hundred changed nets clean; it has not been tried.
+sessions, which eco18 and rel2 show route a few hundred changed nets clean. The repair stage's own hold repair was
+tried instead (vth, below) and made things worse.
+
+vth (hold-only repair with routing on vt, not taken)
+----------------------------------------------------
+
+``REPAIR_STEPS=hold REPAIR_HOLD_MARGIN=1 make do-repair REPAIR_VARIANT=vth REPAIR_FROM_VARIANT=vt`` at commit
+``c9536f9`` in the rel2 clone, with rel2's extraction of vt, 8 threads. The session read sign-off's figures at the start
+(setup -37.30 ps, hold -7.89 ps). Its hold repair, with ``scan_en`` free as the repair stage has it, also worked on SE
+pins (-28.8 ps at the functional clock, which no sign-off mode times). It ended with 1 hold buffer (RSZ-0064) and a
+worst hold of -1.68 ps by its own reading, on an SE pin. Legalization and the signature compare gave 77 changed nets.
+The route session routed them clean at iteration 21 (422, 190, 104 and 100 violations after the first iterations), in
+about 40 minutes.
+
+Sign-off (``signoff run signoff/txs.toml -D flow_variant=vth``, stopped once slack and electrical had reported) read
+setup -168.3 ps at SS on 492 endpoints, and hold -174 ps at SS, -195 ps at TT and -210 ps at FF (47 endpoints at FF).
+The slew at ``clkleaf_495/A`` was 0.903 ns, against 0.54 ns at worst on vt, so the rerouted nets took in a clock
+leaf's net or its neighbours. Which of the 77 nets did so was not traced. The variant is not taken. A hold repair on
+this database should keep functional mode, insert its few delay cells at the D pins it names, and hold the clock nets'
+wires, before any route is spent on it.

@@ -64,3 +64,4 @@ rep19,r18c's routed database with its sign-off extraction through make do-repair
 repair-vt,r18c's routed database with its sign-off extraction through make do-repair-vt (commits eb88203 to a625234; 8 threads),Vt swaps alone on the extraction: 591 swaps (-42.37 ps; total -1.51 ns; hold -15.75 ps unchanged); attempts 1 to 5 stopped or gave a database with 1576 open nets (the router's incremental state dropped their wires); attempt 6 made the swaps in a session with no router (every net keeps its wires); finish; GDS; sign-off (FAIL: record; OPEN: slack clocks electrical goal; routing DRC LVS IR pass),89542,62.44,-48.5 (sign-off SS),-3.97 (sign-off SS),-15.8 (sign-off FF),,,,repair_19_routed.rst
 vtA,r18c's routed database (release 1.0's copy) with release 1.0's extraction through flow/txs/vt_repair.tcl of commit 1ab6ad2 without slew passes (4 threads),Vt swaps with the extraction kept: 2163 swaps; session setup -37.30 ps (51 endpoints) and hold -9.45 ps (11); swaps made with no router; finish; GDS; sign-off equal to the session (FAIL: record; OPEN: slack clocks electrical goal),89542,62.44,-37.3 (sign-off SS),-0.45 (sign-off SS),-9.4 (sign-off FF),,0,13748,repair_20_vt_signoff.rst
 rel2,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record at commit bb37590 in a clone whose build folder holds release 1.0's base stages,extraction; Vt-swap repair (2294 swaps: setup; slew; hold) into the variant vt; ECO on vt (two route sessions; clean); sign-off of both (OPEN: slack clocks electrical goal; record written); own checks (clock tree and no-loss fail); 88 minutes,89542,62.44,-37.3 (sign-off SS),-0.24 (sign-off SS),-7.9 (sign-off FF),,0,13748,repair_20_vt_signoff.rst
+vth,vt (rel2) with rel2's extraction through REPAIR_STEPS=hold REPAIR_HOLD_MARGIN=1 make do-repair at commit c9536f9 (8 threads),hold repair only (scan_en free: SE pins in view; 1 hold buffer; -1.68 ps by the session); 77 changed nets routed in one session (clean at iteration 21); finish; GDS; sign-off stopped after slack and electrical: setup -168.3 ps on 492 endpoints; hold -210 ps at FF; clkleaf_495/A slew 0.903 ns; not taken,89543,,-168.3 (sign-off SS),-47.4 (sign-off SS),-210 (sign-off FF),,0,,repair_20_vt_signoff.rst

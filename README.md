@@ -105,8 +105,8 @@ Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), integra
 reference model, the RTL of every unit, the top-level bench (twelve runs), constraints for both modes and the ECO's
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the Vt-swap repair on the routed
 database (`make vt`), the ECO revision on the final base (rel2), the hand-off views (`make views`), whole sign-off runs of both revisions and their records, the project's
-own checks with their self-tests, release 1.0, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `bb37590` in 706 seconds on 7
-cores (`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`), beside rel2; later commits change records and documents only.
+own checks with their self-tests, release 1.0, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `bb37590` in 706 seconds and at `c9536f9` in 755 seconds, on 7
+cores (`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`) beside the flow runs; later commits change records and documents only.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
@@ -139,7 +139,10 @@ Open, each with its figure in `signoff/pending`:
     (`runs/grt_18_calibration.rst`).
   - The hold misses left are scan-entry registers whose capture clock comes through a wide gate's BUFx24 driver net
     (142 ps from `clkdrive_84` to `clkleaf_1118` at FF). Every cell on their paths that could take a slower Vt has
-    under 5 ps of setup. A small ECO with delay cells at those six D pins has not been tried.
+    under 5 ps of setup. The repair stage's hold repair with routing on vt (run vth: 1 hold buffer, 77 changed nets,
+    routed clean) read setup -168.3 ps and hold -210 ps at sign-off, with a clock leaf's input at 0.90 ns of slew, and
+    is not taken (`runs/repair_20_vt_signoff.rst`). Delay cells placed at those six D pins alone, with the clock
+    nets' wires held, have not been tried.
 - Clock tree: the wide clock gates drive their leaves through BUFx24 driver nets that their global routes make far
   longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so the register skew of r18c's tree (unchanged in vt)
   is 271.8 ps (own check), two clock pins are 1.2 ps over the 60 ps slew limit at TT, and 143 leaf inputs are over
@@ -211,7 +214,7 @@ lacks.
 | `make do-grt-repair` | timing repair on the global routes in a session of its own (`flow/txs/grt_repair.tcl`); `make grt` runs it once for each database that the global-route stage writes, and keeps the stage's own result as `5_1_grt_hook.odb` |
 | `make first-pass` | the variant `first` on a copy of the base variant's global route: two detailed-routing iterations, then the final stage and GDS, for an early sign-off run (`-D flow_variant=first`) |
 | `make vt` | the Vt-swap repair on the routed database, the variant that `make signoff` signs off: sign-off's extraction of the routed base (`signoff run --only parasitics`), then setup, slew and hold passes of Vt swaps chosen with that extraction kept (`flow/txs/vt_repair.tcl`), made on the routed database with no router so that every wire stays (`flow/txs/vt_apply.tcl`), finished to GDS in the variant `vt` (`VT_ROUNDS` rounds, 1 by default); `make do-repair-vt REPAIR_VARIANT=... REPAIR_FROM_VARIANT=... REPAIR_SPEF=...` runs one round |
-| `make repair` | the repair stage with sizing, buffers and rerouting on the routed database: sign-off's extraction of the base (`SIGNOFF_OUT`) read in, setup in functional mode, hold with `scan_en` free, clock nets and unchanged wires kept; the changed nets are routed in route sessions of their own (`flow/txs/repair_route.tcl`), up to eight, each started again on a retry database when the router stops on a pin without an access point; finished to GDS in the `repair` variant; sign-off and the own checks read it with `FINAL_VARIANT=repair` (repair-19 did not route: see "Closed and open") |
+| `make repair` | the repair stage with sizing, buffers and rerouting on the routed database: sign-off's extraction of the base (`SIGNOFF_OUT`) read in, setup in functional mode, hold with `scan_en` free, clock nets and unchanged wires kept; the changed nets are routed in route sessions of their own (`flow/txs/repair_route.tcl`), up to eight, each started again on a retry database when the router stops on a pin without an access point; finished to GDS in the `repair` variant; sign-off and the own checks read it with `FINAL_VARIANT=repair` (repair-19 did not route: see "Closed and open"); `REPAIR_STEPS` (design, setup, hold) and `REPAIR_HOLD_MARGIN` choose a part of it, `REPAIR_VARIANT` and `REPAIR_FROM_VARIANT` the variants |
 | `make eco` | the ECO revision on the final base database (`FINAL_VARIANT`, `vt` by default; `eco/eco.tcl`): context pins on the north edge, the ECO's budgets (`eco/func.sdc`, `eco/shift.sdc`), repair of the moved paths, routing of the changed nets in route sessions (`eco/eco_route.tcl`, as for `make repair`; release 1.0 retried in one session), finished to GDS in the variant `eco` |
 | `make signoff` | both revisions to GDS (the base through `make vt`, or the variant that `FINAL_VARIANT` names: `base`, `repair`), `signoff run` on `signoff/txs.toml` (`-D flow_variant`) and `signoff/txs_eco.toml` (`-D base_variant`, the database its frozen checks compare with), then the own checks on both final databases and netlists, and the ECO's loss against the base outside the moved interfaces (`make no-loss`) |
 | `make release` | `signoff run --release` on both revisions as built, each into a folder of its own under `build/signoff-release/` (every check; an open item fails it); `make signoff SIGNOFF_FLAGS=--record` records a run's figures |
