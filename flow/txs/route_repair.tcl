@@ -140,6 +140,194 @@ if { "wires" in $steps } {
   report_worst_slack -max
 }
 
+# unhold: a hold buffer of the flow (named hold<N> by repair_timing) that stands on the worst path to a failing setup
+# endpoint at SS, in front of a net that it shares, goes, and each endpoint behind it whose hold would then miss gets a
+# delay cell of the same kind at its data pin instead. rel4's worst setup path (-20.3 ps into a tag macro's address)
+# ran through hold32951 (HB4xp67, 124 ps at SS) in front of a BUFx6f with seven loads, of which one register's path
+# needed the delay at FF (5.9 ps of hold slack, the next 63 ps). Endpoints count where hold slack through the cell's
+# output, at either corner, is under the cell's delay there plus REPAIR_UNHOLD_MARGIN ps. A cell stays where any such
+# endpoint is not a register data pin, or has under REPAIR_DPIN_SETUP ps of setup slack beyond the new cell's delay
+# at SS. Everything is chosen before any change, while every net still has sign-off's parasitics; the changes are
+# made after the dpin step.
+set unhold_plan {}
+if { "unhold" in $steps } {
+  set unhold_margin [sta::time_sta_ui [expr {([info exists ::env(REPAIR_UNHOLD_MARGIN)] ? $::env(REPAIR_UNHOLD_MARGIN) : 5) * 1e-12}]]
+  set unhold_setup [sta::time_sta_ui [expr {([info exists ::env(REPAIR_DPIN_SETUP)] ? $::env(REPAIR_DPIN_SETUP) : 60) * 1e-12}]]
+  set hold_cells {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } { continue }
+      set cell_name [get_full_name [get_cells -of_objects $pin]]
+      if { [regexp {^hold[0-9]+$} $cell_name] && $cell_name ni $hold_cells } { lappend hold_cells $cell_name }
+    }
+  }
+  # the delay of a cell between its input and output on one corner's worst path through it
+  proc cell_delay { cell_name delay corner } {
+    set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -through [get_pins $cell_name/Y] \
+                            -group_path_count 1] 0]
+    if { $path_end eq "" } { return "" }
+    set arrivals [dict create]
+    foreach point [get_property $path_end points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if { ![dict exists $arrivals $cell_name/A] || ![dict exists $arrivals $cell_name/Y] } { return "" }
+    return [expr {[dict get $arrivals $cell_name/Y] - [dict get $arrivals $cell_name/A]}]
+  }
+  foreach cell_name $hold_cells {
+    set master [get_property [get_cells $cell_name] ref_name]
+    set setup_delay [cell_delay $cell_name max slow]
+    set pins [dict create]
+    set keep ""
+    foreach corner {slow fast} {
+      set delay [cell_delay $cell_name min $corner]
+      if { $delay eq "" || $setup_delay eq "" } { set keep "no path through it at $corner"; break }
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -through [get_pins $cell_name/Y] \
+                          -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$delay + $unhold_margin}]] {
+        set pin_name [get_full_name [get_property $path_end endpoint]]
+        set slack [get_property $path_end slack]
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+        if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+          set keep "$pin_name is not a register data pin"; break
+        }
+        set setup [get_property [sta::find_pin $pin_name] slack_max]
+        if { $setup eq "" || $setup < $unhold_setup + $setup_delay } {
+          set keep [format "%s has %.2f ps of setup slack" $pin_name [expr {[sta::time_ui_sta $setup] * 1e12}]]; break
+        }
+        if { ![dict exists $pins $pin_name] || $slack < [dict get $pins $pin_name] } { dict set pins $pin_name $slack }
+        utl::info FLW 924 [format "%s (%s, %.2f ps at %s): %s has %.2f ps of hold slack through it" $cell_name $master \
+          [expr {[sta::time_ui_sta $delay] * 1e12}] $corner $pin_name [expr {[sta::time_ui_sta $slack] * 1e12}]]
+      }
+      if { $keep ne "" } { break }
+    }
+    if { $keep ne "" } {
+      utl::warn FLW 925 "$cell_name stays: $keep"
+      continue
+    }
+    lappend unhold_plan [list $cell_name $master [dict keys $pins]]
+    utl::info FLW 926 [format "%s (%s, %.2f ps at SS) to go, with a delay cell at %d data pins" $cell_name $master \
+      [expr {[sta::time_ui_sta $setup_delay] * 1e12}] [dict size $pins]]
+  }
+}
+
+# sizes: cells on the worst path to each failing setup endpoint at SS go one drive strength up (the same cell and Vt,
+# such as OR3x2 to OR3x4), one at a time, judged like the Vt-swap repair's clock passes with sign-off's parasitics
+# kept: a size stays only where the failing setup total improves, the worst setup slack is not worse, and hold gets no
+# new failing endpoint nor a worse total. A resized cell keeps its pins and nets, so its wires' parasitics stand until
+# it is legalized and its nets are routed again. Paths through a hold cell that the unhold step takes out are left to
+# it. rel4's second family of misses (-14.6 ps into u_scan.g_entry[11]) was all SLVT, with weak drivers on long
+# wires (an OR3x2 of 153 ps behind a 34.8 fF wire, an OR2x2 of 146 ps on 25.3 fF).
+proc size_state {} {
+  set state {}
+  foreach delay {max min} {
+    set worst 0.0
+    set total 0.0
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    foreach path_end $ends {
+      set slack [get_property $path_end slack]
+      set total [expr {$total + $slack}]
+      set worst [expr {min($worst, $slack)}]
+    }
+    lappend state $worst [llength $ends] $total
+  }
+  return $state
+}
+if { "sizes" in $steps } {
+  set size_passes [expr {[info exists ::env(REPAIR_SIZE_PASSES)] ? $::env(REPAIR_SIZE_PASSES) : 3}]
+  set epsilon [sta::time_sta_ui 1e-13]
+  # the drive strengths of each cell and Vt that the flow may use (the flow's DONT_USE_CELLS, less the stronger
+  # scan flops freed above)
+  set drives [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> stem drive fast vt] } { continue }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] && ![regexp {^SDFHx[234]_} $name] } { set barred 1 }
+      }
+      if { $barred } { continue }
+      dict lappend drives "$stem $vt" [list $drive [$master getWidth] $name]
+    }
+  }
+  proc stronger { drives name } {
+    if { ![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> stem drive fast vt] } { return "" }
+    if { ![dict exists $drives "$stem $vt"] } { return "" }
+    set best ""
+    foreach entry [dict get $drives "$stem $vt"] {
+      lassign $entry other width other_name
+      if { $other <= $drive } { continue }
+      if { $best eq "" || $other < [lindex $best 0] || ($other == [lindex $best 0] && $width < [lindex $best 1]) } {
+        set best $entry
+      }
+    }
+    return [lindex $best 2]
+  }
+  set skip_cells [lmap entry $unhold_plan { lindex $entry 0 }]
+  set banned [dict create]
+  set resized 0
+  set state [size_state]
+  utl::info FLW 935 [format "sizes: setup %.2f ps on %d endpoints, hold %.2f ps on %d" \
+    [expr {[sta::time_ui_sta [lindex $state 0]] * 1e12}] [lindex $state 1] \
+    [expr {[sta::time_ui_sta [lindex $state 3]] * 1e12}] [lindex $state 4]]
+  for {set pass 1} {$pass <= $size_passes} {incr pass} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max 0 -sort_by_slack] {
+      set cells {}
+      set skip 0
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] ne "output" } { continue }
+        set db_pin [sta::sta_to_db_pin $pin]
+        if { $db_pin eq "NULL" || $db_pin eq "" } { continue }
+        set inst [$db_pin getInst]
+        if { [$inst getName] in $skip_cells } { set skip 1; break }
+        set net [$db_pin getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock] } { continue }
+        lappend cells [$inst getName]
+      }
+      if { !$skip } { lappend candidates {*}$cells }
+    }
+    set tried 0
+    set kept 0
+    foreach inst_name [lsort -unique $candidates] {
+      if { [dict exists $banned $inst_name] } { continue }
+      set inst [$block findInst $inst_name]
+      set current [[$inst getMaster] getName]
+      set next [stronger $drives $current]
+      if { $next eq "" } { dict set banned $inst_name 1; continue }
+      incr tried
+      if { [catch { replace_cell $inst_name $next } done] || !$done } {
+        utl::warn FLW 936 "$inst_name can't take $next"
+        dict set banned $inst_name 1
+        continue
+      }
+      set new_state [size_state]
+      lassign $state setup_worst setup_ends setup_total hold_worst hold_ends hold_total
+      lassign $new_state new_setup_worst new_setup_ends new_setup_total new_hold_worst new_hold_ends new_hold_total
+      if { $new_setup_total > $setup_total + $epsilon && $new_setup_worst >= $setup_worst - $epsilon
+           && $new_hold_total >= $hold_total - $epsilon && $new_hold_worst >= min($hold_worst, 0.0) - $epsilon
+           && $new_hold_ends <= $hold_ends } {
+        set state $new_state
+        incr kept
+        incr resized
+        utl::info FLW 937 [format "sizes %d: %s %s to %s kept, setup %.2f ps on %d, hold %.2f ps on %d" $pass \
+          $inst_name $current $next [expr {[sta::time_ui_sta [lindex $state 0]] * 1e12}] [lindex $state 1] \
+          [expr {[sta::time_ui_sta [lindex $state 3]] * 1e12}] [lindex $state 4]]
+      } else {
+        replace_cell $inst_name $current
+        dict set banned $inst_name 1
+      }
+      if { [lindex $state 1] == 0 } { break }
+    }
+    utl::info FLW 938 "sizes $pass: $tried cells tried one size up, $kept kept"
+    if { $kept == 0 || [lindex $state 1] == 0 } { break }
+  }
+  utl::info FLW 939 "sizes: $resized cells resized"
+}
+
 # dpin: a delay cell in front of each register data pin that misses hold at sign-off's extraction, in functional mode
 # (scan_en held low, so no scan-enable pin is touched), where that pin has more than REPAIR_DPIN_SETUP ps of setup
 # slack at SS. The hold misses that the Vt-swap repair leaves are registers whose capture clock comes late through a
@@ -156,6 +344,7 @@ if { "dpin" in $steps } {
   set failing [lmap pin_name $failing { list $pin_name [get_property [sta::find_pin $pin_name] slack_max] \
                                           [get_property [sta::find_pin $pin_name] slack_min] }]
   set inserted 0
+  set dpin_pins {}
   foreach entry $failing {
     lassign $entry pin_name setup hold
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
@@ -173,10 +362,51 @@ if { "dpin" in $steps } {
     insert_buffer -buffer_cell $dpin_cell -load_pins [list [sta::find_pin $pin_name]] \
       -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] -buffer_name $buffer_name \
       -net_name ${buffer_name}_net
+    lappend dpin_pins $pin_name
     utl::info FLW 993 [format "%s in front of %s (hold %.2f ps, setup %.2f ps)" $buffer_name $pin_name \
       [expr {[sta::time_ui_sta $hold] * 1e12}] [expr {[sta::time_ui_sta $setup] * 1e12}]]
   }
   utl::info FLW 994 "dpin: [llength $failing] data pins miss hold, $inserted given a delay cell"
+}
+
+# the unhold step's changes: the delay cells at the data pins first, then the hold cell goes (a pin that the dpin
+# step has given a cell keeps the hold cell, since the two delays would be needed together)
+if { ![info exists dpin_pins] } { set dpin_pins {} }
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set unhold_count 0
+foreach entry $unhold_plan {
+  lassign $entry cell_name master pins
+  set shared [lmap pin_name $pins { expr {$pin_name in $dpin_pins ? $pin_name : [continue]} }]
+  if { $shared ne "" } {
+    utl::warn FLW 927 "$cell_name stays: [lindex $shared 0] has a delay cell from the dpin step"
+    continue
+  }
+  foreach pin_name $pins {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    set box [[$iterm getInst] getBBox]
+    set buffer_name "hold_move_[incr unhold_count]"
+    insert_buffer -buffer_cell $master -load_pins [list [sta::find_pin $pin_name]] \
+      -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net
+    utl::info FLW 928 "$buffer_name ($master) in front of $pin_name, for $cell_name"
+  }
+  # the resizer's remove_buffers refuses the HB cells (RSZ-0097), so the loads move to the input net by odb
+  set inst [$block findInst $cell_name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if { [llength [$out_net getBTerms]] > 0 || [$in_net getSigType] ne "SIGNAL" } {
+    utl::error FLW 929 "$cell_name drives a port or sits on a $in_net net"
+  }
+  set moved 0
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] eq $inst } { continue }
+    $iterm disconnect
+    $iterm connect $in_net
+    incr moved
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  utl::info FLW 933 "$cell_name removed, its $moved loads moved to [$in_net getName]"
 }
 
 # setup next, then hold with the flow's margin over both modes' paths
@@ -184,7 +414,9 @@ if { "dpin" in $steps } {
 # without rebuffering, in the buffer-removal move (UnbufferMove, estimateSlewsAfterBufferRemoval, stitchTrees).
 # On r11c's unfinished routing the repair stopped after 60 moves on a net whose global route missed pins
 # (RSZ-0074); what it changed stands.
-if { "setup" in $steps && [catch { repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations $::env(REPAIR_SETUP_ITERATIONS) -verbose } message] } {
+# REPAIR_SETUP_ARGS adds to the setup repair's options, such as -sequence sizeup to allow no move but stronger cells
+set setup_args [expr {[info exists ::env(REPAIR_SETUP_ARGS)] ? $::env(REPAIR_SETUP_ARGS) : ""}]
+if { "setup" in $steps && [catch { repair_timing -setup -skip_buffer_removal -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations $::env(REPAIR_SETUP_ITERATIONS) -verbose {*}$setup_args } message] } {
   utl::warn FLW 945 "setup repair stopped: $message"
 }
 unset_case_analysis [get_ports scan_en]
