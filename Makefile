@@ -21,7 +21,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: vt do-vt release do-repair-vt do-grt-repair shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
+.PHONY: fix do-fix vt do-vt release do-repair-vt do-grt-repair shift-coverage shift-coverage-selftest eco do-eco own-checks-eco no-loss no-loss-selftest pin-table views views-base views-eco enable-depth enable-timing synth-units first-pass timing-excerpts repair do-repair do-drt do-gds all signoff own-checks layout-image ir-map timing-reports synth floorplan place cts grt route final do-floorplan do-place do-cts do-grt do-route do-finish power-sources flow-gates flow-check early ci ci-signoff ci-flow flow-images flow-clean
 
 all: place
 
@@ -104,11 +104,11 @@ REPAIR_VARIANT ?= repair
 REPAIR_FROM_VARIANT ?= $(FLOW_VARIANT)
 REPAIR_RESULTS := $(FLOW_WORK)/results/asap7/txs/$(REPAIR_VARIANT)
 
-# the database that sign-off and the own checks read, and that the ECO revision starts from: vt, the routed database
-# after the Vt-swap repair rounds (make vt); base, the routed database; or repair, the repair stage with sizing,
-# buffers and rerouting (make repair), which measured worse at sign-off in r14 (setup -706.3 ps at SS and hold
-# -302.6 ps, against -250.7 and -42.4) and did not route in repair-19
-FINAL_VARIANT ?= vt
+# the database that sign-off and the own checks read, and that the ECO revision starts from: fix, the repair stage's
+# named steps on vt (make fix); vt, the routed database after the Vt-swap repair rounds (make vt); base, the routed
+# database; or repair, the repair stage with sizing, buffers and rerouting (make repair), which measured worse at
+# sign-off in r14 (setup -706.3 ps at SS and hold -302.6 ps, against -250.7 and -42.4) and did not route in repair-19
+FINAL_VARIANT ?= fix
 FINAL := $(FLOW_WORK)/results/asap7/txs/$(FINAL_VARIANT)
 FINAL_STAGE := $(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT))
 ORFS_REPAIR = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(REPAIR_VARIANT),$(ORFS)) REPAIR_FROM=../$(REPAIR_FROM_VARIANT) \
@@ -160,6 +160,21 @@ do-vt:
 			REPAIR_SPEF=$(CURDIR)/build/signoff/extract-$$from/parasitics/%.spef || exit 1; \
 		from=$$to; \
 	done
+
+# the repair stage's named steps on vt (flow/txs/route_repair.tcl), judged with sign-off's extraction of vt: unhold
+# (a hold cell on a failing setup path goes, with delay cells at the data pins that needed it), sizes (cells on
+# failing setup paths one drive strength up where sign-off's parasitics show a gain), slews (the drivers of nets with
+# pins over the slew limit one size up where timing keeps), clkpins (a clock pin with a slow slew moved to the
+# nearest leaf of its clock gate) and dpin (a delay cell at each data pin that misses hold); only the changed nets
+# are routed again, in the variant fix, finished to GDS
+FIX_STEPS ?= unhold sizes slews clkpins dpin
+fix: vt
+	$(MAKE) --no-print-directory do-fix
+
+do-fix:
+	signoff run signoff/txs.toml --only parasitics -D flow_variant=vt --out build/signoff/extract-vt
+	REPAIR_STEPS="$(FIX_STEPS)" $(MAKE) --no-print-directory do-repair REPAIR_VARIANT=fix REPAIR_FROM_VARIANT=vt \
+		REPAIR_SPEF=$(CURDIR)/build/signoff/extract-vt/parasitics/%.spef
 
 # flow gates on the placed database
 flow-gates: place

@@ -21,8 +21,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 955 "$clock_nets clock nets kept as routed"
 
-# REPAIR_STEPS names the repairs to run: design, setup and hold (all three by default), or wires and dpin (below),
-# which insert their cells themselves and run without the estimate
+# REPAIR_STEPS names the repairs to run: design, setup and hold (all three by default), or wires, unhold, sizes,
+# slews, clkpins and dpin (below), which make their changes themselves and run without the estimate, judged with
+# sign-off's parasitics alone. Whatever the order named, unhold, sizes, slews and clkpins choose their changes before
+# dpin inserts a cell, and unhold and clkpins make theirs after it.
 set steps [expr {[info exists ::env(REPAIR_STEPS)] && $::env(REPAIR_STEPS) ne "" ? $::env(REPAIR_STEPS) : "design setup hold"}]
 
 # guides for every net, then the incremental router, which gives each net that the repair changes its new estimate
@@ -233,9 +235,8 @@ proc size_state {} {
   }
   return $state
 }
-if { "sizes" in $steps } {
-  set size_passes [expr {[info exists ::env(REPAIR_SIZE_PASSES)] ? $::env(REPAIR_SIZE_PASSES) : 3}]
-  set epsilon [sta::time_sta_ui 1e-13]
+# the drive strengths of each cell and Vt, for the sizes and slews steps
+if { "sizes" in $steps || "slews" in $steps } {
   # the drive strengths of each cell and Vt that the flow may use (the flow's DONT_USE_CELLS, less the stronger
   # scan flops freed above)
   set drives [dict create]
@@ -264,6 +265,20 @@ if { "sizes" in $steps } {
     }
     return [lindex $best 2]
   }
+}
+# a size is kept only where the failing setup total improves (or, for a slew, stays), the worst setup slack is not
+# worse, and hold gets no new failing endpoint nor a worse total
+proc size_gains { state new_state require_gain } {
+  set epsilon [sta::time_sta_ui 1e-13]
+  lassign $state setup_worst setup_ends setup_total hold_worst hold_ends hold_total
+  lassign $new_state new_setup_worst new_setup_ends new_setup_total new_hold_worst new_hold_ends new_hold_total
+  if { $require_gain && $new_setup_total <= $setup_total + $epsilon } { return 0 }
+  if { !$require_gain && ($new_setup_total < $setup_total - $epsilon || $new_setup_ends > $setup_ends) } { return 0 }
+  return [expr {$new_setup_worst >= $setup_worst - $epsilon && $new_hold_total >= $hold_total - $epsilon
+                && $new_hold_worst >= min($hold_worst, 0.0) - $epsilon && $new_hold_ends <= $hold_ends}]
+}
+if { "sizes" in $steps } {
+  set size_passes [expr {[info exists ::env(REPAIR_SIZE_PASSES)] ? $::env(REPAIR_SIZE_PASSES) : 3}]
   set skip_cells [lmap entry $unhold_plan { lindex $entry 0 }]
   set banned [dict create]
   set resized 0
@@ -305,11 +320,7 @@ if { "sizes" in $steps } {
         continue
       }
       set new_state [size_state]
-      lassign $state setup_worst setup_ends setup_total hold_worst hold_ends hold_total
-      lassign $new_state new_setup_worst new_setup_ends new_setup_total new_hold_worst new_hold_ends new_hold_total
-      if { $new_setup_total > $setup_total + $epsilon && $new_setup_worst >= $setup_worst - $epsilon
-           && $new_hold_total >= $hold_total - $epsilon && $new_hold_worst >= min($hold_worst, 0.0) - $epsilon
-           && $new_hold_ends <= $hold_ends } {
+      if { [size_gains $state $new_state 1] } {
         set state $new_state
         incr kept
         incr resized
@@ -326,6 +337,147 @@ if { "sizes" in $steps } {
     if { $kept == 0 || [lindex $state 1] == 0 } { break }
   }
   utl::info FLW 939 "sizes: $resized cells resized"
+}
+
+# slews: the driver of each signal net with a pin over its Liberty slew limit (report_check_types) goes one drive
+# strength up, one at a time and up to REPAIR_SLEW_PASSES times, kept where the worst slew on that net falls and the
+# sizes step's rule holds with no setup gain asked. rel4's vt had 200 pins over at SS: 61 clock-leaf inputs on the
+# wide gates' driver nets, which this step leaves alone, and scan-enable, scan-input and data pins behind weak drivers.
+proc net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin eq "NULL" || $pin eq "" } { continue }
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+if { "slews" in $steps } {
+  set slew_passes [expr {[info exists ::env(REPAIR_SLEW_PASSES)] ? $::env(REPAIR_SLEW_PASSES) : 4}]
+  set state [size_state]
+  set banned [dict create]
+  set resized 0
+  for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+    sta::with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    set pins 0
+    foreach line [split $text \n] {
+      if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } { continue }
+      incr pins
+      set iterm [$block findITerm $pin_name]
+      if { $iterm eq "NULL" } { set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]] }
+      if { $iterm eq "NULL" } {
+        utl::warn FLW 906 "slews: $pin_name is not found in the database"
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+      foreach driver [$net getITerms] {
+        if { [$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock] } {
+          dict set drivers [[$driver getInst] getName] $net
+        }
+      }
+    }
+    set tried 0
+    set kept 0
+    dict for {inst_name net} $drivers {
+      if { [dict exists $banned $inst_name] } { continue }
+      set inst [$block findInst $inst_name]
+      set current [[$inst getMaster] getName]
+      set next [stronger $drives $current]
+      if { $next eq "" } { dict set banned $inst_name 1; continue }
+      set slew_before [net_slew $net]
+      incr tried
+      if { [catch { replace_cell $inst_name $next } done] || !$done } {
+        utl::warn FLW 907 "$inst_name can't take $next"
+        dict set banned $inst_name 1
+        continue
+      }
+      set slew_after [net_slew $net]
+      set new_state [expr {$slew_after < $slew_before ? [size_state] : ""}]
+      if { $new_state ne "" && [size_gains $state $new_state 0] } {
+        set state $new_state
+        incr kept
+        incr resized
+        utl::info FLW 908 [format "slews %d: %s %s to %s kept, %.1f to %.1f ps on %s" $pass $inst_name $current $next \
+          [expr {[sta::time_ui_sta $slew_before] * 1e12}] [expr {[sta::time_ui_sta $slew_after] * 1e12}] [$net getName]]
+      } else {
+        replace_cell $inst_name $current
+        dict set banned $inst_name 1
+      }
+    }
+    utl::info FLW 909 "slews $pass: $pins pins over the limit, $tried drivers tried one size up, $kept kept"
+    if { $kept == 0 } { break }
+  }
+  utl::info FLW 910 [format "slews: %d cells resized; setup %.2f ps on %d endpoints, hold %.2f ps on %d" $resized \
+    [expr {[sta::time_ui_sta [lindex $state 0]] * 1e12}] [lindex $state 1] \
+    [expr {[sta::time_ui_sta [lindex $state 3]] * 1e12}] [lindex $state 4]]
+}
+
+# clkpins: a register clock pin over REPAIR_CLOCK_PIN_SLEW ps at SS moves to the leaf buffer beside its own (a load of
+# the same clock net, so behind the same clock gate) that stands nearest to it, where that one is nearer by more than
+# REPAIR_CLOCK_PIN_GAIN um. In rel4's vt, clkleaf_1511 at (72, 16) clocked 22 flops within 5 um and two 22 um away,
+# at (50, 9) and (50, 15), whose pins read 61.2 ps at TT (60 allowed) while its sibling clkleaf_1510 stands at
+# (46, 11). Both leaf nets are routed again; every other clock net keeps its wires.
+set clkpin_plan {}
+if { "clkpins" in $steps } {
+  set pin_limit [sta::time_sta_ui [expr {([info exists ::env(REPAIR_CLOCK_PIN_SLEW)] ? $::env(REPAIR_CLOCK_PIN_SLEW) : 60) * 1e-12}]]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set pin_gain [expr {([info exists ::env(REPAIR_CLOCK_PIN_GAIN)] ? $::env(REPAIR_CLOCK_PIN_GAIN) : 5) * $units}]
+  proc inst_distance { a b } {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getName] ne "CLK" || ![$iterm isInputSignal] } { continue }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } { continue }
+      set pin_name "[$inst getName]/CLK"
+      set pin [sta::find_pin $pin_name]
+      if { $pin eq "NULL" || $pin eq "" } { continue }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if { $slew <= $pin_limit } { continue }
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } { set driver [$other getInst] }
+      }
+      if { $driver eq "" } { continue }
+      set feed ""
+      foreach other [$driver getITerms] {
+        if { [$other isInputSignal] && [$other getNet] ne "NULL" } { set feed [$other getNet] }
+      }
+      set best ""
+      set best_distance [inst_distance $driver $inst]
+      set own_distance $best_distance
+      if { $feed ne "" } {
+        foreach other [$feed getITerms] {
+          set sibling [$other getInst]
+          if { $sibling eq $driver || ![$other isInputSignal] || [[$sibling getMaster] isBlock] } { continue }
+          set out ""
+          foreach sibling_iterm [$sibling getITerms] {
+            if { [$sibling_iterm isOutputSignal] } { set out [$sibling_iterm getNet] }
+          }
+          if { $out eq "" || $out eq "NULL" || [$out getSigType] ne "CLOCK" } { continue }
+          set distance [inst_distance $sibling $inst]
+          if { $distance < $best_distance } { set best [list $sibling $out]; set best_distance $distance }
+        }
+      }
+      if { $best eq "" || $best_distance > $own_distance - $pin_gain } {
+        utl::warn FLW 903 [format "%s: %.1f ps at SS, no leaf beside %s nearer by %.0f um" $pin_name \
+          [expr {[sta::time_ui_sta $slew] * 1e12}] [$driver getName] [expr {$pin_gain / $units}]]
+        continue
+      }
+      lappend clkpin_plan [list $iterm [lindex $best 1]]
+      utl::info FLW 904 [format "%s: %.1f ps at SS, from %s (%.1f um) to %s (%.1f um)" $pin_name \
+        [expr {[sta::time_ui_sta $slew] * 1e12}] [$driver getName] [expr {$own_distance / $units}] \
+        [[lindex $best 0] getName] [expr {$best_distance / $units}]]
+    }
+  }
 }
 
 # dpin: a delay cell in front of each register data pin that misses hold at sign-off's extraction, in functional mode
@@ -407,6 +559,22 @@ foreach entry $unhold_plan {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
   utl::info FLW 933 "$cell_name removed, its $moved loads moved to [$in_net getName]"
+}
+
+# the clkpins step's moves
+foreach entry $clkpin_plan {
+  lassign $entry iterm new_net
+  # both leaf nets are dont_touch from the start of the session, which odb enforces; they keep the mark
+  set old_net [$iterm getNet]
+  $old_net setDoNotTouch 0
+  $new_net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $new_net
+  $old_net setDoNotTouch 1
+  $new_net setDoNotTouch 1
+}
+if { [llength $clkpin_plan] > 0 } {
+  utl::info FLW 905 "clkpins: [llength $clkpin_plan] register clock pins moved to a nearer leaf"
 }
 
 # setup next, then hold with the flow's margin over both modes' paths
