@@ -142,6 +142,12 @@ if { "wires" in $steps } {
   report_worst_slack -max
 }
 
+# Endpoints count as failing under a guard: REPAIR_SETUP_GUARD ps of setup and REPAIR_HOLD_GUARD ps of hold, since
+# the changed nets' new wires move slacks by a few ps (vtf: a size kept with hold met by sign-off's parasitics left a
+# register 0.8 ps short of hold once routed). The state is the worst slack, the endpoints under the guard and the
+# total of their slacks less the guard, for setup and then hold.
+set ::setup_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 5) * 1e-12}]]
+set ::hold_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_HOLD_GUARD)] ? $::env(REPAIR_HOLD_GUARD) : 3) * 1e-12}]]
 # unhold: a hold buffer of the flow (named hold<N> by repair_timing) that stands on the worst path to a failing setup
 # endpoint at SS, in front of a net that it shares, goes, and each endpoint behind it whose hold would then miss gets a
 # delay cell of the same kind at its data pin instead. rel4's worst setup path (-20.3 ps into a tag macro's address)
@@ -155,16 +161,6 @@ set unhold_plan {}
 if { "unhold" in $steps } {
   set unhold_margin [sta::time_sta_ui [expr {([info exists ::env(REPAIR_UNHOLD_MARGIN)] ? $::env(REPAIR_UNHOLD_MARGIN) : 5) * 1e-12}]]
   set unhold_setup [sta::time_sta_ui [expr {([info exists ::env(REPAIR_DPIN_SETUP)] ? $::env(REPAIR_DPIN_SETUP) : 60) * 1e-12}]]
-  set hold_cells {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max 0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if { [get_property $pin direction] ne "output" } { continue }
-      set cell_name [get_full_name [get_cells -of_objects $pin]]
-      if { [regexp {^hold[0-9]+$} $cell_name] && $cell_name ni $hold_cells } { lappend hold_cells $cell_name }
-    }
-  }
   # the delay of a cell between its input and output on one corner's worst path through it
   proc cell_delay { cell_name delay corner } {
     set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -through [get_pins $cell_name/Y] \
@@ -177,39 +173,63 @@ if { "unhold" in $steps } {
     if { ![dict exists $arrivals $cell_name/A] || ![dict exists $arrivals $cell_name/Y] } { return "" }
     return [expr {[dict get $arrivals $cell_name/Y] - [dict get $arrivals $cell_name/A]}]
   }
-  foreach cell_name $hold_cells {
-    set master [get_property [get_cells $cell_name] ref_name]
-    set setup_delay [cell_delay $cell_name max slow]
-    set pins [dict create]
-    set keep ""
-    foreach corner {slow fast} {
-      set delay [cell_delay $cell_name min $corner]
-      if { $delay eq "" || $setup_delay eq "" } { set keep "no path through it at $corner"; break }
-      foreach path_end [find_timing_paths -path_delay min -corner $corner -through [get_pins $cell_name/Y] \
-                          -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$delay + $unhold_margin}]] {
-        set pin_name [get_full_name [get_property $path_end endpoint]]
-        set slack [get_property $path_end slack]
-        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
-        if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
-          set keep "$pin_name is not a register data pin"; break
+  # in rounds: once a cell's paths are taken out, an endpoint's next path can run through another hold cell (rel4's
+  # vt: hold32344, 105.6 ps, behind hold32951 into the same macro pin)
+  set considered {}
+  set unhold_rounds [expr {[info exists ::env(REPAIR_UNHOLD_ROUNDS)] ? $::env(REPAIR_UNHOLD_ROUNDS) : 4}]
+  for {set round 1} {$round <= $unhold_rounds} {incr round} {
+    set hold_cells {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max $::setup_guard] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] ne "output" } { continue }
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        if { [regexp {^hold[0-9]+$} $cell_name] && $cell_name ni $hold_cells && $cell_name ni $considered } {
+          lappend hold_cells $cell_name
         }
-        set setup [get_property [sta::find_pin $pin_name] slack_max]
-        if { $setup eq "" || $setup < $unhold_setup + $setup_delay } {
-          set keep [format "%s has %.2f ps of setup slack" $pin_name [expr {[sta::time_ui_sta $setup] * 1e12}]]; break
-        }
-        if { ![dict exists $pins $pin_name] || $slack < [dict get $pins $pin_name] } { dict set pins $pin_name $slack }
-        utl::info FLW 924 [format "%s (%s, %.2f ps at %s): %s has %.2f ps of hold slack through it" $cell_name $master \
-          [expr {[sta::time_ui_sta $delay] * 1e12}] $corner $pin_name [expr {[sta::time_ui_sta $slack] * 1e12}]]
       }
-      if { $keep ne "" } { break }
     }
-    if { $keep ne "" } {
-      utl::warn FLW 925 "$cell_name stays: $keep"
-      continue
+    if { [llength $hold_cells] == 0 } { break }
+    foreach cell_name $hold_cells {
+      lappend considered $cell_name
+      set master [get_property [get_cells $cell_name] ref_name]
+      set setup_delay [cell_delay $cell_name max slow]
+      set pins [dict create]
+      set keep ""
+      foreach corner {slow fast} {
+        set delay [cell_delay $cell_name min $corner]
+        if { $delay eq "" || $setup_delay eq "" } { set keep "no path through it at $corner"; break }
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -through [get_pins $cell_name/Y] \
+                            -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$delay + $unhold_margin}]] {
+          set pin_name [get_full_name [get_property $path_end endpoint]]
+          set slack [get_property $path_end slack]
+          set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+          if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+            set keep "$pin_name is not a register data pin"; break
+          }
+          set setup [get_property [sta::find_pin $pin_name] slack_max]
+          if { $setup eq "" || $setup < $unhold_setup + $setup_delay } {
+            set keep [format "%s has %.2f ps of setup slack" $pin_name [expr {[sta::time_ui_sta $setup] * 1e12}]]; break
+          }
+          if { ![dict exists $pins $pin_name] || $slack < [dict get $pins $pin_name] } { dict set pins $pin_name $slack }
+          utl::info FLW 924 [format "%s (%s, %.2f ps at %s): %s has %.2f ps of hold slack through it" $cell_name $master \
+            [expr {[sta::time_ui_sta $delay] * 1e12}] $corner $pin_name [expr {[sta::time_ui_sta $slack] * 1e12}]]
+        }
+        if { $keep ne "" } { break }
+      }
+      if { $keep ne "" } {
+        utl::warn FLW 925 "$cell_name stays: $keep"
+        continue
+      }
+      lappend unhold_plan [list $cell_name $master [dict keys $pins]]
+      # the later steps time the design as it will be: a path through the cell is no longer there (rel4's vt: once
+      # hold32951 was out, the same macro pin's next path, from u_ingress.buffer_read, read -18.8 ps at sign-off of
+      # vtf, which the sizes step had left alone behind the hold cell's path)
+      set_disable_timing [get_cells $cell_name]
+      utl::info FLW 926 [format "%s (%s, %.2f ps at SS) to go, with a delay cell at %d data pins" $cell_name $master \
+        [expr {[sta::time_ui_sta $setup_delay] * 1e12}] [dict size $pins]]
     }
-    lappend unhold_plan [list $cell_name $master [dict keys $pins]]
-    utl::info FLW 926 [format "%s (%s, %.2f ps at SS) to go, with a delay cell at %d data pins" $cell_name $master \
-      [expr {[sta::time_ui_sta $setup_delay] * 1e12}] [dict size $pins]]
   }
 }
 
@@ -222,13 +242,13 @@ if { "unhold" in $steps } {
 # wires (an OR3x2 of 153 ps behind a 34.8 fF wire, an OR2x2 of 146 ps on 25.3 fF).
 proc size_state {} {
   set state {}
-  foreach delay {max min} {
+  foreach delay {max min} guard [list $::setup_guard $::hold_guard] {
     set worst 0.0
     set total 0.0
-    set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max $guard]
     foreach path_end $ends {
       set slack [get_property $path_end slack]
-      set total [expr {$total + $slack}]
+      set total [expr {$total + $slack - $guard}]
       set worst [expr {min($worst, $slack)}]
     }
     lappend state $worst [llength $ends] $total
@@ -275,7 +295,7 @@ proc size_gains { state new_state require_gain } {
   if { $require_gain && $new_setup_total <= $setup_total + $epsilon } { return 0 }
   if { !$require_gain && ($new_setup_total < $setup_total - $epsilon || $new_setup_ends > $setup_ends) } { return 0 }
   return [expr {$new_setup_worst >= $setup_worst - $epsilon && $new_hold_total >= $hold_total - $epsilon
-                && $new_hold_worst >= min($hold_worst, 0.0) - $epsilon && $new_hold_ends <= $hold_ends}]
+                && $new_hold_worst >= min($hold_worst, $::hold_guard) - $epsilon && $new_hold_ends <= $hold_ends}]
 }
 if { "sizes" in $steps } {
   set size_passes [expr {[info exists ::env(REPAIR_SIZE_PASSES)] ? $::env(REPAIR_SIZE_PASSES) : 3}]
@@ -289,7 +309,7 @@ if { "sizes" in $steps } {
   for {set pass 1} {$pass <= $size_passes} {incr pass} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-                        -slack_max 0 -sort_by_slack] {
+                        -slack_max $::setup_guard -sort_by_slack] {
       set cells {}
       set skip 0
       foreach point [get_property $path_end points] {
@@ -480,7 +500,8 @@ if { "clkpins" in $steps } {
   }
 }
 
-# dpin: a delay cell in front of each register data pin that misses hold at sign-off's extraction, in functional mode
+# dpin: a delay cell in front of each register data pin with under REPAIR_HOLD_GUARD ps of hold slack at sign-off's
+# extraction (vtd and vtf: cells put only at the misses left others 0.8 ps short once routed), in functional mode
 # (scan_en held low, so no scan-enable pin is touched), where that pin has more than REPAIR_DPIN_SETUP ps of setup
 # slack at SS. The hold misses that the Vt-swap repair leaves are registers whose capture clock comes late through a
 # wide gate's driver net, and every cell before them that could take a slower Vt has under 5 ps of setup, so the
@@ -492,7 +513,7 @@ if { "dpin" in $steps } {
   set units [expr {double([$block getDbUnitsPerMicron])}]
   # pin names first, then their setup slacks, then the netlist changes (path ends go stale once timing is updated)
   set failing [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                                -slack_max 0] { get_full_name [get_property $path_end endpoint] }]
+                                -slack_max $::hold_guard] { get_full_name [get_property $path_end endpoint] }]
   set failing [lmap pin_name $failing { list $pin_name [get_property [sta::find_pin $pin_name] slack_max] \
                                           [get_property [sta::find_pin $pin_name] slack_min] }]
   set inserted 0
