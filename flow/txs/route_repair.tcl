@@ -200,10 +200,13 @@ if { "unhold" in $steps } {
       foreach corner {slow fast} {
         set delay [cell_delay $cell_name min $corner]
         if { $delay eq "" || $setup_delay eq "" } { set keep "no path through it at $corner"; break }
-        foreach path_end [find_timing_paths -path_delay min -corner $corner -through [get_pins $cell_name/Y] \
-                            -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$delay + $unhold_margin}]] {
-          set pin_name [get_full_name [get_property $path_end endpoint]]
-          set slack [get_property $path_end slack]
+        # names and slacks first: a slack query below updates timing, after which the path ends are stale (a crash
+        # in sta::Path::vertex once a cell had been taken out of timing)
+        set ends [lmap path_end [find_timing_paths -path_delay min -corner $corner -through [get_pins $cell_name/Y] \
+                   -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$delay + $unhold_margin}]] {
+                   list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] }]
+        foreach end $ends {
+          lassign $end pin_name slack
           set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
           if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
             set keep "$pin_name is not a register data pin"; break
