@@ -2,10 +2,10 @@ include = ["signoff/txs.limits.toml", "signoff/txs.power.toml"]
 design = "design.json"
 patience = 3
 
-# the final variant by default: the routed database after the Vt-swap repair rounds (make vt); flow_variant = "base"
-# reads the routed database before them
+# the final variant by default: the repair stage's steps on the routed database after the Vt-swap repair (make fix);
+# flow_variant = "vt" reads the database after the swaps, and "base" the routed database before them
 [vars]
-flow_variant = "vt"
+flow_variant = "fix"
 
 [files]
 synth = "build/flow/results/asap7/txs/base/1_2_yosys.v"

@@ -5,7 +5,7 @@ patience = 3
 # the final base database (base_variant, the Makefile's FINAL_VARIANT) with the context pins moved north and the
 # moved paths repaired (make eco)
 [vars]
-base_variant = "vt"
+base_variant = "fix"
 
 [files]
 synth = "build/flow/results/asap7/txs/base/1_2_yosys.v"

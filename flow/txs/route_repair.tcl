@@ -521,11 +521,18 @@ if { "dpin" in $steps } {
                                           [get_property [sta::find_pin $pin_name] slack_min] }]
   set inserted 0
   set dpin_pins {}
+  set unhold_pins [concat {*}[lmap entry $unhold_plan { lindex $entry 2 }]]
   foreach entry $failing {
     lassign $entry pin_name setup hold
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
       utl::warn FLW 991 "hold miss at $pin_name: not a register's data pin, left alone"
+      continue
+    }
+    # a pin that the unhold step gives a hold cell's kind of delay cell (HB4xp67, 37 ps at FF) needs no other
+    if { $pin_name in $unhold_pins } {
+      utl::info FLW 912 [format "hold at %s (%.2f ps) is left to the unhold step's delay cell" $pin_name \
+        [expr {[sta::time_ui_sta $hold] * 1e12}]]
       continue
     }
     if { $setup eq "" || $setup < $need_setup } {
