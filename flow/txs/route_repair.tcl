@@ -148,94 +148,6 @@ if { "wires" in $steps } {
 # total of their slacks less the guard, for setup and then hold.
 set ::setup_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 5) * 1e-12}]]
 set ::hold_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_HOLD_GUARD)] ? $::env(REPAIR_HOLD_GUARD) : 3) * 1e-12}]]
-# unhold: a hold buffer of the flow (named hold<N> by repair_timing) that stands on the worst path to a failing setup
-# endpoint at SS, in front of a net that it shares, goes, and each endpoint behind it whose hold would then miss gets a
-# delay cell of the same kind at its data pin instead. rel4's worst setup path (-20.3 ps into a tag macro's address)
-# ran through hold32951 (HB4xp67, 124 ps at SS) in front of a BUFx6f with seven loads, of which one register's path
-# needed the delay at FF (5.9 ps of hold slack, the next 63 ps). Endpoints count where hold slack through the cell's
-# output, at either corner, is under the cell's delay there plus REPAIR_UNHOLD_MARGIN ps. A cell stays where any such
-# endpoint is not a register data pin, or has under REPAIR_DPIN_SETUP ps of setup slack beyond the new cell's delay
-# at SS. Everything is chosen before any change, while every net still has sign-off's parasitics; the changes are
-# made after the dpin step.
-set unhold_plan {}
-if { "unhold" in $steps } {
-  set unhold_margin [sta::time_sta_ui [expr {([info exists ::env(REPAIR_UNHOLD_MARGIN)] ? $::env(REPAIR_UNHOLD_MARGIN) : 5) * 1e-12}]]
-  set unhold_setup [sta::time_sta_ui [expr {([info exists ::env(REPAIR_DPIN_SETUP)] ? $::env(REPAIR_DPIN_SETUP) : 60) * 1e-12}]]
-  # the delay of a cell between its input and output on one corner's worst path through it
-  proc cell_delay { cell_name delay corner } {
-    set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -through [get_pins $cell_name/Y] \
-                            -group_path_count 1] 0]
-    if { $path_end eq "" } { return "" }
-    set arrivals [dict create]
-    foreach point [get_property $path_end points] {
-      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
-    }
-    if { ![dict exists $arrivals $cell_name/A] || ![dict exists $arrivals $cell_name/Y] } { return "" }
-    return [expr {[dict get $arrivals $cell_name/Y] - [dict get $arrivals $cell_name/A]}]
-  }
-  # in rounds: once a cell's paths are taken out, an endpoint's next path can run through another hold cell (rel4's
-  # vt: hold32344, 105.6 ps, behind hold32951 into the same macro pin)
-  set considered {}
-  set unhold_rounds [expr {[info exists ::env(REPAIR_UNHOLD_ROUNDS)] ? $::env(REPAIR_UNHOLD_ROUNDS) : 4}]
-  for {set round 1} {$round <= $unhold_rounds} {incr round} {
-    set hold_cells {}
-    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-                        -slack_max $::setup_guard] {
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if { [get_property $pin direction] ne "output" } { continue }
-        set cell_name [get_full_name [get_cells -of_objects $pin]]
-        if { [regexp {^hold[0-9]+$} $cell_name] && $cell_name ni $hold_cells && $cell_name ni $considered } {
-          lappend hold_cells $cell_name
-        }
-      }
-    }
-    if { [llength $hold_cells] == 0 } { break }
-    foreach cell_name $hold_cells {
-      lappend considered $cell_name
-      set master [get_property [get_cells $cell_name] ref_name]
-      set setup_delay [cell_delay $cell_name max slow]
-      set pins [dict create]
-      set keep ""
-      foreach corner {slow fast} {
-        set delay [cell_delay $cell_name min $corner]
-        if { $delay eq "" || $setup_delay eq "" } { set keep "no path through it at $corner"; break }
-        # names and slacks first: a slack query below updates timing, after which the path ends are stale (a crash
-        # in sta::Path::vertex once a cell had been taken out of timing)
-        set ends [lmap path_end [find_timing_paths -path_delay min -corner $corner -through [get_pins $cell_name/Y] \
-                   -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$delay + $unhold_margin}]] {
-                   list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] }]
-        foreach end $ends {
-          lassign $end pin_name slack
-          set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
-          if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
-            set keep "$pin_name is not a register data pin"; break
-          }
-          set setup [get_property [sta::find_pin $pin_name] slack_max]
-          if { $setup eq "" || $setup < $unhold_setup + $setup_delay } {
-            set keep [format "%s has %.2f ps of setup slack" $pin_name [expr {[sta::time_ui_sta $setup] * 1e12}]]; break
-          }
-          if { ![dict exists $pins $pin_name] || $slack < [dict get $pins $pin_name] } { dict set pins $pin_name $slack }
-          utl::info FLW 924 [format "%s (%s, %.2f ps at %s): %s has %.2f ps of hold slack through it" $cell_name $master \
-            [expr {[sta::time_ui_sta $delay] * 1e12}] $corner $pin_name [expr {[sta::time_ui_sta $slack] * 1e12}]]
-        }
-        if { $keep ne "" } { break }
-      }
-      if { $keep ne "" } {
-        utl::warn FLW 925 "$cell_name stays: $keep"
-        continue
-      }
-      lappend unhold_plan [list $cell_name $master [dict keys $pins]]
-      # the later steps time the design as it will be: a path through the cell is no longer there (rel4's vt: once
-      # hold32951 was out, the same macro pin's next path, from u_ingress.buffer_read, read -18.8 ps at sign-off of
-      # vtf, which the sizes step had left alone behind the hold cell's path)
-      set_disable_timing [get_cells $cell_name]
-      utl::info FLW 926 [format "%s (%s, %.2f ps at SS) to go, with a delay cell at %d data pins" $cell_name $master \
-        [expr {[sta::time_ui_sta $setup_delay] * 1e12}] [dict size $pins]]
-    }
-  }
-}
-
 # sizes: cells on the worst path to each failing setup endpoint at SS go one drive strength up (the same cell and Vt,
 # such as OR3x2 to OR3x4), one at a time, judged like the Vt-swap repair's clock passes with sign-off's parasitics
 # kept: a size stays only where the failing setup total improves, the worst setup slack is not worse, and hold gets no
@@ -300,66 +212,163 @@ proc size_gains { state new_state require_gain } {
   return [expr {$new_setup_worst >= $setup_worst - $epsilon && $new_hold_total >= $hold_total - $epsilon
                 && $new_hold_worst >= min($hold_worst, $::hold_guard) - $epsilon && $new_hold_ends <= $hold_ends}]
 }
-if { "sizes" in $steps } {
-  set size_passes [expr {[info exists ::env(REPAIR_SIZE_PASSES)] ? $::env(REPAIR_SIZE_PASSES) : 3}]
-  set skip_cells [lmap entry $unhold_plan { lindex $entry 0 }]
-  set banned [dict create]
-  set resized 0
-  set state [size_state]
-  utl::info FLW 935 [format "sizes: setup %.2f ps on %d endpoints, hold %.2f ps on %d" \
-    [expr {[sta::time_ui_sta [lindex $state 0]] * 1e12}] [lindex $state 1] \
-    [expr {[sta::time_ui_sta [lindex $state 3]] * 1e12}] [lindex $state 4]]
-  for {set pass 1} {$pass <= $size_passes} {incr pass} {
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-                        -slack_max $::setup_guard -sort_by_slack] {
-      set cells {}
-      set skip 0
+# unhold: a hold buffer of the flow (named hold<N> by repair_timing) that stands on the worst path to a failing setup
+# endpoint at SS, in front of a net that it shares, goes, and each endpoint behind it whose hold would then miss gets a
+# delay cell of the same kind at its data pin instead. rel4's worst setup path (-20.3 ps into a tag macro's address)
+# ran through hold32951 (HB4xp67, 124 ps at SS) in front of a BUFx6f with seven loads, of which one register's path
+# needed the delay at FF (5.9 ps of hold slack, the next 63 ps). Endpoints count where hold slack through the cell's
+# output, at either corner, is under the cell's delay there plus REPAIR_UNHOLD_MARGIN ps. A cell stays where any such
+# endpoint is not a register data pin, or has under REPAIR_DPIN_SETUP ps of setup slack beyond the new cell's delay
+# at SS. Everything is chosen before any change, while every net still has sign-off's parasitics; the changes are
+# made after the dpin step.
+set unhold_plan {}
+set considered {}
+set resized 0
+# unhold and sizes take turns, up to REPAIR_TURNS times: once sizes has mended a path, an endpoint's next path can run
+# through another hold cell (rel4's vt: hold32344, 105.6 ps, into the tag macro's address pin, seen only after the
+# first sizes), and once a hold cell is out, other paths need sizes
+set turns [expr {[info exists ::env(REPAIR_TURNS)] ? $::env(REPAIR_TURNS) : 3}]
+for {set turn 1} {$turn <= $turns} {incr turn} {
+  set planned [llength $unhold_plan]
+  set resized_before $resized
+  if { "unhold" in $steps } {
+    set unhold_margin [sta::time_sta_ui [expr {([info exists ::env(REPAIR_UNHOLD_MARGIN)] ? $::env(REPAIR_UNHOLD_MARGIN) : 5) * 1e-12}]]
+    set unhold_setup [sta::time_sta_ui [expr {([info exists ::env(REPAIR_DPIN_SETUP)] ? $::env(REPAIR_DPIN_SETUP) : 60) * 1e-12}]]
+    # the delay of a cell between its input and output on one corner's worst path through it
+    proc cell_delay { cell_name delay corner } {
+      set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -through [get_pins $cell_name/Y] \
+                              -group_path_count 1] 0]
+      if { $path_end eq "" } { return "" }
+      set arrivals [dict create]
       foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if { [get_property $pin direction] ne "output" } { continue }
-        set db_pin [sta::sta_to_db_pin $pin]
-        if { $db_pin eq "NULL" || $db_pin eq "" } { continue }
-        set inst [$db_pin getInst]
-        if { [$inst getName] in $skip_cells } { set skip 1; break }
-        set net [$db_pin getNet]
-        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock] } { continue }
-        lappend cells [$inst getName]
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
       }
-      if { !$skip } { lappend candidates {*}$cells }
+      if { ![dict exists $arrivals $cell_name/A] || ![dict exists $arrivals $cell_name/Y] } { return "" }
+      return [expr {[dict get $arrivals $cell_name/Y] - [dict get $arrivals $cell_name/A]}]
     }
-    set tried 0
-    set kept 0
-    foreach inst_name [lsort -unique $candidates] {
-      if { [dict exists $banned $inst_name] } { continue }
-      set inst [$block findInst $inst_name]
-      set current [[$inst getMaster] getName]
-      set next [stronger $drives $current]
-      if { $next eq "" } { dict set banned $inst_name 1; continue }
-      incr tried
-      if { [catch { replace_cell $inst_name $next } done] || !$done } {
-        utl::warn FLW 936 "$inst_name can't take $next"
-        dict set banned $inst_name 1
-        continue
+    # in rounds: once a cell's paths are taken out, an endpoint's next path can run through another hold cell (rel4's
+    # vt: hold32344, 105.6 ps, behind hold32951 into the same macro pin)
+    set unhold_rounds [expr {[info exists ::env(REPAIR_UNHOLD_ROUNDS)] ? $::env(REPAIR_UNHOLD_ROUNDS) : 4}]
+    for {set round 1} {$round <= $unhold_rounds} {incr round} {
+      set hold_cells {}
+      foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $::setup_guard] {
+        foreach point [get_property $path_end points] {
+          set pin [get_property $point pin]
+          if { [get_property $pin direction] ne "output" } { continue }
+          set cell_name [get_full_name [get_cells -of_objects $pin]]
+          if { [regexp {^hold[0-9]+$} $cell_name] && $cell_name ni $hold_cells && $cell_name ni $considered } {
+            lappend hold_cells $cell_name
+          }
+        }
       }
-      set new_state [size_state]
-      if { [size_gains $state $new_state 1] } {
-        set state $new_state
-        incr kept
-        incr resized
-        utl::info FLW 937 [format "sizes %d: %s %s to %s kept, setup %.2f ps on %d, hold %.2f ps on %d" $pass \
-          $inst_name $current $next [expr {[sta::time_ui_sta [lindex $state 0]] * 1e12}] [lindex $state 1] \
-          [expr {[sta::time_ui_sta [lindex $state 3]] * 1e12}] [lindex $state 4]]
-      } else {
-        replace_cell $inst_name $current
-        dict set banned $inst_name 1
+      if { [llength $hold_cells] == 0 } { break }
+      foreach cell_name $hold_cells {
+        lappend considered $cell_name
+        set master [get_property [get_cells $cell_name] ref_name]
+        set setup_delay [cell_delay $cell_name max slow]
+        set pins [dict create]
+        set keep ""
+        foreach corner {slow fast} {
+          set delay [cell_delay $cell_name min $corner]
+          if { $delay eq "" || $setup_delay eq "" } { set keep "no path through it at $corner"; break }
+          # names and slacks first: a slack query below updates timing, after which the path ends are stale (a crash
+          # in sta::Path::vertex once a cell had been taken out of timing)
+          set ends [lmap path_end [find_timing_paths -path_delay min -corner $corner -through [get_pins $cell_name/Y] \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$delay + $unhold_margin}]] {
+                     list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] }]
+          foreach end $ends {
+            lassign $end pin_name slack
+            set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+            if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+              set keep "$pin_name is not a register data pin"; break
+            }
+            set setup [get_property [sta::find_pin $pin_name] slack_max]
+            if { $setup eq "" || $setup < $unhold_setup + $setup_delay } {
+              set keep [format "%s has %.2f ps of setup slack" $pin_name [expr {[sta::time_ui_sta $setup] * 1e12}]]; break
+            }
+            if { ![dict exists $pins $pin_name] || $slack < [dict get $pins $pin_name] } { dict set pins $pin_name $slack }
+            utl::info FLW 924 [format "%s (%s, %.2f ps at %s): %s has %.2f ps of hold slack through it" $cell_name $master \
+              [expr {[sta::time_ui_sta $delay] * 1e12}] $corner $pin_name [expr {[sta::time_ui_sta $slack] * 1e12}]]
+          }
+          if { $keep ne "" } { break }
+        }
+        if { $keep ne "" } {
+          utl::warn FLW 925 "$cell_name stays: $keep"
+          continue
+        }
+        lappend unhold_plan [list $cell_name $master [dict keys $pins]]
+        # the later steps time the design as it will be: a path through the cell is no longer there (rel4's vt: once
+        # hold32951 was out, the same macro pin's next path, from u_ingress.buffer_read, read -18.8 ps at sign-off of
+        # vtf, which the sizes step had left alone behind the hold cell's path)
+        set_disable_timing [get_cells $cell_name]
+        utl::info FLW 926 [format "%s (%s, %.2f ps at SS) to go, with a delay cell at %d data pins" $cell_name $master \
+          [expr {[sta::time_ui_sta $setup_delay] * 1e12}] [dict size $pins]]
       }
-      if { [lindex $state 1] == 0 } { break }
     }
-    utl::info FLW 938 "sizes $pass: $tried cells tried one size up, $kept kept"
-    if { $kept == 0 || [lindex $state 1] == 0 } { break }
   }
-  utl::info FLW 939 "sizes: $resized cells resized"
+
+  if { "sizes" in $steps } {
+    set size_passes [expr {[info exists ::env(REPAIR_SIZE_PASSES)] ? $::env(REPAIR_SIZE_PASSES) : 3}]
+    set skip_cells [lmap entry $unhold_plan { lindex $entry 0 }]
+    set banned [dict create]
+    set state [size_state]
+    utl::info FLW 935 [format "sizes: setup %.2f ps on %d endpoints, hold %.2f ps on %d" \
+      [expr {[sta::time_ui_sta [lindex $state 0]] * 1e12}] [lindex $state 1] \
+      [expr {[sta::time_ui_sta [lindex $state 3]] * 1e12}] [lindex $state 4]]
+    for {set pass 1} {$pass <= $size_passes} {incr pass} {
+      set candidates {}
+      foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $::setup_guard -sort_by_slack] {
+        set cells {}
+        set skip 0
+        foreach point [get_property $path_end points] {
+          set pin [get_property $point pin]
+          if { [get_property $pin direction] ne "output" } { continue }
+          set db_pin [sta::sta_to_db_pin $pin]
+          if { $db_pin eq "NULL" || $db_pin eq "" } { continue }
+          set inst [$db_pin getInst]
+          if { [$inst getName] in $skip_cells } { set skip 1; break }
+          set net [$db_pin getNet]
+          if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock] } { continue }
+          lappend cells [$inst getName]
+        }
+        if { !$skip } { lappend candidates {*}$cells }
+      }
+      set tried 0
+      set kept 0
+      foreach inst_name [lsort -unique $candidates] {
+        if { [dict exists $banned $inst_name] } { continue }
+        set inst [$block findInst $inst_name]
+        set current [[$inst getMaster] getName]
+        set next [stronger $drives $current]
+        if { $next eq "" } { dict set banned $inst_name 1; continue }
+        incr tried
+        if { [catch { replace_cell $inst_name $next } done] || !$done } {
+          utl::warn FLW 936 "$inst_name can't take $next"
+          dict set banned $inst_name 1
+          continue
+        }
+        set new_state [size_state]
+        if { [size_gains $state $new_state 1] } {
+          set state $new_state
+          incr kept
+          incr resized
+          utl::info FLW 937 [format "sizes %d: %s %s to %s kept, setup %.2f ps on %d, hold %.2f ps on %d" $pass \
+            $inst_name $current $next [expr {[sta::time_ui_sta [lindex $state 0]] * 1e12}] [lindex $state 1] \
+            [expr {[sta::time_ui_sta [lindex $state 3]] * 1e12}] [lindex $state 4]]
+        } else {
+          replace_cell $inst_name $current
+          dict set banned $inst_name 1
+        }
+        if { [lindex $state 1] == 0 } { break }
+      }
+      utl::info FLW 938 "sizes $pass: $tried cells tried one size up, $kept kept"
+      if { $kept == 0 || [lindex $state 1] == 0 } { break }
+    }
+    utl::info FLW 939 "sizes: $resized cells resized"
+  }
+  if { [llength $unhold_plan] == $planned && $resized == $resized_before } { break }
 }
 
 # slews: the driver of each signal net with a pin over its Liberty slew limit (report_check_types) goes one drive
