@@ -161,20 +161,21 @@ do-vt:
 		from=$$to; \
 	done
 
-# the repair stage's named steps on vt (flow/txs/route_repair.tcl), judged with sign-off's extraction of vt: unhold
-# (a hold cell on a failing setup path goes, with delay cells at the data pins that needed it), sizes (cells on
-# failing setup paths one drive strength up where sign-off's parasitics show a gain), slews (the drivers of nets with
-# pins over the slew limit one size up where timing keeps), clkpins (a clock pin with a slow slew moved to the
-# nearest leaf of its clock gate) and dpin (a delay cell at each data pin that misses hold); only the changed nets
-# are routed again, in the variant fix, finished to GDS
-FIX_STEPS ?= unhold sizes slews clkpins dpin
+# the repair stage's named steps on vt (flow/txs/route_repair.tcl), judged with sign-off's extraction of vt, in the
+# variant fix, finished to GDS; only the changed nets are routed again. FIX_STEPS is dpin (a delay cell at each data
+# pin under FIX_HOLD_GUARD ps of hold slack, where setup allows), which met hold on rel4's vt (run vtd). With all five
+# steps (unhold sizes slews clkpins dpin; runs/repair_22_fix.rst) setup read -204.8 ps at sign-off: 342 nets routed
+# again, among them the output net of a flop that the slews step had resized, which came out at 64.4 fF with 429 ps
+# of wire.
+FIX_STEPS ?= dpin
+FIX_HOLD_GUARD ?= 0
 fix: vt
 	$(MAKE) --no-print-directory do-fix
 
 do-fix:
 	signoff run signoff/txs.toml --only parasitics -D flow_variant=vt --out build/signoff/extract-vt
-	REPAIR_STEPS="$(FIX_STEPS)" $(MAKE) --no-print-directory do-repair REPAIR_VARIANT=fix REPAIR_FROM_VARIANT=vt \
-		REPAIR_SPEF=$(CURDIR)/build/signoff/extract-vt/parasitics/%.spef
+	REPAIR_STEPS="$(FIX_STEPS)" REPAIR_HOLD_GUARD=$(FIX_HOLD_GUARD) $(MAKE) --no-print-directory do-repair \
+		REPAIR_VARIANT=fix REPAIR_FROM_VARIANT=vt REPAIR_SPEF=$(CURDIR)/build/signoff/extract-vt/parasitics/%.spef
 
 # flow gates on the placed database
 flow-gates: place

@@ -68,3 +68,7 @@ vth,vt (rel2) with rel2's extraction through REPAIR_STEPS=hold REPAIR_HOLD_MARGI
 rel3,make signoff NUM_CORES=8 CPUS=0-7 SIGNOFF_FLAGS=--record in a clean clone of main at commit 69d52e5 with an empty build folder,base flow from synthesis (global-route repair -15.69 ps and hold -4.92 ps as r18c; detailed routing clean after 35 iterations); make vt (2294 swaps; -37.30 ps on 29 and hold -7.89 ps on 6 in the session as rel2); the ECO route session was killed by the kernel for memory (30.8 GB) beside two other runs; no sign-off run,89542,62.44,-37.3 (session SS),-0.24 (session SS),-7.9 (session FF),,0,,repair_21_clock_passes.rst
 rel4,make signoff NUM_CORES=8 CPUS=7-14 SIGNOFF_FLAGS=--record at commit 5915b44 in a clone whose build folder holds rel3's base stages,extraction; Vt-swap repair with clock passes (2332 swaps; 11 clock cells; 155 registers) into the variant vt; ECO on vt (two route sessions); sign-off of both (OPEN: slack clocks electrical goal; record written); own checks,89542,62.44,-20.3 (sign-off SS),-0.068 (sign-off SS),-7.2 (sign-off FF),,0,13748,repair_21_clock_passes.rst
 vtr,rel3's vt with rel3's extraction through REPAIR_STEPS="wires dpin" make do-repair at commit 5915b44 (4 threads; the route session again from its retry database with 6),7 buffers on long wires of failing paths and 6 delay cells at the hold misses' D pins; 26 nets routed again (no clock net); second route session clean; finish; GDS; sign-off of parasitics slack clocks electrical routing: hold met at every corner (+0.1 ps at FF); setup -233.4 ps on 2017 endpoints (the split wires grew longer); not taken,89555,,-233.4 (sign-off SS),-100.5 (sign-off SS),+0.1 (sign-off FF),,0,,repair_21_clock_passes.rst
+vtd,rel4's vt with its extraction through REPAIR_STEPS=dpin make do-repair REPAIR_VARIANT=vtd at commit 6aa0745 (8 threads),4 delay cells (BUFx2 RVT) at the four hold misses' D pins; 8 nets routed again; clean; finish; GDS; sign-off of parasitics slack clocks electrical routing: hold met at every corner (+0.012 ps at FF); setup -20.3 ps on 6 as vt; taken as the final base in rel5,89546,,-20.3 (sign-off SS),-0.068 (sign-off SS),+0.012 (sign-off FF),,0,,repair_22_fix.rst
+vtf,rel4's vt with its extraction through REPAIR_STEPS="unhold sizes dpin" at commit a9203fe (8 threads),hold32951 out with one HB4xp67 at the pin behind it; 3 sizes; 4 delay cells; 21 nets routed again; clean; sign-off of parasitics slack electrical routing (clocks stopped by hand): setup -18.8 ps on 4 (the same macro pin's next path); hold -0.8 ps at FF on one register; not taken,,,-18.8 (sign-off SS),-0.044 (sign-off SS),-0.8 (sign-off FF),,0,,repair_22_fix.rst
+fix,rel4's vt with the extraction of vt through REPAIR_STEPS="unhold sizes slews clkpins dpin" make do-repair REPAIR_VARIANT=fix at commit 44317b3 (8 threads),5 hold cells out with 18 HB4xp67 at the pins behind them; 39 sizes; 55 slew sizes; 3 clock pins moved; 22 delay cells; 342 nets routed again (third route session clean after 15 iterations); sign-off of the base (--record; later replaced): clocks pass; hold met; setup -204.8 ps on 411 endpoints (a resized flop's output net rerouted to 64.4 fF); slew 153 pins at SS with 0.908 ns worst; not taken,,,-204.8 (sign-off SS),-57.7 (sign-off SS),met,,0,,repair_22_fix.rst
+rel5,make signoff's steps one by one at commit 44317b3 in rel4's clone (rel3's base stages; rel4's vt) with vtd as the final base,ECO on vtd (its first route session killed by the kernel for memory; the second clean after 4 iterations); sign-off of both with --record (OPEN: base setup clocks electrical goal; ECO setup hold clocks electrical goal); own checks (clock tree and no-loss fail),89546,62.44,-20.3 (sign-off SS),-0.068 (sign-off SS),+0.012 (sign-off FF),,0,13748,repair_22_fix.rst

@@ -7,64 +7,70 @@ sends one 256-bit descriptor-plus-context beat per cycle to the packet builder. 
 SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C). It comes in two revisions: the base, and
 the ECO revision, which moves the context-memory interface to the north edge with tighter port budgets.
 
-![routed layout of the base revision vt (run rel2), M2 to M7](runs/final_rel2_vt_layout.png)
+![routed layout of the base revision vtd (run rel5), M2 to M7](runs/final_rel5_vtd_layout.png)
 
-The design is **not signed off**. The figures below come from run rel4: `make signoff` at commit `5915b44`, in a
-clone whose build folder held the base stages (synthesis to the routed database) of run rel3, a clean clone of
-`main` at `69d52e5` built from an empty build folder on this machine. It signs off the variant `vt`: the routed base
-after the Vt-swap repair, which chooses its swaps with sign-off's own extraction and changes no wire, and which now
-also swaps registers and clock cells where the whole design gains. Both revisions end **SIGNOFF OPEN** (24 checks
-pass on `txs`, 25 on `txs_eco`): everything that fails is on the pending list. **Release 1.0 is commit
-`c1b2b7c`** (branch `release-1.0`, merged into `main`), with r18c as its base; the head differs from it by the
-repair and the ECO's route sessions. See "Closed and open" for each miss.
+The design is **not signed off**. The figures below come from run rel5 on this machine: `make signoff`'s steps run
+one by one in the clone of rel4, whose base stages (synthesis to the routed database) are those of rel3, a clean
+clone of `main` at `69d52e5` built from an empty build folder. rel5 signs off the variant `vtd`: rel4's `vt` (the
+Vt-swap repair, which chooses its swaps with sign-off's own extraction and changes no wire) with a delay cell in
+front of each of the four data pins that missed hold, and only those cells' eight nets routed again. `make fix` at
+the head makes the same change (its repair session wrote a placed database equal byte for byte to vtd's), and
+`FINAL_VARIANT` is `fix`, but no `make fix` has been routed at the head. The base ends **SIGNOFF OPEN** (24 checks passing), with
+setup the one timing miss: hold is met at every corner. **Release 1.0 is commit `c1b2b7c`** (branch `release-1.0`,
+merged into `main`), with r18c as its base. See "Closed and open" for each miss.
 
-- Base revision (vt, rel4): setup misses by 20.3 ps at SS on 6 endpoints (rel2: 37.3 ps on 29; r18c: 73.9 ps on
-  735) and hold by 7.2 ps at FF on 4 (rel2: 7.9 ps on 6). 2 clock pins are 1.2 ps over the 60 ps slew limit at TT,
-  and slew is over 0.32 ns on 200 pins at SS (143 of them on the wide clock gates' driver nets). The register skew
-  of the own check is 271.8 ps against 150, and the sustained rate is 999 against 1,000. Port budgets, routing,
-  DRC, LVS, IR drop, power, coverage, mutants, equivalence and the gate-level runs pass.
-- ECO revision (on vt, rel4): 302 context pins on the north edge, 1 cell added and 4 moved, every frozen
-  check passing. Its misses are the base's own (setup -21.8 ps at SS, hold -8.4 ps at FF). Against the base it
-  loses 1.5 ps of setup at SS, 1.2 ps of hold at FF and up to 1.9 ps of shift-mode setup on untouched paths (no-loss
-  check).
+- Base revision (vtd, rel5): setup misses by 20.3 ps at SS on 6 endpoints (r18c: 73.9 ps on 735); hold is met
+  at every corner (+0.012 ps at FF; rel4's vt: -7.2 ps on 4). 2 clock pins are 1.2 ps over the 60 ps slew limit at
+  TT, and slew is over 0.32 ns on 200 pins at SS (60 of them leaf-buffer inputs on the wide clock gates' driver
+  nets). The register skew of the own check is 271.8 ps against 150, and the sustained rate is 999 against 1,000.
+  Port budgets, routing, DRC, LVS, IR drop, power, coverage, mutants, equivalence and the gate-level runs pass.
+- ECO revision (on vtd, rel5): 302 context pins on the north edge, 1 cell added and 4 moved, every frozen check
+  passing; **SIGNOFF OPEN** with 25 checks passing. Setup -21.8 ps at SS (11 endpoints, the base's path), and hold
+  -0.9 ps at FF on 4 scan-input pins that met hold on vtd: the ECO's loss outside its interfaces (no-loss check),
+  with 1.5 ps of setup at SS and 0.6 to 1.5 ps of shift-mode setup.
+- The repair stage's other steps (`runs/repair_22_fix.rst`), run together as the variant fix, met setup by
+  sign-off's parasitics and passed the clocks check at sign-off, but their 342 rerouted nets lost 205 ps of setup
+  to detours, so fix is not taken.
 
 ## Targets and results
 
-Figures name their run and commit. rel4: `make signoff NUM_CORES=8 CPUS=7-14 SIGNOFF_FLAGS=--record` at `5915b44`
-(105 minutes), in a clone of `main` whose build folder held a copy of rel3's base stages, its files dated before
-them so that make took those stages as built. It ran `make vt` (sign-off's extraction of the routed database by
-`signoff run --only parasitics`, the Vt-swap repair session with its clock passes, and the swaps), the ECO on `vt`,
-`signoff run` on both revisions with `--record` (which wrote `runs/signoff.csv`), and the own checks. rel3 is `make
-signoff NUM_CORES=8 CPUS=0-7` in a clean clone at `69d52e5` with an empty build folder: its base flow and `make vt`
-ran (the global-route repair and vt read r18c's and rel2's figures), and its ECO route session was killed by the
-kernel for memory while two other runs shared the machine, so it has no sign-off run. Records:
-`runs/repair_21_clock_passes.rst` (rel3, rel4 and the repair trial vtr), `runs/repair_20_vt_signoff.rst` (vt and
-rel2), `runs/repair_19_routed.rst` (the earlier repairs on the routed database), `runs/grt_18_calibration.rst`
-(r18c), `runs/eco_18_north_pins.rst` (eco18, release 1.0's ECO), `runs/runs.csv`, and the worst paths of rel4's base
+Figures name their run and commit. rel5 ran in rel4's clone, whose build folder holds rel3's base stages and rel4's
+`vt` (`make vt` at `5915b44`): the repair session `REPAIR_STEPS=dpin make do-repair REPAIR_VARIANT=vtd
+REPAIR_FROM_VARIANT=vt` with sign-off's extraction of vt, at `6aa0745` (run vtd, 8 threads), then at `44317b3` the
+ECO on vtd (`make do-eco FINAL_VARIANT=vtd`; its first route session was killed by the kernel for memory while two
+sign-off runs shared the machine, and the second ran alone beside one), `signoff run` on both revisions with
+`--record` (which wrote `runs/signoff.csv`), and the own checks. Those are the steps of `make signoff` with
+`FINAL_VARIANT=vtd`; the clone's scripts were at `44317b3`, whose flow differs from the head's only in
+`make fix`'s settings. rel4 is `make signoff NUM_CORES=8 CPUS=7-14 SIGNOFF_FLAGS=--record` at `5915b44` on rel3's
+base stages; rel3 is `make signoff NUM_CORES=8 CPUS=0-7` in a clean clone at `69d52e5` with an empty build
+folder, whose base flow and `make vt` ran and whose ECO route session was killed by the kernel for memory. Records:
+`runs/repair_22_fix.rst` (vtd, vtf, fix and rel5), `runs/repair_21_clock_passes.rst` (rel3, rel4 and vtr),
+`runs/repair_20_vt_signoff.rst` (vt and rel2), `runs/repair_19_routed.rst`, `runs/grt_18_calibration.rst` (r18c),
+`runs/eco_18_north_pins.rst` (eco18, release 1.0's ECO), `runs/runs.csv`, and the worst paths of rel5's base
 sign-off in `runs/signoff_paths/`. The column r18c gives release 1.0's base figures where they differ.
 
-| target | requirement | base revision (vt, rel4) | ECO revision (on vt, rel4) | r18c (release 1.0) |
+| target | requirement | base revision (vtd, rel5) | ECO revision (on vtd, rel5) | r18c (release 1.0) |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 937.5 MHz (1066.6 ps) at SS | -20.3 ps at SS (6 endpoints, 0.068 ns), +188.9 ps at TT, +298.5 ps at FF | -21.8 ps at SS (10 endpoints, the base's path), +137.3 ps at TT, +198.5 ps at FF | -73.9 ps at SS (735 endpoints, 13.2 ns) |
-| hold | met at every corner | +18.9 ps (SS), +9.8 ps (TT), -7.2 ps (FF), 4 endpoints at FF | +18.9, +9.8, -8.4 ps, 7 endpoints at FF | -15.8 ps at FF, 30 endpoints |
+| core clock, setup | 937.5 MHz (1066.6 ps) at SS | -20.3 ps at SS (6 endpoints, 0.068 ns), +188.9 ps at TT, +298.5 ps at FF | -21.8 ps at SS (11 endpoints, 0.082 ns, the base's path), +109.5 ps at TT, +180.0 ps at FF | -73.9 ps at SS (735 endpoints, 13.2 ns) |
+| hold | met at every corner | met: +18.9 ps (SS), +9.8 ps (TT), +0.012 ps (FF) | +18.9, +9.8, -0.9 ps (FF, 4 scan-input pins) | -15.8 ps at FF, 30 endpoints |
 | shift mode | 100 MHz | setup +5.45 ns at SS; hold as in func mode | setup +5.46 ns at SS; hold as in func mode | setup +5.45 ns |
-| port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path | met (the `sdc` check of `txs_eco` holds the ECO's budgets); `scripts/interface_slack.py` was not run on rel4 (rel2: context inputs +26.7 ps at SS) | met |
-| no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: the base's negative setup and hold remain; setup at SS 1.5 ps, hold at FF 1.2 ps and shift setup 1.2 to 1.9 ps below the base (`make no-loss`) | |
-| frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 1 cell added, 4 moved, 67 resized: 0.006% | |
+| port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path | met (the `sdc` check of `txs_eco` holds the ECO's budgets); `scripts/interface_slack.py` was not run on rel5 (rel2: context inputs +26.7 ps at SS) | met |
+| no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: the base's negative setup remains; setup at SS 1.5 ps, hold at FF 0.9 ps (now negative) and shift setup 0.6 to 1.5 ps below the base (`make no-loss`) | |
+| frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 1 cell added, 4 moved, 67 resized: 0.006%; 401 nets routed again | |
 | sustained issue rate | 1,000 descriptors per 1,000 cycles | 999 (bench `test=workload`; seeds 1 to 8: 997 to 1,000) | the base's RTL | 999 |
 | average batch, hit latency | 2.00 or more; at most 8 edges | 2.20; 7 | 2.20; 7 | 2.20; 7 |
-| cells | about 50,000; the planned size is the synthesized count | 77,233 after synthesis (sign-off), 89,542 placed in the final layout | 89,543 placed | 89,542 |
-| SLVT share | at most 25% of cells | 15.79% | 15.87% | 14.85% |
+| cells | about 50,000; the planned size is the synthesized count | 77,233 after synthesis (sign-off), 89,546 placed in the final layout (vt's and 4 delay cells) | 89,547 placed | 89,542 |
+| SLVT share | at most 25% of cells | 15.79% | 15.86% | 14.85% |
 | utilization | 56% at the start | 62.44% in the final layout | 62.44% | 62.44% |
 | outline | about 1.6:1, die area at most 36,600 um2 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um (36,578 um2) | same | same |
-| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | r18c's tree with 11 clock cells at slower Vts: register skew 271.8 ps SS, 244.6 ps FF, insertion up to 668.4 ps (600); port registers 44.8 ps (pass); clock-pin slew 61.2 ps on 2 pins | the base's frozen tree: 271.5 ps SS; port registers 43.7 ps (pass); 61.2 ps on 2 pins | r18c's tree |
-| slew | Liberty limit 0.32 ns | 200 pins over at SS, 132 at TT, 131 at FF | 203, 132, 131 | 411, 135, 131 |
-| routing layers | signals M1 to M7, power M8 and M9 | kept; rel3's wires (the repair changes none); routing, DRC and LVS pass | kept; routing, DRC and LVS pass | clean detailed route (17 iterations) |
+| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | r18c's tree with 11 clock cells at slower Vts: register skew 271.8 ps SS, 244.6 ps FF, insertion up to 668.4 ps (600); port registers 44.8 ps (pass); clock-pin slew 61.2 ps on 2 pins | the base's frozen tree: 271.5 ps SS; port registers 43.5 ps (pass); 61.2 ps on 2 pins | r18c's tree |
+| slew | Liberty limit 0.32 ns | 200 pins over at SS, 132 at TT, 131 at FF | 204, 132, 131 | 411, 135, 131 |
+| routing layers | signals M1 to M7, power M8 and M9 | kept; rel3's wires, and the delay cells' 8 nets routed again; routing, DRC and LVS pass | kept; routing, DRC and LVS pass | clean detailed route (17 iterations) |
 | static IR drop | within 3% per rail | 2.10% on VSS, 1.67% on VDD, with 1.5 mW for each macro (estimate: typical-only SRAM models) | 2.10% on VSS, 1.67% on VDD | the same |
 | power | reported | 107.0 mW at TT on the workload | 107.1 mW | 106.9 mW |
-| pins | base: context south; ECO: context north, the rest in place | `doc/pins_base.txt` (`make pin-table` on rel2's vt wrote it unchanged; not run on rel4) | `doc/pins_eco.txt` (`make pin-table` on rel2's ECO wrote it unchanged; not run on rel4) | |
+| pins | base: context south; ECO: context north, the rest in place | `doc/pins_base.txt` (`make pin-table` on rel2's vt wrote it unchanged; not run on rel5) | `doc/pins_eco.txt` (`make pin-table` on rel2's ECO wrote it unchanged; not run on rel5) | |
 
-Coverage and mutants: rel4's, rel2's and r18c's whole sign-off runs gave the same figures and the same survivors as the run below: lines
+Coverage and mutants: rel5's, rel4's, rel2's and r18c's whole sign-off runs gave the same figures and the same survivors as the run below: lines
 99.43%, branches 99.10%, mutants 28 of 30 and 16 of 20, the twelve bench runs and 24 gate-level runs passing (12 on
 the synthesized and 12 on the final netlist). Coverage and mutants (`signoff run signoff/txs.toml --only
 lock,design,bench,coverage,mutants --out build/signoff/ver2 -j 2` at commit `6daed8b`, 20 minutes on two cores of a loaded machine): lines 99.43% (1,042 of 1,048), branches
@@ -88,7 +94,7 @@ fast-forwarded to `c1b2b7c`, which changes four files that no stage reads before
 checks: `scripts/sim.mk` (the netlist simulations make the clock-gate models they load; at `248ab7e` they stopped in a
 fresh build folder), `scripts/interface_slack.py` (new), `runs/signoff.csv` (eco18's `txs_eco` record) and
 `signoff/pending` (the ECO's rows at eco18's figures). So its flow, ECO and sign-off are those of `c1b2b7c`. The head (`main`) differs from release 1.0 in two ways.
-`make signoff` there signs off the variant `vt` (the Vt-swap repair on the routed base, runs rel2 and rel4), and starts the ECO
+`make signoff` there signs off the variant `fix` (the Vt-swap repair on the routed base, then delay cells at the hold misses; run rel5 as vtd), and starts the ECO
 from it. It also routes the ECO's changed nets in new sessions (commit `95098ca`), where release 1.0 retried within
 one session.
 
@@ -107,20 +113,21 @@ Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), integra
 (`doc/integration.rst`), review table (`doc/design_review.rst`, R1 to R17), the two Murphi models and the Python
 reference model, the RTL of every unit, the top-level bench (twelve runs), constraints for both modes and the ECO's
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the Vt-swap repair on the routed
-database (`make vt`), the ECO revision on the final base (rel4), the hand-off views (`make views`), whole sign-off runs of both revisions and their records, the project's
-own checks with their self-tests, release 1.0, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `c9536f9` in 755 seconds and at `5915b44` in 923 seconds on 7
-cores (`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`) beside the flow runs; later commits change records and documents only.
+database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel5), the hand-off views (`make views`), whole sign-off runs of both revisions and their records, the project's
+own checks with their self-tests, release 1.0, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `5915b44` in 923 seconds
+and at `44317b3` in 660 seconds on 7 cores (`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`) beside the flow runs; later
+commits change `make fix`'s settings, records and documents, none of which CI runs.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
-| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 2,058 shift edges | final netlists of vt and its ECO, rel4 |
-| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of vt and its ECO, rel4 |
-| SLVT share and utilization | `make cell-mix` | pass: 15.79% and 62.44% (vt), 15.87% and 62.44% (ECO) | final databases, rel4 |
-| floorplan, pins, macros, chains and scan enables traced in the database | `make floorplan-check` | pass on vt, and on its ECO with the context pins north | final databases, rel4, CI |
-| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | fail: register skew 271.8 ps (SS) and 244.6 ps (FF) over 150 ps, insertion 668.4 ps over 600 ps at SS; the ECO, the same frozen tree, 271.5 ps | vt and its ECO, rel4 |
-| shift-mode timing of the scan inputs, gated and ungated flops | `make shift-coverage` | all 15,559 gated and 382 ungated flops timed for setup and hold at SS and FF, none negative (worst SI hold at FF +0.2 ps) | vt's final database and sign-off run, rel2; not run on rel4 |
-| ECO's loss outside the moved interfaces | `make no-loss` | fail (see the table above) | vt against its ECO, rel4 |
-| self-tests (each check on a planted fault, rel2; not run on rel4) | `make sim-selftest phys-selftest no-loss-selftest shift-coverage-selftest proof-entry-gate-selftest` | every check fails as it should | sim, phys and shift-coverage self-tests on vt's final netlist, database and sign-off run (rel2; the ideal-clock test on r18c's placement); no-loss on `tests/cases/no_loss`; the proof on the head's RTL |
+| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 2,058 shift edges | final netlists of vtd and its ECO, rel5 |
+| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of vtd and its ECO, rel5 |
+| SLVT share and utilization | `make cell-mix` | pass: 15.79% and 62.44% (vtd), 15.86% and 62.44% (ECO) | final databases, rel5 |
+| floorplan, pins, macros, chains and scan enables traced in the database | `make floorplan-check` | pass on vtd, and on its ECO with the context pins north | final databases, rel5, CI |
+| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | fail: register skew 271.8 ps (SS) and 244.6 ps (FF) over 150 ps, insertion 668.4 ps over 600 ps at SS; the ECO, the same frozen tree, 271.5 ps | vtd and its ECO, rel5 |
+| shift-mode timing of the scan inputs, gated and ungated flops | `make shift-coverage` | all 15,559 gated and 382 ungated flops timed for setup and hold at SS and FF, none negative (worst SI hold at FF +0.2 ps) | vtd's final database and sign-off run, rel5 (as part of `make shift-coverage-selftest`) |
+| ECO's loss outside the moved interfaces | `make no-loss` | fail (see the table above) | vtd against its ECO, rel5 |
+| self-tests (each check on a planted fault, rel5) | `make sim-selftest phys-selftest no-loss-selftest shift-coverage-selftest proof-entry-gate-selftest` | every check fails as it should | sim, phys and shift-coverage self-tests on vtd's final netlist, database and sign-off run (rel5; the ideal-clock test first on the routed database, where the check fails for the tree's skew and the test so missed, then on rel3's placement, where it failed as it should); no-loss on `tests/cases/no_loss`; the proof on the head's RTL |
 
 The netlist simulations could not run in a fresh build folder at `248ab7e`: their targets did not make the clock-gate
 wrappers (`asap7_icg.v`) that they load, which an earlier build folder had left in place. eco18's own checks showed it,
@@ -128,37 +135,37 @@ and `e1d4b2f` adds the dependency, in release 1.0.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing on the base vt (rel4): setup -20.3 ps at SS (6 endpoints, 0.068 ns in all), hold -7.2 ps at FF (4
-  endpoints).
+- Timing on the base vtd (rel5): setup -20.3 ps at SS (6 endpoints, 0.068 ns in all); hold is met.
   - The Vt-swap repair (`make vt`, `flow/txs/vt_repair.tcl`) reads sign-off's extraction of the routed database and
-    keeps it through every swap, so its figures equal sign-off's (rel4: -20.26 ps and -7.24 ps in the session). Its
-    clock passes try each failing endpoint's register and the clock cells before it one Vt step either way, and keep
-    a swap only where the whole design gains. They took rel2's -37.3 ps on 29 endpoints to -20.3 ps on 6, with 11
-    clock cells and 22 registers swapped (`runs/repair_21_clock_passes.rst`). Routing, DRC and LVS stay clean.
-  - The worst setup path left runs from `u_window.refill_count[0]` to the address pin `raddr_in[5]` of way 3's tag
-    macro. Most of the delay on such paths is in long wires, which only buffers with new wires would mend. The
-    repair stage's `wires` step (a buffer at the cell nearest each long wire's middle) made them longer, and read
-    -233.4 ps at sign-off in the trial vtr, so it is not taken.
-  - The hold misses left are scan-entry registers whose capture clock comes through a wide gate's BUFx24 driver net
-    (142 ps from `clkdrive_84` to `clkleaf_1118` at FF). In vtr the repair stage's `dpin` step put a delay cell in
-    front of each of the six D pins (557 to 722 ps of setup there), and hold was met at every corner (+0.1 ps at
-    FF). A dpin-only repair on rel4's vt has not been run.
+    keeps it through every swap, so its figures equal sign-off's. Its clock passes took rel2's -37.3 ps on 29
+    endpoints to -20.3 ps on 6 (`runs/repair_21_clock_passes.rst`). The repair stage's `dpin` step then put a BUFx2
+    RVT in front of each of the four D pins that missed hold (563 to 679 ps of setup there), routed only their eight
+    nets, and hold was met at every corner (+0.012 ps at FF).
+  - Four of the six setup misses, the worst among them, run through `hold32951`, a hold cell (HB4xp67 RVT, 124 ps
+    at SS) that the flow's hold repair put in front of a BUFx6f with seven loads, for one register that needed it.
+    The other two run through weak drivers on long wires. The repair stage's `unhold` step (the hold cell out, an
+    HB4xp67 at the one data pin that needed it) and `sizes` step (cells one drive strength up, judged with sign-off's
+    parasitics, in turns with unhold since the macro pin's next paths ran through four more hold cells) read setup
+    met within their 5 ps guard; with the `slews`, `clkpins` and `dpin` steps, 342 nets were routed again (variant
+    fix), and at sign-off a resized flop's rerouted output net (64.4 fF, 429 ps of wire) took setup to -204.8 ps
+    on 411 endpoints. Judging these steps on routed wires, or rerouting fewer nets, is what is left to try.
 - Clock tree: the wide clock gates drive their leaves through BUFx24 driver nets that their global routes make far
-  longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so the register skew of r18c's tree (unchanged in vt)
-  is 271.8 ps (own check), two clock pins are 1.2 ps over the 60 ps slew limit at TT, and 143 leaf inputs are over
-  0.32 ns. The branch `r19` copies each such gate by region: at global route it read 167.4 ps of skew and one pin
-  over 0.32 ns, but lost setup (-49.9 ps against -15.6 ps by the same estimate), and its detailed route stood at 103
-  to 180 violations from iteration 10 until the session ended; it is not finished.
-- Slew over 0.32 ns on 200 pins at SS (r18c: 411): besides the 143 leaf inputs on the clock tree, data pins whose
-  drivers the repair's slew passes had already made SLVT, so only a stronger cell or a buffer would mend them.
-- The ECO revision (on vt, rel4): its misses are the base's; the no-loss check fails by 1.5 ps of setup at SS, 1.2
-  ps of hold at FF and 1.2 to 1.9 ps of shift-mode setup on paths that the ECO did not change. On eco18 (on r18c) the
-  same kind of loss was traced on the worst hold path: the capture clock comes 1.2 ps later, because the frozen clock
-  nets it passes load more in the ECO's extraction (10.88 to 12.01 fF on `clkbuf_1_1_0_clk`), where the rerouted
-  context nets cross them.
-  On rel4 the paths were not traced one by one. Moving each context port's cell under its north pin (branch
-  `eco-port-cells`, run eco18b) read 30.5 ps better by the ECO's estimate but 16.6 ps worse at sign-off, and is not
-  taken.
+  longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so the register skew of
+  r18c's tree (unchanged in vtd) is 271.8 ps (own check), and 60 leaf inputs are over 0.32 ns at SS. Two clock pins
+  are 1.2 ps over the 60 ps slew limit at TT: two flops 22 and 27 um from their leaf buffer. The repair stage's
+  `clkpins` step moves such pins to the nearest leaf of the same clock gate, and the clocks check passed on fix; it
+  has not been signed off alone. The branch `r19` copies each wide gate by region: at global route it read 167.4 ps
+  of skew but lost setup (-49.9 ps against -15.6 ps by the same estimate), and it is not finished.
+- Slew over 0.32 ns on 200 pins at SS (r18c: 411): besides the leaf inputs on the clock tree, scan-enable,
+  scan-input and data pins and flop outputs behind weak drivers. The `slews` step (55 drivers one size up) took
+  the count to 153 on fix, but that variant's rerouted nets made a new worst of 0.908 ns.
+- The ECO revision (on vtd, rel5): its setup miss is the base's; the no-loss check fails by 1.5 ps of setup at SS,
+  0.9 ps of hold at FF (four scan-input pins, now negative) and 0.6 to 1.5 ps of shift-mode setup on paths that the
+  ECO did not change. On eco18 (on r18c) the same kind of loss was traced on the worst hold path: the capture clock
+  comes 1.2 ps later, because the frozen clock nets it passes load more in the ECO's extraction (10.88 to 12.01 fF on
+  `clkbuf_1_1_0_clk`), where the rerouted context nets cross them. On rel5 the paths were not traced one by one.
+  Moving each context port's cell under its north pin (branch `eco-port-cells`, run eco18b) read 30.5 ps better by
+  the ECO's estimate but 16.6 ps worse at sign-off, and is not taken.
 - The sustained rate: 999 descriptors per 1,000 cycles against 1,000. `make bench-bubbles` counts 53 bubbles over
   seeds 1 to 8, 45 from lookup backlog (the tag read ports) and 8 with the write-back table full. Three attempts have
   been made. The third (branch `rate-attempt-3`: pins and releases in queues of their own, lookups ahead of waiting
@@ -214,10 +221,11 @@ lacks.
 | `make place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; `make do-cts` and the like run one stage on the databases already built, `make do-drt` detailed routing alone, `make do-gds` the GDS again |
 | `make do-grt-repair` | timing repair on the global routes in a session of its own (`flow/txs/grt_repair.tcl`); `make grt` runs it once for each database that the global-route stage writes, and keeps the stage's own result as `5_1_grt_hook.odb` |
 | `make first-pass` | the variant `first` on a copy of the base variant's global route: two detailed-routing iterations, then the final stage and GDS, for an early sign-off run (`-D flow_variant=first`) |
-| `make vt` | the Vt-swap repair on the routed database, the variant that `make signoff` signs off: sign-off's extraction of the routed base (`signoff run --only parasitics`), then setup, clock, slew and hold passes of Vt swaps chosen with that extraction kept (`flow/txs/vt_repair.tcl`), made on the routed database with no router so that every wire stays (`flow/txs/vt_apply.tcl`), finished to GDS in the variant `vt` (`VT_ROUNDS` rounds, 1 by default); `make do-repair-vt REPAIR_VARIANT=... REPAIR_FROM_VARIANT=... REPAIR_SPEF=...` runs one round |
+| `make vt` | the Vt-swap repair on the routed database, from which `make fix` starts: sign-off's extraction of the routed base (`signoff run --only parasitics`), then setup, clock, slew and hold passes of Vt swaps chosen with that extraction kept (`flow/txs/vt_repair.tcl`), made on the routed database with no router so that every wire stays (`flow/txs/vt_apply.tcl`), finished to GDS in the variant `vt` (`VT_ROUNDS` rounds, 1 by default); `make do-repair-vt REPAIR_VARIANT=... REPAIR_FROM_VARIANT=... REPAIR_SPEF=...` runs one round |
+| `make fix` | the repair stage's steps on vt, the variant that `make signoff` signs off: sign-off's extraction of vt, then `REPAIR_STEPS` = `FIX_STEPS` (`dpin` by default: a delay cell at each data pin under `FIX_HOLD_GUARD` ps of hold, 0 by default; `unhold`, `sizes`, `slews` and `clkpins` are the other steps of `flow/txs/route_repair.tcl`), the changed nets routed again, finished to GDS in the variant `fix` |
 | `make repair` | the repair stage with sizing, buffers and rerouting on the routed database: sign-off's extraction of the base (`SIGNOFF_OUT`) read in, setup in functional mode, hold with `scan_en` free, clock nets and unchanged wires kept; the changed nets are routed in route sessions of their own (`flow/txs/repair_route.tcl`), up to eight, each started again on a retry database when the router stops on a pin without an access point; finished to GDS in the `repair` variant; sign-off and the own checks read it with `FINAL_VARIANT=repair` (repair-19 did not route: see "Closed and open"); `REPAIR_STEPS` (design, setup, hold; or wires and dpin, buffers on the long wires of failing paths and delay cells at the D pins that miss hold) and `REPAIR_HOLD_MARGIN` choose a part of it, `REPAIR_VARIANT` and `REPAIR_FROM_VARIANT` the variants |
-| `make eco` | the ECO revision on the final base database (`FINAL_VARIANT`, `vt` by default; `eco/eco.tcl`): context pins on the north edge, the ECO's budgets (`eco/func.sdc`, `eco/shift.sdc`), repair of the moved paths, routing of the changed nets in route sessions (`eco/eco_route.tcl`, as for `make repair`; release 1.0 retried in one session), finished to GDS in the variant `eco` |
-| `make signoff` | both revisions to GDS (the base through `make vt`, or the variant that `FINAL_VARIANT` names: `base`, `repair`), `signoff run` on `signoff/txs.toml` (`-D flow_variant`) and `signoff/txs_eco.toml` (`-D base_variant`, the database its frozen checks compare with), then the own checks on both final databases and netlists, and the ECO's loss against the base outside the moved interfaces (`make no-loss`) |
+| `make eco` | the ECO revision on the final base database (`FINAL_VARIANT`, `fix` by default; `eco/eco.tcl`): context pins on the north edge, the ECO's budgets (`eco/func.sdc`, `eco/shift.sdc`), repair of the moved paths, routing of the changed nets in route sessions (`eco/eco_route.tcl`, as for `make repair`; release 1.0 retried in one session), finished to GDS in the variant `eco` |
+| `make signoff` | both revisions to GDS (the base through `make vt` and `make fix`, or the variant that `FINAL_VARIANT` names: `vt`, `base`, `repair`), `signoff run` on `signoff/txs.toml` (`-D flow_variant`) and `signoff/txs_eco.toml` (`-D base_variant`, the database its frozen checks compare with), then the own checks on both final databases and netlists, and the ECO's loss against the base outside the moved interfaces (`make no-loss`) |
 | `make release` | `signoff run --release` on both revisions as built, each into a folder of its own under `build/signoff-release/` (every check; an open item fails it); `make signoff SIGNOFF_FLAGS=--record` records a run's figures |
 | `make views` | hand-off views of both revisions into `build/views/`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF of each corner and the SDC of each mode (`views-base`, `views-eco` for one) |
 | `make pin-table` | `doc/pins_base.txt` and `doc/pins_eco.txt` from the final databases |
