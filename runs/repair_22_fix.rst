@@ -143,8 +143,14 @@ signoff`` after its ``vt`` and ``fix`` stages, with vtd in place of fix.
   failed as it should. Shift coverage: 15,559 gated and 382 ungated flops timed at SS and FF, none negative.
 - Not run on rel5: ``make pin-table``, ``scripts/interface_slack.py``, ``make views`` and ``make release``.
 
+vtc (dpin and clkpins on vt), after rel5: ``REPAIR_STEPS="dpin clkpins" REPAIR_HOLD_GUARD=0 make do-repair
+REPAIR_VARIANT=vtc`` at ``44317b3``, 12 nets routed again, clean; sign-off of parasitics, slack, clocks, electrical
+and routing: the clocks check passes every item, but setup reads -30.3 ps at SS on 26 endpoints (worst now from the
+moved flop ``u_window.g_refill[0].word[7]`` into the tag macro) and hold -6.6 ps at FF on 2 endpoints behind the
+moved flops. Moving a clock pin moves its flop's clock arrival, which the step does not judge; vtc is not taken.
+
 What is open after rel5: setup -20.3 ps at SS on 6 endpoints (four through ``hold32951``), the two clock pins at
 61.2 ps (mended by clkpins on fix, not yet signed off alone), slew on 200 pins, the clock tree's skew, the rate, and
-the ECO's no-loss misses (hold -0.9 ps at FF on four scan-input pins). The next runs: ``clkpins`` and ``unhold``
-alone on vtd, whose changes reroute few nets (four clock nets; the hold cell's two nets and its delay cell's), each
+the ECO's no-loss misses (hold -0.9 ps at FF on four scan-input pins). The next runs: ``clkpins`` judged with the moved
+flops' paths, and ``unhold`` alone on vtd, whose changes reroute few nets (four clock nets; the hold cell's two nets and its delay cell's), each
 judged at sign-off before the next is added.

@@ -72,3 +72,4 @@ vtd,rel4's vt with its extraction through REPAIR_STEPS=dpin make do-repair REPAI
 vtf,rel4's vt with its extraction through REPAIR_STEPS="unhold sizes dpin" at commit a9203fe (8 threads),hold32951 out with one HB4xp67 at the pin behind it; 3 sizes; 4 delay cells; 21 nets routed again; clean; sign-off of parasitics slack electrical routing (clocks stopped by hand): setup -18.8 ps on 4 (the same macro pin's next path); hold -0.8 ps at FF on one register; not taken,,,-18.8 (sign-off SS),-0.044 (sign-off SS),-0.8 (sign-off FF),,0,,repair_22_fix.rst
 fix,rel4's vt with the extraction of vt through REPAIR_STEPS="unhold sizes slews clkpins dpin" make do-repair REPAIR_VARIANT=fix at commit 44317b3 (8 threads),5 hold cells out with 18 HB4xp67 at the pins behind them; 39 sizes; 55 slew sizes; 3 clock pins moved; 22 delay cells; 342 nets routed again (third route session clean after 15 iterations); sign-off of the base (--record; later replaced): clocks pass; hold met; setup -204.8 ps on 411 endpoints (a resized flop's output net rerouted to 64.4 fF); slew 153 pins at SS with 0.908 ns worst; not taken,,,-204.8 (sign-off SS),-57.7 (sign-off SS),met,,0,,repair_22_fix.rst
 rel5,make signoff's steps one by one at commit 44317b3 in rel4's clone (rel3's base stages; rel4's vt) with vtd as the final base,ECO on vtd (its first route session killed by the kernel for memory; the second clean after 4 iterations); sign-off of both with --record (OPEN: base setup clocks electrical goal; ECO setup hold clocks electrical goal); own checks (clock tree and no-loss fail),89546,62.44,-20.3 (sign-off SS),-0.068 (sign-off SS),+0.012 (sign-off FF),,0,13748,repair_22_fix.rst
+vtc,rel4's vt with the extraction of vt through REPAIR_STEPS="dpin clkpins" REPAIR_HOLD_GUARD=0 make do-repair REPAIR_VARIANT=vtc at commit 44317b3 (8 threads),4 delay cells and 3 clock pins moved to sibling leaves; 12 nets routed again; clean; sign-off of parasitics slack clocks electrical routing: clocks pass every item; setup -30.3 ps on 26 endpoints (from a moved flop); hold -6.6 ps at FF on 2; not taken,89546,,-30.3 (sign-off SS),-0.187 (sign-off SS),-6.6 (sign-off FF),,0,,repair_22_fix.rst

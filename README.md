@@ -153,8 +153,9 @@ Open, each with its figure in `signoff/pending`:
   longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so the register skew of
   r18c's tree (unchanged in vtd) is 271.8 ps (own check), and 60 leaf inputs are over 0.32 ns at SS. Two clock pins
   are 1.2 ps over the 60 ps slew limit at TT: two flops 22 and 27 um from their leaf buffer. The repair stage's
-  `clkpins` step moves such pins to the nearest leaf of the same clock gate, and the clocks check passed on fix; it
-  has not been signed off alone. The branch `r19` copies each wide gate by region: at global route it read 167.4 ps
+  `clkpins` step moves such pins to the nearest leaf of the same clock gate, and the clocks check passed on fix and
+  on vtc (dpin and clkpins alone); but in vtc the moved flops' clocks cost setup (-30.3 ps on 26 endpoints) and
+  hold (-6.6 ps at FF), which the step does not judge, so vtc is not taken. The branch `r19` copies each wide gate by region: at global route it read 167.4 ps
   of skew but lost setup (-49.9 ps against -15.6 ps by the same estimate), and it is not finished.
 - Slew over 0.32 ns on 200 pins at SS (r18c: 411): besides the leaf inputs on the clock tree, scan-enable,
   scan-input and data pins and flop outputs behind weak drivers. The `slews` step (55 drivers one size up) took
