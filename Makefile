@@ -161,21 +161,46 @@ do-vt:
 		from=$$to; \
 	done
 
-# the repair stage's named steps on vt (flow/txs/route_repair.tcl), judged with sign-off's extraction of vt, in the
-# variant fix, finished to GDS; only the changed nets are routed again. FIX_STEPS is dpin (a delay cell at each data
-# pin under FIX_HOLD_GUARD ps of hold slack, where setup allows), which met hold on rel4's vt (run vtd). With all five
-# steps (unhold sizes slews clkpins dpin; runs/repair_22_fix.rst) setup read -204.8 ps at sign-off: 342 nets routed
-# again, among them the output net of a flop that the slews step had resized, which came out at 64.4 fF with 429 ps
-# of wire.
-FIX_STEPS ?= dpin
+# the repair stage's rounds on vt, finished to GDS in the variant fix: round N writes fixN from the variant before it
+# (vt first), and the last round writes fix. Each round is judged with sign-off's extraction of the variant it starts
+# from (signoff run --only parasitics). A round is the repair stage's named steps (flow/txs/route_repair.tcl), joined
+# by +, of which only the changed nets are routed again, or vt, a Vt-swap round (do-repair-vt), which routes nothing.
+# FIX_ROUNDS (runs/repair_23_rounds.rst):
+# - dpin: a delay cell at each data pin under FIX_HOLD_GUARD ps of hold slack, where setup allows; it met hold on
+#   rel4's vt (run vtd, the variant fix1)
+# - unhold+clkclone: the hold cells of the flow on failing setup paths go, with delay cells at the pins that need
+#   them (setup -20.3 to -18.8 ps), and the two register clock pins over the clock-pin slew limit move to a copy of
+#   their leaf buffer (the clocks check passes); the copy's feed net, routed again, came out shorter, which clocked
+#   that gate's other leaves earlier and took hold at FF to -12.2 ps on 14 endpoints (run vuc)
+# - dpin again for those: hold met, +0.11 ps at FF (run vucd)
+# - vt: a Vt-swap round on that, 40 swaps (setup -14.62 ps by sign-off's extraction; run vucdv)
+# FIX_CLOCK_PIN_SLEW (ps at SS) picks the clock pins: sign-off's limit is 60 ps at TT, and on vtd those two pins read
+# 66.6 and 66.2 ps at SS against 61.2 at TT, while a third (61.4 ps at SS) passes at TT. With all five steps in one
+# round (unhold sizes slews clkpins dpin; runs/repair_22_fix.rst) setup read -204.8 ps at sign-off: 342 nets routed
+# again, among them the output net of a flop that the slews step had resized, which came out at 64.4 fF.
+FIX_ROUNDS ?= dpin unhold+clkclone dpin vt
 FIX_HOLD_GUARD ?= 0
+FIX_CLOCK_PIN_SLEW ?= 65
 fix: vt
 	$(MAKE) --no-print-directory do-fix
 
 do-fix:
-	signoff run signoff/txs.toml --only parasitics -D flow_variant=vt --out build/signoff/extract-vt
-	REPAIR_STEPS="$(FIX_STEPS)" REPAIR_HOLD_GUARD=$(FIX_HOLD_GUARD) $(MAKE) --no-print-directory do-repair \
-		REPAIR_VARIANT=fix REPAIR_FROM_VARIANT=vt REPAIR_SPEF=$(CURDIR)/build/signoff/extract-vt/parasitics/%.spef
+	from=vt; round=0; for steps in $(FIX_ROUNDS); do \
+		round=$$((round + 1)); to=fix$$round; if [ $$round = $(words $(FIX_ROUNDS)) ]; then to=fix; fi; \
+		signoff run signoff/txs.toml --only parasitics -D flow_variant=$$from --out build/signoff/extract-$$from \
+			|| exit 1; \
+		spef=$(CURDIR)/build/signoff/extract-$$from/parasitics/%.spef; \
+		if [ $$steps = vt ]; then \
+			$(MAKE) --no-print-directory do-repair-vt REPAIR_VARIANT=$$to REPAIR_FROM_VARIANT=$$from \
+				REPAIR_SPEF=$$spef || exit 1; \
+		else \
+			guard=; if [ $$steps = dpin ]; then guard=$(FIX_HOLD_GUARD); fi; \
+			REPAIR_STEPS="$$(echo $$steps | tr + ' ')" REPAIR_HOLD_GUARD=$$guard \
+				REPAIR_CLOCK_PIN_SLEW=$(FIX_CLOCK_PIN_SLEW) $(MAKE) --no-print-directory do-repair \
+				REPAIR_VARIANT=$$to REPAIR_FROM_VARIANT=$$from REPAIR_SPEF=$$spef || exit 1; \
+		fi; \
+		from=$$to; \
+	done
 
 # flow gates on the placed database
 flow-gates: place

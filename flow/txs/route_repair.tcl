@@ -146,8 +146,8 @@ if { "wires" in $steps } {
 # the changed nets' new wires move slacks by a few ps (vtf: a size kept with hold met by sign-off's parasitics left a
 # register 0.8 ps short of hold once routed). The state is the worst slack, the endpoints under the guard and the
 # total of their slacks less the guard, for setup and then hold.
-set ::setup_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 5) * 1e-12}]]
-set ::hold_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_HOLD_GUARD)] ? $::env(REPAIR_HOLD_GUARD) : 3) * 1e-12}]]
+set ::setup_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_SETUP_GUARD)] && $::env(REPAIR_SETUP_GUARD) ne "" ? $::env(REPAIR_SETUP_GUARD) : 5) * 1e-12}]]
+set ::hold_guard [sta::time_sta_ui [expr {([info exists ::env(REPAIR_HOLD_GUARD)] && $::env(REPAIR_HOLD_GUARD) ne "" ? $::env(REPAIR_HOLD_GUARD) : 3) * 1e-12}]]
 # sizes: cells on the worst path to each failing setup endpoint at SS go one drive strength up (the same cell and Vt,
 # such as OR3x2 to OR3x4), one at a time, judged like the Vt-swap repair's clock passes with sign-off's parasitics
 # kept: a size stays only where the failing setup total improves, the worst setup slack is not worse, and hold gets no
@@ -454,7 +454,8 @@ if { "slews" in $steps } {
 # at (50, 9) and (50, 15), whose pins read 61.2 ps at TT (60 allowed) while its sibling clkleaf_1510 stands at
 # (46, 11). Both leaf nets are routed again; every other clock net keeps its wires.
 set clkpin_plan {}
-if { "clkpins" in $steps } {
+set clkclone_plan [dict create]
+if { "clkpins" in $steps || "clkclone" in $steps } {
   set pin_limit [sta::time_sta_ui [expr {([info exists ::env(REPAIR_CLOCK_PIN_SLEW)] ? $::env(REPAIR_CLOCK_PIN_SLEW) : 60) * 1e-12}]]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set pin_gain [expr {([info exists ::env(REPAIR_CLOCK_PIN_GAIN)] ? $::env(REPAIR_CLOCK_PIN_GAIN) : 5) * $units}]
@@ -479,6 +480,12 @@ if { "clkpins" in $steps } {
         if { [$other isOutputSignal] } { set driver [$other getInst] }
       }
       if { $driver eq "" } { continue }
+      if { "clkclone" in $steps } {
+        dict lappend clkclone_plan [$driver getName] $iterm
+        utl::info FLW 906 [format "%s: %.1f ps at SS, behind %s" $pin_name [expr {[sta::time_ui_sta $slew] * 1e12}] \
+          [$driver getName]]
+        continue
+      }
       set feed ""
       foreach other [$driver getITerms] {
         if { [$other isInputSignal] && [$other getNet] ne "NULL" } { set feed [$other getNet] }
@@ -615,6 +622,81 @@ foreach entry $clkpin_plan {
 }
 if { [llength $clkpin_plan] > 0 } {
   utl::info FLW 905 "clkpins: [llength $clkpin_plan] register clock pins moved to a nearer leaf"
+}
+
+# clkclone: the clock pins over the limit behind one leaf buffer move to a copy of that buffer, fed by the leaf's own
+# input net and placed among them. Unlike a move to a sibling leaf (vtc: u_window.g_refill[0].word[7] clocked 41.7 ps
+# later at SS, setup -30.3 ps from it), the copy clocks them earlier: on vtd, with its new net taken as 2 fF, the
+# arrival at word[7]/CLK fell from 456.5 to 428.4 ps at SS, setup from it rose from 6.0 to 45.4 ps and hold from it
+# at FF fell from 39.1 to 13.6 ps, alike for ten buffers from BUFx2 to BUFx12 in three Vts. The copy stays only where
+# the worst setup (SS) and hold (FF) slack of paths from and to the moved registers is no worse than before, or above
+# the guard; the leaf's input net, its own net and the copy's net are routed again.
+proc clone_slacks { names } {
+  set result {}
+  foreach name $names {
+    set cell [sta::find_instance $name]
+    if { $cell eq "NULL" || $cell eq "" } { utl::error FLW 910 "clkclone: no instance $name in the timing graph" }
+    foreach {dir delay corner} {from max slow to max slow from min fast to min fast} {
+      set ends [find_timing_paths -$dir $cell -path_delay $delay -corner $corner -group_path_count 1]
+      lappend result [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}]
+    }
+  }
+  return $result
+}
+set clkclone_count 0
+dict for {leaf_name iterms} $clkclone_plan {
+  set leaf [$block findInst $leaf_name]
+  set feed [[$leaf findITerm A] getNet]
+  set old_net [[$leaf findITerm Y] getNet]
+  set names [lmap iterm $iterms { [$iterm getInst] getName }]
+  set slacks_before [clone_slacks $names]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set clone_name "clkclone_[incr clkclone_count]"
+  set clone [odb::dbInst_create $block [$leaf getMaster] $clone_name]
+  $clone setLocation [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
+  $clone setPlacementStatus PLACED
+  set clone_net [odb::dbNet_create $block ${clone_name}_net]
+  $clone_net setSigType CLOCK
+  foreach net [list $feed $old_net] { $net setDoNotTouch 0 }
+  [$clone findITerm A] connect $feed
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  set slacks_after [clone_slacks $names]
+  set worse {}
+  set index 0
+  foreach b $slacks_before a $slacks_after {
+    set guard [expr {($index % 4) < 2 ? $::setup_guard : $::hold_guard}]
+    if { $a < $b && $a < $guard } { lappend worse [lindex $names [expr {$index / 4}]] }
+    incr index
+  }
+  utl::info FLW 907 [format "%s (%s) for %d clock pins behind %s: worst setup from/to and hold from/to %s ps, before %s ps" \
+    $clone_name [[$leaf getMaster] getName] [llength $iterms] $leaf_name \
+    [join [lmap v $slacks_after { format %.1f [expr {[sta::time_ui_sta $v] * 1e12}] }] /] \
+    [join [lmap v $slacks_before { format %.1f [expr {[sta::time_ui_sta $v] * 1e12}] }] /]]
+  if { $worse ne "" } {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+    utl::warn FLW 908 "$clone_name not kept: paths of [lsort -unique $worse] would be worse and under the guard"
+  } else {
+    $clone_net setDoNotTouch 1
+  }
+  foreach net [list $feed $old_net] { $net setDoNotTouch 1 }
+}
+if { [dict size $clkclone_plan] > 0 } {
+  utl::info FLW 909 "clkclone: [dict size $clkclone_plan] leaf buffers considered"
 }
 
 # setup next, then hold with the flow's margin over both modes' paths

@@ -223,7 +223,7 @@ lacks.
 | `make do-grt-repair` | timing repair on the global routes in a session of its own (`flow/txs/grt_repair.tcl`); `make grt` runs it once for each database that the global-route stage writes, and keeps the stage's own result as `5_1_grt_hook.odb` |
 | `make first-pass` | the variant `first` on a copy of the base variant's global route: two detailed-routing iterations, then the final stage and GDS, for an early sign-off run (`-D flow_variant=first`) |
 | `make vt` | the Vt-swap repair on the routed database, from which `make fix` starts: sign-off's extraction of the routed base (`signoff run --only parasitics`), then setup, clock, slew and hold passes of Vt swaps chosen with that extraction kept (`flow/txs/vt_repair.tcl`), made on the routed database with no router so that every wire stays (`flow/txs/vt_apply.tcl`), finished to GDS in the variant `vt` (`VT_ROUNDS` rounds, 1 by default); `make do-repair-vt REPAIR_VARIANT=... REPAIR_FROM_VARIANT=... REPAIR_SPEF=...` runs one round |
-| `make fix` | the repair stage's steps on vt, the variant that `make signoff` signs off: sign-off's extraction of vt, then `REPAIR_STEPS` = `FIX_STEPS` (`dpin` by default: a delay cell at each data pin under `FIX_HOLD_GUARD` ps of hold, 0 by default; `unhold`, `sizes`, `slews` and `clkpins` are the other steps of `flow/txs/route_repair.tcl`), the changed nets routed again, finished to GDS in the variant `fix` |
+| `make fix` | the repair stage's rounds on vt, the variant that `make signoff` signs off: for each round of `FIX_ROUNDS` (`dpin unhold+clkclone dpin vt` by default) sign-off's extraction of the variant before it, then that round's steps of `flow/txs/route_repair.tcl` (joined by +; `dpin` with `FIX_HOLD_GUARD` ps of hold guard, 0 by default, `clkclone` with `FIX_CLOCK_PIN_SLEW`, 65 ps at SS) with the changed nets routed again, or for `vt` a Vt-swap round, which routes nothing; rounds write `fix1` to `fix3`, the last `fix`, finished to GDS |
 | `make repair` | the repair stage with sizing, buffers and rerouting on the routed database: sign-off's extraction of the base (`SIGNOFF_OUT`) read in, setup in functional mode, hold with `scan_en` free, clock nets and unchanged wires kept; the changed nets are routed in route sessions of their own (`flow/txs/repair_route.tcl`), up to eight, each started again on a retry database when the router stops on a pin without an access point; finished to GDS in the `repair` variant; sign-off and the own checks read it with `FINAL_VARIANT=repair` (repair-19 did not route: see "Closed and open"); `REPAIR_STEPS` (design, setup, hold; or wires and dpin, buffers on the long wires of failing paths and delay cells at the D pins that miss hold) and `REPAIR_HOLD_MARGIN` choose a part of it, `REPAIR_VARIANT` and `REPAIR_FROM_VARIANT` the variants |
 | `make eco` | the ECO revision on the final base database (`FINAL_VARIANT`, `fix` by default; `eco/eco.tcl`): context pins on the north edge, the ECO's budgets (`eco/func.sdc`, `eco/shift.sdc`), repair of the moved paths, routing of the changed nets in route sessions (`eco/eco_route.tcl`, as for `make repair`; release 1.0 retried in one session), finished to GDS in the variant `eco` |
 | `make signoff` | both revisions to GDS (the base through `make vt` and `make fix`, or the variant that `FINAL_VARIANT` names: `vt`, `base`, `repair`), `signoff run` on `signoff/txs.toml` (`-D flow_variant`) and `signoff/txs_eco.toml` (`-D base_variant`, the database its frozen checks compare with), then the own checks on both final databases and netlists, and the ECO's loss against the base outside the moved interfaces (`make no-loss`) |
