@@ -73,3 +73,9 @@ vtf,rel4's vt with its extraction through REPAIR_STEPS="unhold sizes dpin" at co
 fix,rel4's vt with the extraction of vt through REPAIR_STEPS="unhold sizes slews clkpins dpin" make do-repair REPAIR_VARIANT=fix at commit 44317b3 (8 threads),5 hold cells out with 18 HB4xp67 at the pins behind them; 39 sizes; 55 slew sizes; 3 clock pins moved; 22 delay cells; 342 nets routed again (third route session clean after 15 iterations); sign-off of the base (--record; later replaced): clocks pass; hold met; setup -204.8 ps on 411 endpoints (a resized flop's output net rerouted to 64.4 fF); slew 153 pins at SS with 0.908 ns worst; not taken,,,-204.8 (sign-off SS),-57.7 (sign-off SS),met,,0,,repair_22_fix.rst
 rel5,make signoff's steps one by one at commit 44317b3 in rel4's clone (rel3's base stages; rel4's vt) with vtd as the final base,ECO on vtd (its first route session killed by the kernel for memory; the second clean after 4 iterations); sign-off of both with --record (OPEN: base setup clocks electrical goal; ECO setup hold clocks electrical goal); own checks (clock tree and no-loss fail),89546,62.44,-20.3 (sign-off SS),-0.068 (sign-off SS),+0.012 (sign-off FF),,0,13748,repair_22_fix.rst
 vtc,rel4's vt with the extraction of vt through REPAIR_STEPS="dpin clkpins" REPAIR_HOLD_GUARD=0 make do-repair REPAIR_VARIANT=vtc at commit 44317b3 (8 threads),4 delay cells and 3 clock pins moved to sibling leaves; 12 nets routed again; clean; sign-off of parasitics slack clocks electrical routing: clocks pass every item; setup -30.3 ps on 26 endpoints (from a moved flop); hold -6.6 ps at FF on 2; not taken,89546,,-30.3 (sign-off SS),-0.187 (sign-off SS),-6.6 (sign-off FF),,0,,repair_22_fix.rst
+vuh,vtd with its extraction through REPAIR_STEPS=unhold make do-repair REPAIR_VARIANT=vuh at commit 5270705 (8 threads),hold32951 hold32882 and hold32359 out with 6 HB4xp67 at the data pins behind them; 15 nets routed again; clean; sign-off of parasitics slack clocks electrical routing (routing's DRC tile killed for memory): setup -18.8 ps on 5; hold met,,,-18.8 (sign-off SS),-0.063 (sign-off SS),met,,,,repair_23_rounds.rst
+vuhv,vuh with its extraction through make do-repair-vt REPAIR_VARIANT=vuhv (3 threads),49 Vt swaps; no net routed again; sign-off of parasitics slack clocks electrical routing: setup -14.6 ps on 4; hold met; clock pins as vtd,,,-14.6 (sign-off SS),-0.029 (sign-off SS),met,,0,,repair_23_rounds.rst
+vcc,vtd with its extraction through REPAIR_STEPS=clkclone REPAIR_CLOCK_PIN_SLEW=65 make do-repair REPAIR_VARIANT=vcc (7 threads),a copy of clkleaf_1511 for its two slow clock pins; 3 nets routed again; clean; sign-off of parasitics slack clocks electrical routing: clocks pass every item; setup -20.2 ps on 6; hold -10.7 ps at FF on 14 (the copy's feed net routed shorter); not taken alone,,,-20.2 (sign-off SS),-0.068 (sign-off SS),-10.7 (sign-off FF),,0,,repair_23_rounds.rst
+vuc,vtd with its extraction through REPAIR_STEPS="unhold clkclone" REPAIR_CLOCK_PIN_SLEW=65 make do-repair REPAIR_VARIANT=vuc (8 threads),vuh's and vcc's changes; 18 nets routed again; clean; sign-off of parasitics slack clocks electrical routing: clocks pass every item; setup -18.8 ps on 5; hold -12.2 ps at FF on 14,,,-18.8 (sign-off SS),-0.063 (sign-off SS),-12.2 (sign-off FF),,0,,repair_23_rounds.rst
+vucd,vuc with its extraction through REPAIR_STEPS=dpin REPAIR_HOLD_GUARD=0 make do-repair REPAIR_VARIANT=vucd (7 threads),14 delay cells (BUFx2 RVT); 28 nets routed again; clean; sign-off of parasitics slack clocks electrical routing: hold met (+0.11 ps at FF); clocks pass every item; setup -18.8 ps on 5,,,-18.8 (sign-off SS),-0.063 (sign-off SS),+0.11 (sign-off FF),,0,,repair_23_rounds.rst
+vucs,vtd with its extraction through REPAIR_STEPS="unhold sizes clkclone" REPAIR_CLOCK_PIN_SLEW=65 make do-repair REPAIR_VARIANT=vucs (8 threads),unhold; 40 cells one size up; the clock-pin copy; 190 nets routed again; clean; sign-off of parasitics slack clocks electrical routing: clocks pass every item; setup -16.3 ps on 17 (new worst from u_scan.g_entry[43].u_entry.qpn[7] to u_scan.leader_q[41]); hold -15.1 ps at FF on 16; not taken,,,-16.3 (sign-off SS),-0.060 (sign-off SS),-15.1 (sign-off FF),,0,,repair_23_rounds.rst

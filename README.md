@@ -7,34 +7,37 @@ sends one 256-bit descriptor-plus-context beat per cycle to the packet builder. 
 SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C). It comes in two revisions: the base, and
 the ECO revision, which moves the context-memory interface to the north edge with tighter port budgets.
 
-![routed layout of the base revision vtd (run rel5), M2 to M7](runs/final_rel5_vtd_layout.png)
+![routed layout of the base revision (run rel6, the variant vucdv), M2 to M7](runs/final_rel6_layout.png)
 
-The design is **not signed off**. The figures below come from run rel5 on this machine: `make signoff`'s steps run
-one by one in the clone of rel4, whose base stages (synthesis to the routed database) are those of rel3, a clean
-clone of `main` at `69d52e5` built from an empty build folder. rel5 signs off the variant `vtd`: rel4's `vt` (the
-Vt-swap repair, which chooses its swaps with sign-off's own extraction and changes no wire) with a delay cell in
-front of each of the four data pins that missed hold, and only those cells' eight nets routed again. `make fix` at
-the head makes the same change (its repair session wrote a placed database equal byte for byte to vtd's), and
-`FINAL_VARIANT` is `fix`, but no `make fix` has been routed at the head. The base ends **SIGNOFF OPEN** (24 checks passing), with
-setup the one timing miss: hold is met at every corner. **Release 1.0 is commit `c1b2b7c`** (branch `release-1.0`,
-merged into `main`), with r18c as its base. See "Closed and open" for each miss.
+The design is **not signed off**. The figures below come from run rel6 on this machine (`runs/repair_23_rounds.rst`):
+`make signoff`'s steps run one by one in the clone of rel4 at commit `0992a86`, whose base stages (synthesis to the
+routed database) are those of rel3, a clean clone of `main` at `69d52e5` built from an empty build folder, and whose
+`vt` is rel4's. rel6 signs off the variant `vucdv`: rel4's `vt` after the four rounds that `make fix` now runs
+(`FIX_ROUNDS = dpin unhold+clkclone dpin vt`: delay cells at the hold misses; the flow's hold cells on failing setup
+paths taken out; the two slow clock pins moved to a copy of their leaf buffer; delay cells again; a Vt-swap round),
+made one round at a time as the runs vtd, vuc, vucd and vucdv with the same scripts and settings. No `make fix` has
+run at the head, and no clean-clone `make signoff` has finished at the head. The base ends **SIGNOFF OPEN** (25
+checks passing): open are setup, slew and the rate goal; hold and the clocks check pass. **Release 1.0 is commit
+`c1b2b7c`** (branch `release-1.0`, merged into `main`), with r18c as its base. See "Closed and open" for each miss;
+parts of the sections below still give rel5's figures (the variant vtd), and say so.
 
-- Base revision (vtd, rel5): setup misses by 20.3 ps at SS on 6 endpoints (r18c: 73.9 ps on 735); hold is met
-  at every corner (+0.012 ps at FF; rel4's vt: -7.2 ps on 4). 2 clock pins are 1.2 ps over the 60 ps slew limit at
-  TT, and slew is over 0.32 ns on 200 pins at SS (60 of them leaf-buffer inputs on the wide clock gates' driver
-  nets). The register skew of the own check is 271.8 ps against 150, and the sustained rate is 999 against 1,000.
-  Port budgets, routing, DRC, LVS, IR drop, power, coverage, mutants, equivalence and the gate-level runs pass.
-- ECO revision (on vtd, rel5): 302 context pins on the north edge, 1 cell added and 4 moved, every frozen check
-  passing; **SIGNOFF OPEN** with 25 checks passing. Setup -21.8 ps at SS (11 endpoints, the base's path), and hold
-  -0.9 ps at FF on 4 scan-input pins that met hold on vtd: the ECO's loss outside its interfaces (no-loss check),
-  with 1.5 ps of setup at SS and 0.6 to 1.5 ps of shift-mode setup.
+- Base revision (rel6): setup misses by 14.6 ps at SS on 4 endpoints (rel5: 20.3 ps on 6; r18c: 73.9 ps on 735);
+  hold is met at every corner (+0.11 ps at FF). The clocks check passes (clock-pin slew 54.6 ps at TT, against 61.2
+  ps on 2 pins in rel5). Slew is over 0.32 ns on 200 pins at SS (60 of them leaf-buffer inputs on the wide clock
+  gates' driver nets). The register skew of the own check is 271.9 ps against 150, and the sustained rate is 999
+  against 1,000. Port budgets, routing, DRC, LVS, IR drop (1.67/2.10%), power (106.97 mW), coverage, mutants,
+  equivalence and the gate-level runs pass.
+- ECO revision (on the rel6 base): 302 context pins on the north edge, every frozen check passing; **SIGNOFF OPEN**
+  with 26 checks passing. Setup -12.5 ps at SS (7 endpoints, the base's path), and hold -0.9 ps at FF on 3
+  scan-input pins that meet hold on the base: the ECO's loss outside its interfaces (no-loss check fails), with 1.2
+  to 2.0 ps of shift-mode setup.
 - The repair stage's other steps (`runs/repair_22_fix.rst`), run together as the variant fix, met setup by
   sign-off's parasitics and passed the clocks check at sign-off, but their 342 rerouted nets lost 205 ps of setup
   to detours, so fix is not taken.
 
 ## Targets and results
 
-Figures name their run and commit. rel5 ran in rel4's clone, whose build folder holds rel3's base stages and rel4's
+Figures name their run and commit. rel6 (`runs/repair_23_rounds.rst`) gives the headline figures above, from commit `0992a86`; the table below still gives rel5's. rel5 ran in rel4's clone, whose build folder holds rel3's base stages and rel4's
 `vt` (`make vt` at `5915b44`): the repair session `REPAIR_STEPS=dpin make do-repair REPAIR_VARIANT=vtd
 REPAIR_FROM_VARIANT=vt` with sign-off's extraction of vt, at `6aa0745` (run vtd, 8 threads), then at `44317b3` the
 ECO on vtd (`make do-eco FINAL_VARIANT=vtd`; its first route session was killed by the kernel for memory while two
@@ -135,34 +138,26 @@ and `e1d4b2f` adds the dependency, in release 1.0.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing on the base vtd (rel5): setup -20.3 ps at SS (6 endpoints, 0.068 ns in all); hold is met.
-  - The Vt-swap repair (`make vt`, `flow/txs/vt_repair.tcl`) reads sign-off's extraction of the routed database and
-    keeps it through every swap, so its figures equal sign-off's. Its clock passes took rel2's -37.3 ps on 29
-    endpoints to -20.3 ps on 6 (`runs/repair_21_clock_passes.rst`). The repair stage's `dpin` step then put a BUFx2
-    RVT in front of each of the four D pins that missed hold (563 to 679 ps of setup there), routed only their eight
-    nets, and hold was met at every corner (+0.012 ps at FF).
-  - Four of the six setup misses, the worst among them, run through `hold32951`, a hold cell (HB4xp67 RVT, 124 ps
-    at SS) that the flow's hold repair put in front of a BUFx6f with seven loads, for one register that needed it.
-    The other two run through weak drivers on long wires. The repair stage's `unhold` step (the hold cell out, an
-    HB4xp67 at the one data pin that needed it) and `sizes` step (cells one drive strength up, judged with sign-off's
-    parasitics, in turns with unhold since the macro pin's next paths ran through four more hold cells) read setup
-    met within their 5 ps guard; with the `slews`, `clkpins` and `dpin` steps, 342 nets were routed again (variant
-    fix), and at sign-off a resized flop's rerouted output net (64.4 fF, 429 ps of wire) took setup to -204.8 ps
-    on 411 endpoints. Judging these steps on routed wires, or rerouting fewer nets, is what is left to try.
+- Timing on the base (rel6): setup -14.6 ps at SS (4 endpoints, 0.028 ns in all); hold is met (+0.11 ps at FF).
+  - `make fix`'s rounds (`runs/repair_23_rounds.rst`): `dpin` met hold on rel4's vt; `unhold` took out the flow's
+    hold cells on failing setup paths (-20.3 to -18.8 ps); the Vt-swap round after it reached -14.6 ps, the same
+    figure in its session and at sign-off, with every cell on the worst path SLVT.
+  - The worst path, from `u_ingress.buffer_count[0]` to `u_scan.g_entry[11].u_entry.lookup_due`, runs through weak
+    drivers on long wires. The `sizes` step mends it by sign-off's parasitics, but with its 40 resized cells and 190
+    nets routed again (run vucs) setup read -16.3 ps on 17 endpoints and hold -15.1 ps, so it is not taken; judging
+    sizes on routed wires, or with fewer nets routed again, is what is left to try.
 - Clock tree: the wide clock gates drive their leaves through BUFx24 driver nets that their global routes make far
   longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so the register skew of
-  r18c's tree (unchanged in vtd) is 271.8 ps (own check), and 60 leaf inputs are over 0.32 ns at SS. Two clock pins
-  are 1.2 ps over the 60 ps slew limit at TT: two flops 22 and 27 um from their leaf buffer. The repair stage's
-  `clkpins` step moves such pins to the nearest leaf of the same clock gate, and the clocks check passed on fix and
-  on vtc (dpin and clkpins alone); but in vtc the moved flops' clocks cost setup (-30.3 ps on 26 endpoints) and
-  hold (-6.6 ps at FF), which the step does not judge, so vtc is not taken. The branch `r19` copies each wide gate by region: at global route it read 167.4 ps
+  r18c's tree (unchanged in rel6 but for one leaf copy) is 271.9 ps at SS (own check, rel6), and 60 leaf inputs are
+  over 0.32 ns at SS. The clock-pin slew is closed in rel6: the repair stage's `clkclone` step gave the two flops
+  that were 1.2 ps over the limit at TT a copy of their leaf buffer, and the clocks check passes (54.6 ps at worst). The branch `r19` copies each wide gate by region: at global route it read 167.4 ps
   of skew but lost setup (-49.9 ps against -15.6 ps by the same estimate), and it is not finished.
 - Slew over 0.32 ns on 200 pins at SS (r18c: 411): besides the leaf inputs on the clock tree, scan-enable,
   scan-input and data pins and flop outputs behind weak drivers. The `slews` step (55 drivers one size up) took
   the count to 153 on fix, but that variant's rerouted nets made a new worst of 0.908 ns.
-- The ECO revision (on vtd, rel5): its setup miss is the base's; the no-loss check fails by 1.5 ps of setup at SS,
-  0.9 ps of hold at FF (four scan-input pins, now negative) and 0.6 to 1.5 ps of shift-mode setup on paths that the
-  ECO did not change. On eco18 (on r18c) the same kind of loss was traced on the worst hold path: the capture clock
+- The ECO revision (on the rel6 base): its setup miss is the base's; the no-loss check fails by 1.0 ps of hold at FF
+  (three scan-input pins, now negative) and 1.2 to 2.0 ps of shift-mode setup on paths that the ECO did not change
+  (rel5: also 1.5 ps of setup at SS). On eco18 (on r18c) the same kind of loss was traced on the worst hold path: the capture clock
   comes 1.2 ps later, because the frozen clock nets it passes load more in the ECO's extraction (10.88 to 12.01 fF on
   `clkbuf_1_1_0_clk`), where the rerouted context nets cross them. On rel5 the paths were not traced one by one.
   Moving each context port's cell under its north pin (branch `eco-port-cells`, run eco18b) read 30.5 ps better by
