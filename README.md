@@ -118,7 +118,7 @@ reference model, the RTL of every unit, the top-level bench (twelve runs), const
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the Vt-swap repair on the routed
 database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel5), the hand-off views (`make views`), whole sign-off runs of both revisions and their records, the project's
 own checks with their self-tests, release 1.0, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `5915b44` in 923 seconds
-at `44317b3` in 660 seconds and at `e12ca10` (`make fix`'s settings, the records and documents of rel5) in 679 seconds,
+at `44317b3` in 660 seconds and at `e12ca10` (`make fix`'s settings, the records and documents of rel5) in 679 seconds, at `2dffa23` (`make fix`'s four rounds, the records of rel6) in about 640 seconds,
 on 7 cores (`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`) beside the flow runs.
 
 | check | command | result | on |
