@@ -48,7 +48,7 @@ group (in placement order)                          edge        span (um, pin ce
 ``scan_en``, ``scan_in[15:0]``                      west        y = 25.93 to 37.26                both
 ``clk``, ``rst_n``                                  west        y = 40.33 to 41.87                both
 ``desc_valid``, ``desc_ready``, ``desc_data``       west        y = 43.84 to 107.34               both
-``rel_valid``, ``rel_ready``, ``rel_data``          north       x = 3.23 to 4.81                  both
+``rel_valid``, ``rel_ready``, ``rel_data``          north       x = 4.33 to 27.66                 both
 ``scan_out[15:0]``                                  east        y = 11.77 to 16.43                both
 ``iss_valid``, ``iss_ready``, ``iss_last``,         east        y = 17.82 to 133.36               both
 ``iss_way``, ``iss_data``
@@ -58,11 +58,6 @@ group (in placement order)                          edge        span (um, pin ce
 ``ctx_wb_valid``, ``ctx_wb_ready``, ``ctx_wb_data``
 the same context group, in the same order           north       x = 127.93 to 220.62              ECO
 =================================================== =========== ================================= ==================
-
-The release pins do not follow the rule above. They stand on 34 neighbouring M5 tracks, 0.048 um apart, with the even
-data bits west of ``rel_valid`` and ``rel_ready`` and the odd ones east of them, because the pin script computes their
-pitch in integers and places every one of them at x = 4 um, where the pin placer moves each to the nearest free track.
-``doc/pins_base.txt`` gives their true order. The ECO revision keeps them where they are.
 
 Port budgets
 ------------

@@ -181,6 +181,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# pin groups: each spread along its edge in placement order, bus bits ascending
+proc group_positions {patterns} {
+  set positions {}
+  foreach pattern $patterns {
+    set members {}
+    foreach bterm [$::block getBTerms] {
+      set name [$bterm getName]
+      if {![string match $pattern $name]} continue
+      set index 0
+      regexp {\[(\d+)\]$} $name -> index
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      lappend members [list $index $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lappend positions {*}[lsort -integer -index 0 $members]
+  }
+  return $positions
+}
+set pin_groups [list \
+  scan {scan_en scan_in*} y \
+  clock {clk rst_n} y \
+  ingress {desc_valid desc_ready desc_data*} y \
+  release {rel_valid rel_ready rel_data*} x \
+  issue {iss_valid iss_ready iss_last iss_way* iss_data*} y \
+  scan_out {scan_out*} y \
+  context {ctx_req_valid ctx_req_ready ctx_req_data* ctx_fill_valid ctx_fill_ready ctx_fill_data* ctx_wb_valid ctx_wb_ready ctx_wb_data*} x]
+foreach {group patterns axis} $pin_groups {
+  set members [group_positions $patterns]
+  if {[llength $members] < 2} continue
+  set coordinates [lmap member $members { lindex $member [expr {$axis eq "x" ? 2 : 3}] }]
+  set span [expr {[tcl::mathfunc::max {*}$coordinates] - [tcl::mathfunc::min {*}$coordinates]}]
+  set pitch [expr {$span / ([llength $coordinates] - 1)}]
+  if {[um $pitch] < 0.192} {
+    fail [format "$group pins stand %.3f um apart on average, closer than four tracks" [um $pitch]]
+  }
+  # tracks move a pin by up to half a track, so a gap under half the group's mean pitch is a crowded pin
+  for {set index 1} {$index < [llength $coordinates]} {incr index} {
+    set gap [expr {[lindex $coordinates $index] - [lindex $coordinates [expr {$index - 1}]]}]
+    set name [lindex $members $index 1]
+    if {$gap <= 0} {
+      fail "$group pin $name is out of order along its edge"
+      break
+    }
+    if {$gap < $pitch / 2} {
+      fail [format "$group pin %s stands %.3f um from its neighbour, under half the group's mean pitch of %.3f um" \
+        $name [um $gap] [um $pitch]]
+      break
+    }
+  }
+}
+
 # top layers carry power only
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

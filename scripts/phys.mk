@@ -13,7 +13,7 @@ PHYS_TEST := $(PHYS_WORK)/selftest
 
 .PHONY: selftest-scan-enable phys-checks cell-mix floorplan-check clock-tree clock-tree-slow clock-tree-fast phys-selftest \
 	selftest-slvt selftest-chain-broken selftest-chain-order selftest-clock-limit selftest-clock-unclocked \
-	selftest-clock-ideal
+	selftest-clock-ideal selftest-pin-groups
 
 # checks on a database of the flow
 phys-checks: cell-mix floorplan-check clock-tree-slow clock-tree-fast
@@ -75,8 +75,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_db $$::env(OUTPUT_FILE)
 endef
 
+# every release pin asked for at x = 4 um, as an integer pitch of zero would ask
+define collapse_tcl
+read_db $$::env(DESIGN_FILE)
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match rel_* [$$bterm getName]]} continue
+  place_pin -pin_name [$$bterm getName] -layer M5 -location [list 4 $$die_height] -pin_size {0.024 0.192} -force_to_die_boundary
+}
+write_db $$::env(OUTPUT_FILE)
+endef
+
 phys-selftest: selftest-slvt selftest-chain-broken selftest-chain-order selftest-scan-enable selftest-clock-limit selftest-clock-unclocked \
-	selftest-clock-ideal
+	selftest-clock-ideal selftest-pin-groups
 	@echo "self-test: every check failed on its bad input"
 
 selftest-slvt: | $(PHYS_TEST)
@@ -107,6 +118,14 @@ selftest-chain-order: | $(PHYS_TEST)
 		SCAN_CHAINS=$(PHYS_TEST)/scan_chains_swapped.txt $(OPENROAD) scripts/check_floorplan.tcl > $(PHYS_TEST)/$@.log 2>&1 \
 		|| $(call passed_on_bad_input,$@)
 	@$(call expect_failure,$@,chain 0 position 3 is)
+
+selftest-pin-groups: | $(PHYS_TEST)
+	$(file > $(PHYS_TEST)/collapse.tcl,$(collapse_tcl))
+	DESIGN_FILE=$(PHYS_ODB) OUTPUT_FILE=$(PHYS_TEST)/collapsed.odb $(OPENROAD) $(PHYS_TEST)/collapse.tcl
+	! FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(PHYS_TEST)/collapsed.odb FLOW_CONFIG=flow/txs/config.mk SCAN_CHAINS=$(SCAN_CHAIN_FILE) \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(PHYS_TEST)/$@.log 2>&1 \
+		|| $(call passed_on_bad_input,$@)
+	@$(call expect_failure,$@,release pin)
 
 selftest-clock-limit: | $(PHYS_TEST)
 	! FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(CLOCK_ODB) CORNER=slow SKEW_LIMIT_PS=1 \

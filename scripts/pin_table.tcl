@@ -25,7 +25,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set stream [open $::env(OUTPUT) w]
-puts $stream "# pins of the $::env(REVISION) revision, read from its final database by scripts/pin_table.tcl (make pin-table);"
+puts $stream "# pins of the $::env(REVISION) revision, read from its layout database by scripts/pin_table.tcl (make pin-table);"
 puts $stream "# order counts along each edge from its west or south end, and x and y are the pin centre in um"
 puts $stream [format "%-6s %5s  %-18s %-5s %9s %9s" edge order port layer x y]
 foreach edge {west north east south} {

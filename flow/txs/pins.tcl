@@ -31,7 +31,7 @@ proc spread {names edge from to} {
   set die [[ord::get_db_block] getDieArea]
   set die_width [ord::dbu_to_microns [$die xMax]]
   set die_height [ord::dbu_to_microns [$die yMax]]
-  set pitch [expr {($to - $from) / [llength $names]}]
+  set pitch [expr {double($to - $from) / [llength $names]}]
   set position [expr {$from + $pitch / 2}]
   foreach name $names {
     switch $edge {
