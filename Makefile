@@ -279,9 +279,9 @@ shift-coverage:
 
 shift-coverage-selftest: shift-coverage
 	cp build/shift/flops.tsv build/shift/flops_extra.tsv
-	printf 'u_missing.flop\tu_missing.gate\n' >> build/shift/flops_extra.tsv
+	printf 'u_missing.flop\tu_missing.gate\nu_missing.gate\t+\n' >> build/shift/flops_extra.tsv
 	! $(PYTHON) scripts/shift_coverage.py build/shift/flops_extra.tsv $(SIGNOFF_OUT)/timing/shift > build/shift/selftest.log
-	grep -q 'SI pins timed' build/shift/selftest.log
+	grep -q 'pins timed' build/shift/selftest.log
 	@echo "shift-coverage self-test: a flop that sign-off did not time fails the count"
 
 # static drop map of both rails from sign-off's solver output
@@ -347,6 +347,7 @@ own-checks:
 	$(MAKE) --no-print-directory -k phys-checks PHYS_ODB=$(FINAL)/6_final.odb CLOCK_ODB=$(FINAL)/6_final.odb \
 		CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/%.spef || status=1; \
 	$(MAKE) --no-print-directory -k sim-checks NETLIST=$(FINAL)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory shift-coverage || status=1; \
 	exit $$status
 
 # the same on the ECO revision, whose scan chains are the base's, and its loss against the base outside the moved

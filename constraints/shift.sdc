@@ -4,9 +4,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode holds the scan enable high; every flop then loads from its scan input
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en is not held here, so that its network to the flops' SE pins and the clock gates' test enables is timed
+# with the tester budget below; the functional paths are then timed at the shift period as well
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

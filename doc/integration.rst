@@ -132,6 +132,11 @@ Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on th
 written by the flow into ``scan_chains.txt`` beside the final database. Every flop is an ``SDFH`` cell, whose only output is
 inverted, so the shifted value inverts at each flop along a chain. The order is the same in both revisions.
 
+``scan_en`` must be held low in functional mode. In shift mode it is timed like the other scan inputs: it may change up
+to 4 ns (40% of the shift period) after a rising edge of ``clk`` at the block's pin, and its buffer tree to the 15,941
+flops' SE pins and the clock gates' test enables is timed for setup and hold at every corner in sign-off's shift mode,
+so a change settles before the next edge, whether that edge shifts or captures.
+
 Power
 -----
 

@@ -1,4 +1,5 @@
-# lists every flop with the clock gate above it (or "-" on the ungated tree), for the shift-mode coverage table
+# lists every flop with the clock gate above it (or "-" on the ungated tree), and every clock gate, for the
+# shift-mode coverage table
 read_db $::env(DESIGN_FILE)
 set block [ord::get_db_block]
 set output [open $::env(OUTPUT) w]
@@ -20,8 +21,13 @@ proc gate_above {iterm} {
   return "-"
 }
 
+# clock gates as lines of their own, marked +
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    puts $output "[$inst getName]\t+"
+    continue
+  }
   if {![regexp {^(SDF|DFF)} $master]} { continue }
   puts $output "[$inst getName]\t[gate_above [$inst findITerm CLK]]"
 }
