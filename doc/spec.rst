@@ -262,8 +262,10 @@ state is written into the table at its last beat's assembly, merging into the en
 entry is written to its macro when the port is free and is freed at that edge. The entries are offered to their macros
 in turn, one each cycle, so that the entries of one busy macro do not hold back the others. A read issued in cycle k is
 checked against the table in cycle k+1, and ``data_ctx_state`` in cycle k+2 takes the table's state when the table held
-the line then. A batch that directly follows a batch of the same line takes the issue unit's running state instead, because that
-batch's final state reaches the table only at the end of cycle k+1. Together the two rules give every read the newest
+the line then. A batch whose first member is read in the cycle right after the last member of a batch of the same line
+takes the issue unit's running state instead, because that batch's final state reaches the table only at the end of cycle
+k+1. With any cycle between the two reads the table check finds that state, and a line that was flushed or evicted and
+filled again in between is read from its macro. Together the two rules give every read the newest
 state: a write-back that reaches the macro before the read is in the macro's data, one that is still in the table is
 taken from the table, and the state of the batch just ahead is taken from the assembly stage.
 

@@ -242,15 +242,16 @@ module txs_issue (
     end
   end
 
-  // A batch that follows one of the same line takes the running state, because the final state of the batch
-  // ahead reaches the write-back table only at the edge before this batch's first beat is assembled.
+  // A batch whose first member read directly follows the last member read of a batch of the same line takes the
+  // running state, because that final state reaches the write-back table too late for this read's table check.
+  // After any gap the read sees the table or a refilled line, so the chain holds for that one cycle only.
   assign chain = previous_valid && engine_qpn == current_qpn && engine_way == current_way;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       previous_valid <= 1'b0;
-    end else if (start) begin
-      previous_valid <= 1'b1;
+    end else begin
+      previous_valid <= member_read && current_last;
     end
   end
 
