@@ -249,8 +249,8 @@ module txs_issue (
   always_ff @(posedge clk) begin
     if (reset) begin
       previous_valid <= 1'b0;
-    end else if (start) begin
-      previous_valid <= 1'b1;
+    end else begin
+      previous_valid <= member_read && current_last;
     end
   end
 
