@@ -423,7 +423,8 @@ module txs_ctx_data (
   assign request_transfer = data_req_valid && port_req_ready;
   assign data_count_writeback = request_transfer && need_writeback_request;
 
-  assign data_free = !data_wb_data_valid && !evict_pending;
+  // the register may be read into at the edge that hands its data to the port
+  assign data_free = !evict_pending && (!data_wb_data_valid || port_wb_ready);
   assign evict_request = need_data && data_free && !(|victim_match) && !candidate_victim;
   assign table_take = need_data && candidate_victim && candidate_any;
 
