@@ -238,10 +238,11 @@ release follows the release table of the interface document. A release that take
 ``SET_FREE``. A pin or release that moves the line across ``PIN_LIMIT`` sends ``LIMIT``.
 
 Fill completions are masked writes with no read that clear ``filling``. A fill completion whose write collides with
-another write to the same macro waits until that macro has a cycle with no other write, which can take more than one
-cycle when a release and a pin of one way come in consecutive cycles. When a lookup would leave every way of a set with
-``recent`` set, it clears the ``recent`` bit of the other three ways with masked writes, so the preference for a way not
-recently used keeps its meaning.
+the read-modify-write of the same macro waits until that macro has a cycle with no such write, which can take more
+than one cycle when a release and a pin of one way come in consecutive cycles. When a lookup would leave every way of a
+set with ``recent`` set, it clears the ``recent`` bit of the other three ways with masked writes, so the preference for
+a way not recently used keeps its meaning. The clear is skipped on a way whose macro a waiting fill completion needs,
+and that way keeps its ``recent`` bit until a later clear.
 
 ``lookup_ready`` is also low when a lookup could find the allocation buffer full (three entries, enough for the lookup
 in the stage and the one taken next), after a fill completion has lost its macro in two cycles in a row, and while three

@@ -173,7 +173,9 @@ module txs_ctx_tags (
   logic        lookup_at_limit;
   logic        lookup_pinned;
   logic        lookup_evict;
+  logic [3:0]  recent_wanted;
   logic [3:0]  recent_clear;
+  logic [3:0]  fill_ways;
 
   // single-way operation
   logic [31:0] operation_line;
@@ -483,8 +485,12 @@ module txs_ctx_tags (
   assign lookup_evict = !hit_any && victim_found && line_valid[victim_way];
 
   // recency: once every way of the set is recent, the others are cleared by masked writes
-  assign recent_clear = (stage_lookup && lookup_write && (line_recent | target_onehot) == 4'hf) ? ~target_onehot
-                                                                                               : 4'd0;
+  // A waiting fill completion takes its macro from a recency clear, which is skipped on that way. The recent bit
+  // only orders the choice among replaceable ways, while a held completion costs a tag pipeline cycle.
+  assign recent_wanted = (stage_lookup && lookup_write && (line_recent | target_onehot) == 4'hf) ? ~target_onehot
+                                                                                                : 4'd0;
+  assign fill_ways = fill_count != 3'd0 ? 4'b0001 << fill_head_way : 4'd0;
+  assign recent_clear = recent_wanted & ~fill_ways;
 
   // single-way operation: a pin first, then the releases merged behind it
   assign operation_line = line[stage_way];
@@ -595,7 +601,7 @@ module txs_ctx_tags (
 
     assign rmw_write[w] = rmw_enable && rmw_way == 2'(w);
     assign stage_here = rmw_write[w] || recent_clear[w];
-    assign fill_here = fill_count != 3'd0 && fill_head_way == 2'(w);
+    assign fill_here = fill_ways[w];
 
     assign write_enable[w] = tags_clear_busy || stage_here || fill_here;
 
@@ -672,7 +678,7 @@ module txs_ctx_tags (
   assign fill_head_set = fill_set[fill_head];
   assign fill_head_way = fill_way[fill_head];
   assign fill_tail = fill_head + fill_count[1:0];
-  assign fill_collide = fill_count != 3'd0 && (rmw_write[fill_head_way] || recent_clear[fill_head_way]);
+  assign fill_collide = fill_count != 3'd0 && rmw_write[fill_head_way];
   assign fill_write = fill_count != 3'd0 && !fill_collide;
   assign fill_count_next = fill_count + {2'd0, data_fill_done_valid} - {2'd0, fill_write};
 
