@@ -270,7 +270,10 @@ taken from the table, and the state of the batch just ahead is taken from the as
 
 A fill write into a set and way removes any table entry of that set and way. An eviction read takes the table's state if
 the table holds the victim's line, and the fill request of an allocation is made only after the victim's state has been
-read, so the returning fill cannot overwrite a victim that has not been written back. With fewer than three free table
+read, so the returning fill cannot overwrite a victim that has not been written back. Victims are read in allocation
+order, at most one in each cycle, and the victim of the next allocation may be read while the allocation ahead of it
+still makes its requests. A victim's state waits in the writeback data register until the context port takes it,
+which the port does in the cycle after the read while its writeback buffer is empty. With fewer than three free table
 entries the issue unit starts no batch.
 
 The issue output is an output register with a three-entry skid buffer in front of it. The drain sees only a registered

@@ -172,6 +172,7 @@ module txs #(
   logic         data_wb_data_valid;
   logic [127:0] data_wb_data;
   logic         port_wb_ready;
+  logic         port_wb_empty;
   logic         port_fill_valid;
   logic [7:0]   port_fill_set;
   logic [1:0]   port_fill_way;
@@ -405,6 +406,7 @@ module txs #(
     .data_wb_data_valid      (data_wb_data_valid),
     .data_wb_data            (data_wb_data),
     .port_wb_ready           (port_wb_ready),
+    .port_wb_empty           (port_wb_empty),
     .port_fill_valid         (port_fill_valid),
     .port_fill_set           (port_fill_set),
     .port_fill_way           (port_fill_way),
@@ -438,6 +440,7 @@ module txs #(
     .data_wb_data_valid         (data_wb_data_valid),
     .data_wb_data               (data_wb_data),
     .port_wb_ready              (port_wb_ready),
+    .port_wb_empty              (port_wb_empty),
     .port_fill_valid            (port_fill_valid),
     .port_fill_set              (port_fill_set),
     .port_fill_way              (port_fill_way),

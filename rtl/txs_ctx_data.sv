@@ -38,6 +38,7 @@ module txs_ctx_data (
   output logic         data_wb_data_valid,
   output logic [127:0] data_wb_data,
   input  logic         port_wb_ready,
+  input  logic         port_wb_empty,
   input  logic         port_fill_valid,
   input  logic [7:0]   port_fill_set,
   input  logic [1:0]   port_fill_way,
@@ -122,7 +123,13 @@ module txs_ctx_data (
   logic [1:0]   command_count_next;
   logic [7:0]   head_set;
   logic [1:0]   head_way;
-  logic         data_done;
+  logic [1:0]   read_done;
+  logic [1:0]   read_done_next;
+  logic         victim_index;
+  logic         victim_valid;
+  logic [7:0]   victim_set;
+  logic [1:0]   victim_way;
+  logic         read_taken;
   logic         writeback_request_done;
   logic         fill_request_done;
   logic         need_data;
@@ -130,7 +137,6 @@ module txs_ctx_data (
   logic         need_fill_request;
   logic         fill_request_allowed;
   logic         request_transfer;
-  logic         data_done_next;
   logic         writeback_request_done_next;
   logic         fill_request_done_next;
 
@@ -157,7 +163,7 @@ module txs_ctx_data (
   for (genvar e = 0; e < 8; e++) begin : g_match
     assign merge_match[e] = entry_valid[e] && entry_set[e] == issue_wb_set && entry_way[e] == issue_wb_way;
     assign read_match[e] = entry_valid[e] && entry_set[e] == read_set && entry_way[e] == read_way;
-    assign victim_match[e] = entry_valid[e] && entry_set[e] == head_set && entry_way[e] == head_way;
+    assign victim_match[e] = entry_valid[e] && entry_set[e] == victim_set && entry_way[e] == victim_way;
     assign entry_removed[e] = fill_go && entry_valid[e] && entry_set[e] == fill_set[fill_read]
                            && entry_way[e] == fill_way[fill_read];
   end
@@ -272,14 +278,14 @@ module txs_ctx_data (
 
     assign issue_want[w] = issue_ctx_read && issue_ctx_way == w;
     assign fill_want[w] = fill_any && fill_way[fill_read] == w;
-    assign evict_want[w] = evict_request && head_way == w;
+    assign evict_want[w] = evict_request && victim_way == w;
     assign writeback_want[w] = candidate_any && candidate_way == w;
 
     assign enable = issue_want[w] || fill_want[w] || evict_want[w] || writeback_want[w];
     assign write_enable = !issue_want[w] && (fill_want[w] || (!evict_want[w] && writeback_want[w]));
     assign address = issue_want[w] ? issue_ctx_set
                    : fill_want[w] ? fill_set[fill_read]
-                   : evict_want[w] ? head_set
+                   : evict_want[w] ? victim_set
                    : candidate_set;
     assign write_data = fill_want[w] ? fill_data[fill_read] : candidate_state;
 
@@ -405,15 +411,29 @@ module txs_ctx_data (
     assign command_qpn[i] = qpn;
   end
 
+  // victim reads
+  // Victims are read in command order, and the victim of the second command may be read while the head still
+  // makes its requests, so that a read held off by the macro's other users does not hold up the request port. The
+  // two commands' lines differ, because a line that is filling is never chosen as a victim.
+  assign victim_valid = victim_index == command_read ? command_valid : command_count == 2'd2;
+  assign victim_set = command_set[victim_index];
+  assign victim_way = command_way[victim_index];
+  assign need_data = victim_valid && !read_done[victim_index];
+  assign read_taken = evict_go || table_take;
+
+  for (genvar i = 0; i < 2; i++) begin : g_read_done
+    assign read_done_next[i] = command_accept && command_write == i ? !tags_alloc_victim_dirty
+                             : read_done[i] || (read_taken && victim_index == i);
+  end
+
   // command at the head
   // The writeback request goes before the fill request. The fill request waits until the victim's state has been
   // read, because a fill may return and overwrite the line within a few cycles of its request.
   assign head_set = command_set[command_read];
   assign head_way = command_way[command_read];
-  assign need_data = command_valid && command_dirty[command_read] && !data_done;
   assign need_writeback_request = command_valid && command_dirty[command_read] && !writeback_request_done;
   assign need_fill_request = command_valid && command_fill[command_read] && !fill_request_done;
-  assign fill_request_allowed = !need_data;
+  assign fill_request_allowed = read_done[command_read];
 
   assign data_req_valid = need_writeback_request || (need_fill_request && fill_request_allowed);
   assign data_req_op = need_writeback_request ? REQUEST_WRITEBACK : REQUEST_FILL;
@@ -423,16 +443,17 @@ module txs_ctx_data (
   assign request_transfer = data_req_valid && port_req_ready;
   assign data_count_writeback = request_transfer && need_writeback_request;
 
-  // the register may be read into at the edge that hands its data to the port
-  assign data_free = !evict_pending && (!data_wb_data_valid || port_wb_ready);
+  // A read may start when the register will be free at the edge that its data reaches the register. That is the
+  // edge at which the port takes the register's data, or, with a read's data arriving now, the next one, which the
+  // port is sure to take while its buffer is empty.
+  assign data_free = evict_pending ? port_wb_empty : !data_wb_data_valid || port_wb_ready;
   assign evict_request = need_data && data_free && !(|victim_match) && !candidate_victim;
   assign table_take = need_data && candidate_victim && candidate_any;
 
-  assign data_done_next = data_done || evict_go || table_take;
   assign writeback_request_done_next = writeback_request_done || (request_transfer && need_writeback_request);
   assign fill_request_done_next = fill_request_done || (request_transfer && !need_writeback_request);
   assign command_pop = command_valid
-                    && (data_done_next || !command_dirty[command_read])
+                    && read_done_next[command_read]
                     && (writeback_request_done_next || !command_dirty[command_read])
                     && (fill_request_done_next || !command_fill[command_read]);
 
@@ -440,7 +461,8 @@ module txs_ctx_data (
     if (reset) begin
       command_count <= 2'd0;
       command_read <= 1'b0;
-      data_done <= 1'b0;
+      read_done <= 2'b00;
+      victim_index <= 1'b0;
       writeback_request_done <= 1'b0;
       fill_request_done <= 1'b0;
       data_alloc_ready <= 1'b0;
@@ -454,7 +476,8 @@ module txs_ctx_data (
     end else begin
       command_count <= command_count_next;
       command_read <= command_read ^ command_pop;
-      data_done <= data_done_next && !command_pop;
+      read_done <= read_done_next;
+      victim_index <= victim_index ^ (victim_index == command_read && command_valid && read_done_next[victim_index]);
       writeback_request_done <= writeback_request_done_next && !command_pop;
       fill_request_done <= fill_request_done_next && !command_pop;
       data_alloc_ready <= command_count_next != 2'd2;
@@ -474,7 +497,7 @@ module txs_ctx_data (
 
   // writeback data register
   always_ff @(posedge clk) begin
-    evict_way <= head_way;
+    evict_way <= victim_way;
   end
 
   assign data_load = evict_pending || table_take;

@@ -27,6 +27,7 @@ module txs_ctx_port (
   input  logic         data_wb_data_valid,
   input  logic [127:0] data_wb_data,
   output logic         port_wb_ready,
+  output logic         port_wb_empty,
 
   output logic         port_fill_valid,
   output logic [7:0]   port_fill_set,
@@ -415,6 +416,9 @@ module txs_ctx_port (
       port_wb_ready <= (writeback_count_next <= 2'd1);
     end
   end
+
+  // with the buffer empty now, port_wb_ready is high in the next cycle too
+  assign port_wb_empty = writeback_count == 2'd0;
 
   // idle
   assign port_idle = !ctx_req_valid
