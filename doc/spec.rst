@@ -247,7 +247,10 @@ and that way keeps its ``recent`` bit until a later clear.
 ``lookup_ready`` is also low when a lookup could find the allocation buffer full (three entries, enough for the lookup
 in the stage and the one taken next), after a fill completion has lost its macro in two cycles in a row, and while three
 fill completions wait. Every lookup cycle counts at one descriptor per cycle, so none is held back for a completion
-that has lost its macro only once.
+that has lost its macro only once. A single-way operation is held back when it needs the macro of a fill completion
+that has lost it once, and every single-way operation is held back while three fill completions wait. The stage then
+writes nothing in the next cycle, so the oldest completion is written and the queue of four completions never
+overflows.
 
 After reset the pipeline writes every tag word to zero (128 cycles, the four macros in parallel) before any ready
 rises.

@@ -332,10 +332,11 @@ module txs_ctx_tags (
   );
 
   // issue to the macros
-  // a waiting fill completion that has already lost its macro once keeps later operations off that macro, and two
-  // or more waiting fill completions stop every new operation, so a completion is never held for long.
+  // a waiting fill completion that has already lost its macro once keeps later operations off that macro, and three
+  // or more waiting fill completions stop every new operation, as they stop lookups. the stage is then empty in the
+  // next cycle, so the head completion is written and four places never overflow.
   assign lookup_fire = scan_lookup_valid && tags_lookup_ready;
-  assign operation_blocked = fill_count >= 3'd2 || (fill_held && head_way == fill_head_way);
+  assign operation_blocked = fill_count >= 3'd3 || (fill_held && head_way == fill_head_way);
   assign operation_fire = head_valid && !operation_blocked && !tags_clear_busy && !lookup_fire;
   assign flush_fire = ingress_flush_valid
                    && !flush_busy
