@@ -32,7 +32,8 @@ bench: $(BENCH_BIN)
 		grep '^FIGURE' $$log | sed 's/^/      /'; \
 	done; exit $$status; }
 
-# the workload with a probe that counts the bubbles of the measurement window by cause, in a build of its own
+# the workload with a probe that counts the bubbles of the measurement window by cause, and the tag pipeline's and
+# the victim reads' cycles behind them, in a build of its own
 BUBBLE_BIN := $(BENCH_DIR)/bubbles/Vtxs_tb
 BUBBLE_SEEDS ?= 1 2 3 4 5 6 7 8
 
@@ -47,7 +48,8 @@ bench-bubbles: $(BUBBLE_BIN)
 	@for seed in $(BUBBLE_SEEDS); do \
 		$(BUBBLE_BIN) +test=workload +seed=$$seed +bubbles +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/bubbles/seed$$seed.log 2>&1; \
 		echo "seed $$seed: $$(grep 'FIGURE issue_per_kcycle' $(BENCH_DIR)/bubbles/seed$$seed.log) $$(grep -v '^- ' $(BENCH_DIR)/bubbles/seed$$seed.log | grep BENCH | tail -1)"; \
-		grep '^- bubbles' $(BENCH_DIR)/bubbles/seed$$seed.log | grep -v ' output 0 drain idle 0$$' | sed 's/^- /      /'; \
+		grep -E '^- (bubbles|tag|fill|victim|ctx_req)' $(BENCH_DIR)/bubbles/seed$$seed.log | grep -v ' output 0 drain idle 0$$' \
+			| sed 's/^- /      /'; \
 	done
 
 # A scan entry whose control clock gate also opens on any other cycles (open_enable, a free input of the miter),

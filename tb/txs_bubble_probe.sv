@@ -100,6 +100,85 @@ module txs_bubble_probe;
     end
   end
 
+  // tag pipeline cycles by use
+  localparam int TAG_CAUSES = 6;
+
+  string tag_cause_name [TAG_CAUSES] = '{"nothing to look up", "operation held for a fill", "allocation buffer full",
+                                         "lookup held for a fill", "queue", "other"};
+
+  int tag_lookups;
+  int tag_operations;
+  int tag_idle [TAG_CAUSES];
+  bit held_queue;
+  bit held_allocation;
+  bit held_fill;
+  int fill_lost;
+  int fill_most;
+  int victim_wait_register;
+  int victim_wait_macro;
+  int fill_wait_victim;
+  int request_cycles;
+
+  // cause of a cycle in which the tag pipeline issues nothing, from the terms of the previous cycle's ready
+  function automatic int tag_cause();
+    if (txs_tb.dut.u_ctx_tags.tags_lookup_ready) begin
+      return 0;
+    end
+    if (txs_tb.dut.u_ctx_tags.head_valid) begin
+      return 1;
+    end
+    if (held_queue) begin
+      return 4;
+    end
+    if (held_allocation) begin
+      return 2;
+    end
+    if (held_fill) begin
+      return 3;
+    end
+    return 5;
+  endfunction
+
+  always @(posedge txs_tb.clk) begin
+    if (txs_tb.measure) begin
+      if (txs_tb.dut.u_ctx_tags.lookup_fire) begin
+        tag_lookups++;
+      end else if (txs_tb.dut.u_ctx_tags.operation_fire) begin
+        tag_operations++;
+      end else begin
+        tag_idle[tag_cause()]++;
+      end
+      fill_lost += txs_tb.dut.u_ctx_tags.fill_collide;
+      if (txs_tb.dut.u_ctx_tags.fill_count > fill_most) begin
+        fill_most = txs_tb.dut.u_ctx_tags.fill_count;
+      end
+      if (txs_tb.dut.u_ctx_data.need_data && !txs_tb.dut.u_ctx_data.data_free) begin
+        victim_wait_register++;
+      end else if (txs_tb.dut.u_ctx_data.evict_request && !txs_tb.dut.u_ctx_data.evict_go) begin
+        victim_wait_macro++;
+      end
+      if (txs_tb.dut.u_ctx_data.need_fill_request && !txs_tb.dut.u_ctx_data.need_writeback_request
+          && !txs_tb.dut.u_ctx_data.fill_request_allowed) begin
+        fill_wait_victim++;
+      end
+      request_cycles += txs_tb.dut.ctx_req_valid;
+    end else if (measured && enabled) begin
+      $display("- tag cycles: lookups %0d, single-way operations %0d", tag_lookups, tag_operations);
+      for (int c = 0; c < TAG_CAUSES; c++) begin
+        $display("- tag idle %-26s %0d", tag_cause_name[c], tag_idle[c]);
+      end
+      $display("- fill completions: lost their macro %0d times, at most %0d waiting", fill_lost, fill_most);
+      $display("- victim reads: waited %0d cycles for the data register, %0d for the macro", victim_wait_register,
+               victim_wait_macro);
+      $display("- fill requests: waited %0d cycles for their victim's read", fill_wait_victim);
+      $display("- ctx_req_valid in %0d cycles", request_cycles);
+    end
+    held_queue = !txs_tb.dut.u_ctx_tags.queue_empty_next;
+    held_allocation = {1'b0, txs_tb.dut.u_ctx_tags.alloc_count_next} + {2'd0, txs_tb.dut.u_ctx_tags.lookup_fire} > 3'd2;
+    held_fill = (txs_tb.dut.u_ctx_tags.fill_collide && txs_tb.dut.u_ctx_tags.fill_held)
+             || txs_tb.dut.u_ctx_tags.fill_count_next >= 3'd3;
+  end
+
 endmodule
 
 bind txs_tb txs_bubble_probe u_bubble_probe ();
