@@ -7,13 +7,17 @@ block of 77,245 cells after synthesis and twelve SRAM macros in ASAP7, clocked a
 specifies how the block is built: units, pipeline, memories, clocking, reset, scan, floorplan and power.
 
 The RTL is frozen at commit ``af0f0b1``. A later change under ``rtl/`` needs a reason from a report, a review or a
-failing test, and its commit message names that reason. Since the freeze, three changes have been made. One raised the
+failing test, and its commit message names that reason. Since the freeze, four changes have been made. One raised the
 sustained issue rate, whose goal the bench missed (974 descriptors per 1,000 cycles). Another clocks a scan entry's
 descriptor fields while the entry is the insert target, after the clock-tree report showed those clock-gate enables
 among the worst endpoints and global routing overflowed where placement had gathered the gates. The third takes every
 clock-gate enable from registers or a few gate levels (Clock-gate enables), because the worst setup path of r12b's
 sign-off ended at a tag-queue gate's enable after about twenty stages, and run r11d showed that a balanced tree moves
-the worst paths onto the gates' enables.
+the worst paths onto the gates' enables. The fourth raised the issue rate where lookups miss, after a run at the
+requirement's edge (batches of two, fills and pins answered after 36 to 40 cycles) gave 670 descriptors per 1,000
+cycles with nearly every lookup missing. Victims are read one in each cycle and one allocation ahead, a fill
+completion takes its tag macro from a recency clear, and single-way operations are held back only at three waiting
+fill completions.
 
 Sizes and budgets
 -----------------
@@ -238,15 +242,19 @@ release follows the release table of the interface document. A release that take
 ``SET_FREE``. A pin or release that moves the line across ``PIN_LIMIT`` sends ``LIMIT``.
 
 Fill completions are masked writes with no read that clear ``filling``. A fill completion whose write collides with
-another write to the same macro waits until that macro has a cycle with no other write, which can take more than one
-cycle when a release and a pin of one way come in consecutive cycles. When a lookup would leave every way of a set with
-``recent`` set, it clears the ``recent`` bit of the other three ways with masked writes, so the preference for a way not
-recently used keeps its meaning.
+the read-modify-write of the same macro waits until that macro has a cycle with no such write, which can take more
+than one cycle when a release and a pin of one way come in consecutive cycles. When a lookup would leave every way of a
+set with ``recent`` set, it clears the ``recent`` bit of the other three ways with masked writes, so the preference for
+a way not recently used keeps its meaning. The clear is skipped on a way whose macro a waiting fill completion needs,
+and that way keeps its ``recent`` bit until a later clear.
 
 ``lookup_ready`` is also low when a lookup could find the allocation buffer full (three entries, enough for the lookup
 in the stage and the one taken next), after a fill completion has lost its macro in two cycles in a row, and while three
 fill completions wait. Every lookup cycle counts at one descriptor per cycle, so none is held back for a completion
-that has lost its macro only once.
+that has lost its macro only once. A single-way operation is held back when it needs the macro of a fill completion
+that has lost it once, and every single-way operation is held back while three fill completions wait. The stage then
+writes nothing in the next cycle, so the oldest completion is written and the queue of four completions never
+overflows.
 
 After reset the pipeline writes every tag word to zero (128 cycles, the four macros in parallel) before any ready
 rises.
@@ -271,7 +279,10 @@ taken from the table, and the state of the batch just ahead is taken from the as
 
 A fill write into a set and way removes any table entry of that set and way. An eviction read takes the table's state if
 the table holds the victim's line, and the fill request of an allocation is made only after the victim's state has been
-read, so the returning fill cannot overwrite a victim that has not been written back. With fewer than three free table
+read, so the returning fill cannot overwrite a victim that has not been written back. Victims are read in allocation
+order, at most one in each cycle, and the victim of the next allocation may be read while the allocation ahead of it
+still makes its requests. A victim's state waits in the writeback data register until the context port takes it,
+which the port does in the cycle after the read while its writeback buffer is empty. With fewer than three free table
 entries the issue unit starts no batch.
 
 The issue output is an output register with a three-entry skid buffer in front of it. The drain sees only a registered

@@ -173,7 +173,9 @@ module txs_ctx_tags (
   logic        lookup_at_limit;
   logic        lookup_pinned;
   logic        lookup_evict;
+  logic [3:0]  recent_wanted;
   logic [3:0]  recent_clear;
+  logic [3:0]  fill_ways;
 
   // single-way operation
   logic [31:0] operation_line;
@@ -330,10 +332,11 @@ module txs_ctx_tags (
   );
 
   // issue to the macros
-  // a waiting fill completion that has already lost its macro once keeps later operations off that macro, and two
-  // or more waiting fill completions stop every new operation, so a completion is never held for long.
+  // a waiting fill completion that has already lost its macro once keeps later operations off that macro, and three
+  // or more waiting fill completions stop every new operation, as they stop lookups. the stage is then empty in the
+  // next cycle, so the head completion is written and four places never overflow.
   assign lookup_fire = scan_lookup_valid && tags_lookup_ready;
-  assign operation_blocked = fill_count >= 3'd2 || (fill_held && head_way == fill_head_way);
+  assign operation_blocked = fill_count >= 3'd3 || (fill_held && head_way == fill_head_way);
   assign operation_fire = head_valid && !operation_blocked && !tags_clear_busy && !lookup_fire;
   assign flush_fire = ingress_flush_valid
                    && !flush_busy
@@ -483,8 +486,12 @@ module txs_ctx_tags (
   assign lookup_evict = !hit_any && victim_found && line_valid[victim_way];
 
   // recency: once every way of the set is recent, the others are cleared by masked writes
-  assign recent_clear = (stage_lookup && lookup_write && (line_recent | target_onehot) == 4'hf) ? ~target_onehot
-                                                                                               : 4'd0;
+  // A waiting fill completion takes its macro from a recency clear, which is skipped on that way. The recent bit
+  // only orders the choice among replaceable ways, while a held completion costs a tag pipeline cycle.
+  assign recent_wanted = (stage_lookup && lookup_write && (line_recent | target_onehot) == 4'hf) ? ~target_onehot
+                                                                                                : 4'd0;
+  assign fill_ways = fill_count != 3'd0 ? 4'b0001 << fill_head_way : 4'd0;
+  assign recent_clear = recent_wanted & ~fill_ways;
 
   // single-way operation: a pin first, then the releases merged behind it
   assign operation_line = line[stage_way];
@@ -595,7 +602,7 @@ module txs_ctx_tags (
 
     assign rmw_write[w] = rmw_enable && rmw_way == 2'(w);
     assign stage_here = rmw_write[w] || recent_clear[w];
-    assign fill_here = fill_count != 3'd0 && fill_head_way == 2'(w);
+    assign fill_here = fill_ways[w];
 
     assign write_enable[w] = tags_clear_busy || stage_here || fill_here;
 
@@ -672,7 +679,7 @@ module txs_ctx_tags (
   assign fill_head_set = fill_set[fill_head];
   assign fill_head_way = fill_way[fill_head];
   assign fill_tail = fill_head + fill_count[1:0];
-  assign fill_collide = fill_count != 3'd0 && (rmw_write[fill_head_way] || recent_clear[fill_head_way]);
+  assign fill_collide = fill_count != 3'd0 && rmw_write[fill_head_way];
   assign fill_write = fill_count != 3'd0 && !fill_collide;
   assign fill_count_next = fill_count + {2'd0, data_fill_done_valid} - {2'd0, fill_write};
 
