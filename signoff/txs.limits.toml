@@ -77,7 +77,9 @@ output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# sustained workload: one descriptor per cycle
+# sustained workload: one descriptor per cycle, the lowest rate over phases at the requirement's edge (batches
+# averaging 2.0, fills and pins answered at up to 40 cycles, every ready high): a working set that fits the cache,
+# one in which about half of the lookups miss, and one in which nearly every lookup misses
 [[goal]]
 figure = "bench_issue_per_kcycle"
 min = 1000

@@ -12,6 +12,7 @@ module txs_bubble_probe;
   int output_bubble [CAUSES];
   bit enabled;
   bit measured;
+  string window;
 
   initial enabled = $test$plusargs("bubbles");
 
@@ -75,6 +76,7 @@ module txs_bubble_probe;
     cause_history[0] = cause;
     if (txs_tb.measure) begin
       measured <= 1;
+      window = txs_tb.phase;
       if (cause >= 0) begin
         drain_idle[cause]++;
         if ($test$plusargs("bubble_trace")) begin
@@ -93,10 +95,14 @@ module txs_bubble_probe;
       end
     end else if (measured && enabled) begin
       measured <= 0;
-      $display("- bubbles %0d in the window", bubbles);
+      $display("- bubbles %0d in the window of %s (%0d descriptors in %0d cycles)", bubbles, window,
+               txs_tb.measure_beats, txs_tb.measure_edges);
       for (int c = 0; c < CAUSES; c++) begin
         $display("- bubbles %-22s output %0d drain idle %0d", cause_name[c], output_bubble[c], drain_idle[c]);
+        output_bubble[c] = 0;
+        drain_idle[c] = 0;
       end
+      bubbles = 0;
     end
   end
 

@@ -293,8 +293,11 @@ module txs_tb;
   int measure_edges = 0;
   int measure_beats = 0;
   int measure_batches = 0;
+  int measure_batch_beats = 0;
+  bit batch_measured = 0;
   int measure_way[4];
   int measure_fills = 0;
+  int measure_writebacks = 0;
 
   // completion engine
   typedef struct {
@@ -340,6 +343,8 @@ module txs_tb;
   int generate_config_permille = 0;
   int generate_qpn = -1;
   int generate_left = 0;
+  bit generate_distinct = 0;
+  int generate_waiting[int];
 
   // ready patterns
   int ready_mode[3];
@@ -446,11 +451,16 @@ module txs_tb;
       do begin
         generate_qpn = generate_pool[rnd() % generate_pool.size()];
         tries++;
-      end while (tries < 16 && generate_qpn == previous);
+      end while (tries < 16 && (generate_qpn == previous
+                                || (generate_distinct && generate_waiting.exists(generate_qpn))));
       generate_left = generate_runs[rnd() % generate_runs.size()];
     end
     generate_left--;
     beat.data = make_desc(generate_qpn, random_length());
+    if (generate_waiting.exists(generate_qpn))
+      generate_waiting[generate_qpn]++;
+    else
+      generate_waiting[generate_qpn] = 1;
     beat.gap = chance(generate_gap_percent) ? pick(1, generate_gap_max) : 0;
     source_queue.push_back(beat);
   endfunction
@@ -604,6 +614,7 @@ module txs_tb;
     batch_qpn = qpn;
     batch_way = way;
     batch_length = 0;
+    batch_measured = measure;
   endfunction
 
   function automatic void check_descriptor(logic [127:0] descriptor, logic [127:0] ctx);
@@ -640,6 +651,11 @@ module txs_tb;
       if (qpn == track_qpn)
         track_edges.push_back(edge_count);
       pending.delete(found);
+      if (generate_waiting.exists(qpn)) begin
+        generate_waiting[qpn]--;
+        if (generate_waiting[qpn] <= 0)
+          generate_waiting.delete(qpn);
+      end
     end
 
     if (!in_batch)
@@ -658,8 +674,10 @@ module txs_tb;
     if (iss_last) begin
       in_batch = 0;
       issued_batches++;
-      if (measure) begin
+      // only batches wholly inside the window count towards the batch size
+      if (measure && batch_measured) begin
         measure_batches++;
+        measure_batch_beats += batch_length;
         measure_way[batch_way]++;
       end
       pin.qpn = batch_qpn;
@@ -698,6 +716,8 @@ module txs_tb;
     end else if (entry.op == 2) begin
       wb_requests++;
       totals[EV_WRITEBACK]++;
+      if (measure)
+        measure_writebacks++;
       if (!resident.exists(qpn) || !resident[qpn])
         fail($sformatf("writeback requested for qpn %06h, which has no line", qpn));
       else begin
@@ -773,6 +793,7 @@ module txs_tb;
     accepted_base_high = 0;
     fill_hold_qpn = -1;
     generate_left = 0;
+    generate_waiting.delete();
     reset_flushed = 1;
   endfunction
 
@@ -1961,46 +1982,75 @@ module txs_tb;
   endtask
 
   // sustained workload, also the power workload; crowding puts every connection on qpn[9:8] = 0
-  task automatic test_workload(bit crowd);
-    int window;
+  int lowest_per_kcycle;
+  int lowest_batch_x100;
+
+  task automatic workload_phase(string name, int warmup, int window);
     int per_kcycle;
     int batch_x100;
-    phase = crowd ? "crowding" : "workload";
-    watchdog_edges = 24000;
-    configure_memory(8, 20, 4, 20, 0);
-    set_readies(RDY_HIGH);
-    pool_random(1536, crowd);
-    generate_runs = '{1, 1, 2, 2, 2, 2, 2, 3, 3, 4};
-    generate_gap_percent = 0;
-    generate_config_permille = 0;
-    generate_on = 1;
-    tick(2000);
+    int misses_x100;
+    phase = name;
+    generate_left = 0;
+    tick(warmup);
 
-    window = crowd ? 6000 : 10000;
     measure_edges = 0;
     measure_beats = 0;
     measure_batches = 0;
+    measure_batch_beats = 0;
     measure_fills = 0;
+    measure_writebacks = 0;
     measure_way = '{0, 0, 0, 0};
     measure = 1;
     tick(window);
     measure = 0;
-    generate_on = 0;
 
     // descriptors per 1,000 cycles and batch size x100, both rounded down
     per_kcycle = measure_beats * 1000 / measure_edges;
-    batch_x100 = measure_batches != 0 ? measure_beats * 100 / measure_batches : 0;
-    if (!crowd) begin
-      $display("FIGURE issue_per_kcycle %0d", per_kcycle);
-      $display("FIGURE batch_x100 %0d", batch_x100);
-      $display("workload: %0d descriptors and %0d batches in %0d cycles, %0d fills", measure_beats, measure_batches,
-               measure_edges, measure_fills);
-      $display("workload: batches per way %0d %0d %0d %0d", measure_way[0], measure_way[1], measure_way[2], measure_way[3]);
-    end else begin
-      $display("crowding: %0d descriptors per 1000 cycles with every connection on qpn[9:8] = 0 (%0d in %0d cycles, batch_x100 %0d, %0d fills)",
-               per_kcycle, measure_beats, measure_edges, batch_x100, measure_fills);
-      $display("crowding: batches per way %0d %0d %0d %0d", measure_way[0], measure_way[1], measure_way[2], measure_way[3]);
+    batch_x100 = measure_batches != 0 ? measure_batch_beats * 100 / measure_batches : 0;
+    misses_x100 = measure_batches != 0 ? measure_fills * 100 / measure_batches : 0;
+    if (per_kcycle < lowest_per_kcycle)
+      lowest_per_kcycle = per_kcycle;
+    if (batch_x100 < lowest_batch_x100)
+      lowest_batch_x100 = batch_x100;
+    $display("%s: issue_per_kcycle %0d", name, per_kcycle);
+    $display("%s: batch_x100 %0d", name, batch_x100);
+    $display("%s: %0d descriptors and %0d batches in %0d cycles, %0d fills (%0d per 100 batches), %0d writebacks",
+             name, measure_beats, measure_batches, measure_edges, measure_fills, misses_x100, measure_writebacks);
+    $display("%s: batches per way %0d %0d %0d %0d", name, measure_way[0], measure_way[1], measure_way[2], measure_way[3]);
+  endtask
+
+  // Pairs of one connection, with fills and pins answered at 36 to 40 cycles, in three working sets: 256 connections
+  // four to a set with a different qpn[9:8] each, 2,048 random ones (about half of the lookups miss) and 16,384 random
+  // ones (nearly every lookup misses).
+  task automatic test_workload(bit crowd);
+    watchdog_edges = crowd ? 16000 : 48000;
+    configure_memory(36, 40, 36, 40, 0);
+    set_readies(RDY_HIGH);
+    generate_runs = '{2};
+    generate_distinct = 1;
+    generate_gap_percent = 0;
+    generate_config_permille = 0;
+    lowest_per_kcycle = 1000;
+    lowest_batch_x100 = 800;
+    generate_on = 1;
+
+    if (crowd) begin
+      pool_random(2048, 1);
+      workload_phase("crowding, 2048 connections on qpn[9:8] = 0", 4000, 8000);
+      generate_on = 0;
+      return;
     end
+
+    pool_sets(3, 64, 4, 16'h0150);
+    workload_phase("workload, 256 connections", 3000, 10000);
+    pool_random(2048, 0);
+    workload_phase("workload, 2048 connections", 4000, 10000);
+    pool_random(16384, 0);
+    workload_phase("workload, 16384 connections", 2000, 10000);
+    generate_on = 0;
+
+    $display("FIGURE issue_per_kcycle %0d", lowest_per_kcycle);
+    $display("FIGURE batch_x100 %0d", lowest_batch_x100);
   endtask
 
   // arrival to issue of a hit in an idle block
