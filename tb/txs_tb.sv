@@ -2222,6 +2222,45 @@ module txs_tb;
     end
   endtask
 
+  // A flushed line refilled into the same way after the context memory has changed its context. The next batch of the
+  // connection must start from the fill, whether it follows the writeback at once or long after. Each connection has
+  // qpn[9:8] = 0 in an empty set, so D1 and D2 both take way 0.
+  task automatic refill_after_flush();
+    int qpns[4];
+    int gaps[4];
+    int qpn;
+    logic [127:0] changed;
+    qpns = '{32'h12_3042, 32'h12_4042, 32'h12_5042, 32'h12_6042};
+    gaps = '{8, 0, 100, 3000};
+    changed = 128'h4444_5555_6666_7777_3333_0002_0000_0100;
+    configure_memory(10, 10, 5, 5, 0);
+    memory[qpns[0]] = 128'h4c2f_2f36_16fb_c98a_3b2c_7d0c_3f76_0349;
+
+    foreach (qpns[i]) begin
+      qpn = qpns[i];
+      phase = $sformatf("fills: refill after a flush, D2 %0d cycles after the writeback", gaps[i]);
+      send(make_desc(qpn, 32'd100));
+      wait_quiet();
+      expect_way(qpn, 0, "D1");
+      send_flush(qpn);
+      while (!memory_idle())
+        tick();
+
+      memory[qpn] = changed;
+      ctx_expected[qpn] = changed;
+      tick(gaps[i]);
+      send(make_desc(qpn, 32'd100));
+      wait_quiet();
+      expect_way(qpn, 0, "D2");
+
+      // the writeback is checked against the changed context advanced by D2
+      send_flush(qpn);
+      wait_quiet();
+      if (!last_wb.exists(qpn) || last_wb[qpn] == changed)
+        fail($sformatf("scenario setup: no writeback of qpn %06h after D2", qpn));
+    end
+  endtask
+
   // fills into sets whose victims hold other connections, and evictions that race with waiting descriptors
   task automatic test_fills();
     int latencies[3];
@@ -2231,6 +2270,8 @@ module txs_tb;
     int others[4];
     int set;
     latencies = '{0, 1, 35};
+
+    refill_after_flush();
 
     for (int l = 0; l < 3; l++) begin
       phase = $sformatf("fills: victim replaced, fill after %0d cycles", latencies[l]);
