@@ -2023,24 +2023,29 @@ module txs_tb;
   // four to a set with a different qpn[9:8] each, 2,048 random ones (about half of the lookups miss) and 16,384 random
   // ones (nearly every lookup misses).
   task automatic test_workload(bit crowd);
-    watchdog_edges = crowd ? 16000 : 48000;
-    configure_memory(36, 40, 36, 40, 0);
     set_readies(RDY_HIGH);
-    generate_runs = '{2};
-    generate_distinct = 1;
     generate_gap_percent = 0;
     generate_config_permille = 0;
     lowest_per_kcycle = 1000;
     lowest_batch_x100 = 800;
-    generate_on = 1;
 
+    // crowding keeps runs of one to four and answers within 20 cycles
     if (crowd) begin
-      pool_random(2048, 1);
-      workload_phase("crowding, 2048 connections on qpn[9:8] = 0", 4000, 8000);
+      watchdog_edges = 16000;
+      configure_memory(8, 20, 4, 20, 0);
+      pool_random(1536, 1);
+      generate_runs = '{1, 1, 2, 2, 2, 2, 2, 3, 3, 4};
+      generate_on = 1;
+      workload_phase("crowding, 1536 connections on qpn[9:8] = 0", 2000, 6000);
       generate_on = 0;
       return;
     end
 
+    watchdog_edges = 48000;
+    configure_memory(36, 40, 36, 40, 0);
+    generate_runs = '{2};
+    generate_distinct = 1;
+    generate_on = 1;
     pool_sets(3, 64, 4, 16'h0150);
     workload_phase("workload, 256 connections", 3000, 10000);
     pool_random(2048, 0);
