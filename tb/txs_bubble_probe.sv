@@ -178,6 +178,19 @@ module txs_bubble_probe;
                victim_wait_macro);
       $display("- fill requests: waited %0d cycles for their victim's read", fill_wait_victim);
       $display("- ctx_req_valid in %0d cycles", request_cycles);
+
+      // each window counts afresh
+      tag_lookups = 0;
+      tag_operations = 0;
+      for (int c = 0; c < TAG_CAUSES; c++) begin
+        tag_idle[c] = 0;
+      end
+      fill_lost = 0;
+      fill_most = 0;
+      victim_wait_register = 0;
+      victim_wait_macro = 0;
+      fill_wait_victim = 0;
+      request_cycles = 0;
     end
     held_queue = !txs_tb.dut.u_ctx_tags.queue_empty_next;
     held_allocation = {1'b0, txs_tb.dut.u_ctx_tags.alloc_count_next} + {2'd0, txs_tb.dut.u_ctx_tags.lookup_fire} > 3'd2;
