@@ -7,17 +7,18 @@ block of 77,245 cells after synthesis and twelve SRAM macros in ASAP7, clocked a
 specifies how the block is built: units, pipeline, memories, clocking, reset, scan, floorplan and power.
 
 The RTL is frozen at commit ``af0f0b1``. A later change under ``rtl/`` needs a reason from a report, a review or a
-failing test, and its commit message names that reason. Since the freeze, four changes have been made. One raised the
+failing test, and its commit message names that reason. Since the freeze, five changes have been made. One raised the
 sustained issue rate, whose goal the bench missed (974 descriptors per 1,000 cycles). Another clocks a scan entry's
 descriptor fields while the entry is the insert target, after the clock-tree report showed those clock-gate enables
 among the worst endpoints and global routing overflowed where placement had gathered the gates. The third takes every
 clock-gate enable from registers or a few gate levels (Clock-gate enables), because the worst setup path of r12b's
 sign-off ended at a tag-queue gate's enable after about twenty stages, and run r11d showed that a balanced tree moves
-the worst paths onto the gates' enables. The fourth raised the issue rate where lookups miss, after a run at the
-requirement's edge (batches of two, fills and pins answered after 36 to 40 cycles) gave 670 descriptors per 1,000
+the worst paths onto the gates' enables. The fourth raised the issue rate where lookups miss, after the workload at the
+requirement's edge (batches of two, fills and pins answered after 36 to 40 cycles) read 659 descriptors per 1,000
 cycles with nearly every lookup missing. Victims are read one in each cycle and one allocation ahead, a fill
 completion takes its tag macro from a recency clear, and single-way operations are held back only at three waiting
-fill completions.
+fill completions. The fifth gives the issue unit's running state only to a batch that directly follows its line,
+after a test of a flush and refill showed a beat carrying the flushed line's state instead of the refilled context.
 
 Sizes and budgets
 -----------------
