@@ -45,7 +45,14 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buff
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt
+# overflow after the incremental route: every net routed again, as in the stage's rounds
+set report $::env(REPORTS_DIR)/congestion_grt_repair.rpt
+file delete -force $report
+global_route -end_incremental -allow_congestion -congestion_report_file $report
+if {[file exists $report] && [file size $report] > 0} {
+  utl::warn FLW 968 "the repair's incremental route left overflow ($report); every net is routed again"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_reroute.rpt
+}
 
 estimate_parasitics -global_routing
 txs_reading "after the incremental route, every net estimated again"
