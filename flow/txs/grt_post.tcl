@@ -33,12 +33,13 @@ for {set round 1} {$round <= $::env(TXS_GRT_ROUNDS)} {incr round} {
   detailed_placement
 
   # The incremental route has no congestion iterations, so a round that leaves overflow (rel7, round 1: GRT-0116
-  # after 15 buffers and 150 resizes) is routed again in full, as the stage's first route was.
-  set report $::env(REPORTS_DIR)/congestion_grt_round$round.rpt
-  file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if {[file exists $report] && [file size $report] > 0} {
-    utl::warn FLW 967 "global-route round $round left overflow ($report); every net is routed again"
+  # after 15 buffers and 150 resizes) is routed again in full, as the stage's first route was. The incremental route
+  # writes no congestion report, so its warning is read from its output.
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion
+  set routed [utl::teeStringEnd]
+  if {[string match "*GRT-0115*" $routed]} {
+    utl::warn FLW 967 "global-route round $round left overflow; every net is routed again"
     global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_reroute$round.rpt
   }
 }

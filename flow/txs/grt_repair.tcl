@@ -45,12 +45,13 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buff
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 detailed_placement
 check_placement -verbose
-# overflow after the incremental route: every net routed again, as in the stage's rounds
-set report $::env(REPORTS_DIR)/congestion_grt_repair.rpt
-file delete -force $report
-global_route -end_incremental -allow_congestion -congestion_report_file $report
-if {[file exists $report] && [file size $report] > 0} {
-  utl::warn FLW 968 "the repair's incremental route left overflow ($report); every net is routed again"
+# overflow after the incremental route (its warning read from its output): every net routed again, as in the
+# stage's rounds
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion
+set routed [utl::teeStringEnd]
+if {[string match "*GRT-0115*" $routed]} {
+  utl::warn FLW 968 "the repair's incremental route left overflow; every net is routed again"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_reroute.rpt
 }
 
