@@ -135,7 +135,8 @@ inverted, so the shifted value inverts at each flop along a chain. The order is 
 ``scan_en`` must be held low in functional mode. In shift mode it is timed like the other scan inputs: it may change up
 to 4 ns (40% of the shift period) after a rising edge of ``clk`` at the block's pin, and its buffer tree to the 15,941
 flops' SE pins and the clock gates' test enables is timed for setup and hold at every corner in sign-off's shift mode,
-so a change settles before the next edge, whether that edge shifts or captures.
+so that a change settles before the next edge, whether that edge shifts or captures. No sign-off run has yet timed it
+on a layout, so the network's settle time is not given here.
 
 Power
 -----

@@ -9,7 +9,27 @@ the ECO revision, which moves the context-memory interface to the north edge wit
 
 ![routed layout of the base revision (run rel6, the variant vucdv), M2 to M7](runs/final_rel6_layout.png)
 
-The design is **not signed off**. The figures below come from run rel6 on this machine (`runs/repair_23_rounds.rst`):
+The design is **not signed off**, and the sources at the head are not laid out yet. Since run rel6, whose layout
+and sign-off give the figures below, four faults have been mended in the sources, each with a test that fails before
+the mend and passes after it:
+
+| fault | mend | test |
+| --- | --- | --- |
+| a refill after a flush carried the flushed line's state, and the memory's change to the context was lost | the issue unit's running state serves only a batch whose first member read comes right after the last member read of its line | four trials in the bench's `fills` run (D2 0 to 3,000 cycles after the writeback); eight errors on rel6's RTL |
+| the sustained rate fell to 659 descriptors per 1,000 cycles when nearly every lookup misses | four changes in the context data unit and the tag pipeline (see "Closed and open"); 872 at the head, still under the goal | the workload run measures three phases at the requirement's edge |
+| the 34 release pins stood on neighbouring tracks, out of order (an integer pitch of 0) | floating-point pitch; the pins spread from x = 4.33 to 27.66 um | the floorplan check judges each pin group's order and spacing; `selftest-pin-groups` places the pins as before and the check fails |
+| `scan_en` was timed in no sign-off mode | shift mode leaves it free, with the 40% tester budget | `make shift-coverage` counts the SE pins that sign-off timed; it has not yet run on a layout of the mended sources |
+
+Run rel7 lays the base revision out again from these sources (`runs/flow_24_mended_sources.rst`): `make signoff
+NUM_CORES=12 CPUS=3-14 SIGNOFF_FLAGS=--record` in a clean clone, started at `99486f2` with an empty build folder. Its
+global-route stage stopped when the hook's first repair round left overflow after its incremental route (GRT-0116);
+commits `06d59cf` and `699b5ac` route every net again in that case, and the run was started again at `699b5ac` on the
+stages it had built. Synthesis gave 77,033 cells, the tree -20.7 ps, and the global-route repair -8.95 ps with hold
++9.9 ps by its estimate, with no overflow. When this commit was made (03:23 UTC), detailed routing stood at 584
+violations after iteration 13. No routed database, sign-off run or ECO of the mended sources exists yet, so both
+revisions' layout and sign-off of these sources, and the ECO made again on the new base, are open.
+
+The figures below come from run rel6 on this machine (`runs/repair_23_rounds.rst`), of the sources at `0992a86`:
 `make signoff`'s steps run one by one in the clone of rel4 at commit `0992a86`, whose base stages (synthesis to the
 routed database) are those of rel3, a clean clone of `main` at `69d52e5` built from an empty build folder, and whose
 `vt` is rel4's. rel6 signs off the variant `vucdv`: rel4's `vt` after the four rounds that `make fix` now runs
@@ -24,8 +44,8 @@ parts of the sections below still give rel5's figures (the variant vtd), and say
 - Base revision (rel6): setup misses by 14.6 ps at SS on 4 endpoints (rel5: 20.3 ps on 6; r18c: 73.9 ps on 735);
   hold is met at every corner (+0.11 ps at FF). The clocks check passes (clock-pin slew 54.6 ps at TT, against 61.2
   ps on 2 pins in rel5). Slew is over 0.32 ns on 200 pins at SS (60 of them leaf-buffer inputs on the wide clock
-  gates' driver nets). The register skew of the own check is 271.9 ps against 150, and the sustained rate is 999
-  against 1,000. Port budgets, routing, DRC, LVS, IR drop (1.67/2.10%), power (106.97 mW), coverage, mutants,
+  gates' driver nets). The register skew of the own check is 271.9 ps against 150, and the sustained rate read 999
+  against 1,000 on the earlier, easier workload (659 on the present one). Port budgets, routing, DRC, LVS, IR drop (1.67/2.10%), power (106.97 mW), coverage, mutants,
   equivalence and the gate-level runs pass.
 - ECO revision (on the rel6 base): 302 context pins on the north edge, every frozen check passing; **SIGNOFF OPEN**
   with 26 checks passing. Setup -12.5 ps at SS (7 endpoints, the base's path), and hold -0.9 ps at FF on 3
@@ -60,8 +80,8 @@ sign-off in `runs/signoff_paths/`. The column r18c gives release 1.0's base figu
 | port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path | met (the `sdc` check of `txs_eco` holds the ECO's budgets); `scripts/interface_slack.py` was not run on rel5 (rel2: context inputs +26.7 ps at SS) | met |
 | no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: the base's negative setup remains; setup at SS 1.5 ps, hold at FF 0.9 ps (now negative) and shift setup 0.6 to 1.5 ps below the base (`make no-loss`) | |
 | frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 1 cell added, 4 moved, 67 resized: 0.006%; 401 nets routed again | |
-| sustained issue rate | 1,000 descriptors per 1,000 cycles | 999 (bench `test=workload`; seeds 1 to 8: 997 to 1,000) | the base's RTL | 999 |
-| average batch, hit latency | 2.00 or more; at most 8 edges | 2.20; 7 | 2.20; 7 | 2.20; 7 |
+| sustained issue rate | 1,000 descriptors per 1,000 cycles, batches of two, fills and pins answered within 40 cycles | the head's RTL: 872 in `test=workload`'s phase of 16,384 connections (nearly every lookup misses), 979 with 2,048 and 1,000 with 256 (sign-off's bench at `99486f2`); rel6's RTL read 659 in that phase | the base's RTL | 999 on the earlier workload (1,536 connections, batches of 2.20, answers within 20 cycles) |
+| average batch, hit latency | 2.00 or more; at most 8 edges | 2.00 (the workload offers pairs); 7 | the base's RTL | 2.20; 7 |
 | cells | about 50,000; the planned size is the synthesized count | 77,233 after synthesis (sign-off), 89,546 placed in the final layout (vt's and 4 delay cells) | 89,547 placed | 89,542 |
 | SLVT share | at most 25% of cells | 15.79% | 15.86% | 14.85% |
 | utilization | 56% at the start | 62.44% in the final layout | 62.44% | 62.44% |
@@ -117,9 +137,12 @@ Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), integra
 reference model, the RTL of every unit, the top-level bench (twelve runs), constraints for both modes and the ECO's
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the Vt-swap repair on the routed
 database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel5), the hand-off views (`make views`), whole sign-off runs of both revisions and their records, the project's
-own checks with their self-tests, release 1.0, and CI. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `5915b44` in 923 seconds
-at `44317b3` in 660 seconds and at `e12ca10` (`make fix`'s settings, the records and documents of rel5) in 679 seconds, at `2dffa23` (`make fix`'s four rounds, the records of rel6) in about 640 seconds,
-on 7 cores (`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`) beside the flow runs.
+own checks with their self-tests, release 1.0, and CI. The layout, sign-off and ECO of the mended sources are open
+(run rel7 above). CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `5915b44`
+in 923 seconds, at `44317b3` in 660 seconds, at `e12ca10` (`make fix`'s settings, the records and documents of rel5)
+in 679 seconds and at `2dffa23` (`make fix`'s four rounds, the records of rel6) in about 640 seconds, on 7 cores
+(`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`) beside the flow runs, and at `99486f2` (the mended sources) in 11 minutes
+50 seconds on 3 cores (`CPUS=0-2 NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside rel7.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
@@ -162,12 +185,19 @@ Open, each with its figure in `signoff/pending`:
   `clkbuf_1_1_0_clk`), where the rerouted context nets cross them. On rel5 the paths were not traced one by one.
   Moving each context port's cell under its north pin (branch `eco-port-cells`, run eco18b) read 30.5 ps better by
   the ECO's estimate but 16.6 ps worse at sign-off, and is not taken.
-- The sustained rate: 999 descriptors per 1,000 cycles against 1,000. `make bench-bubbles` counts 53 bubbles over
-  seeds 1 to 8, 45 from lookup backlog (the tag read ports) and 8 with the write-back table full. Three attempts have
-  been made. The third (branch `rate-attempt-3`: pins and releases in queues of their own, lookups ahead of waiting
-  releases, a ten-entry write-back table) gave 1,000 on six of the eight seeds, but it left the general mutant draw
-  at 25 of 30 against 26, added 2,033 cells and changed the architecture without a review or a layout, so it is not
-  taken.
+- The sustained rate: 872 descriptors per 1,000 cycles at the head, in the workload's phase in which nearly every
+  lookup misses (16,384 connections, batches of 2.00, fills and pins answered at 36 to 40 cycles), against 1,000.
+  Four changes, each from bubbles counted by `make bench-bubbles`, raised that phase from 659: eviction reads start
+  at the edge that empties the writeback data register, victims are read one allocation ahead and one in each cycle,
+  a waiting fill completion takes its tag macro from a recency clear, and single-way operations are held back only at
+  three waiting fill completions. Of the 1,278 bubbles left in that window (seed 1), the tag pipeline had nothing to
+  look up in 860 cycles, because a miss takes about 51 cycles from insert to a resident line and the 48 scan entries
+  then all wait for fills; the rest are cycles with the allocation buffer full (161) or an operation or lookup held
+  for a fill completion that lost its tag macro to the read-modify-write (144 and 115). The tag read port is fully
+  used at batches of two. The goal row of `signoff/pending` gives the figure.
+- The refill test covers a flush and refill into the same way. A line evicted and filled again with no batch between,
+  which only erroneous releases allow, is not tested.
+- `bench_batch_x100` reads exactly 200, the goal, because the workload offers pairs; one split pair would fail it.
 - The cell count: 77,233 after synthesis against about 50,000 first planned; the planned size is now the
   synthesized count, derived unit by unit in the specification.
 - Mutants that survive (the run at `6daed8b` above): mutants 1 and 11 of the general draw and mutants 91, 101, 104
@@ -207,7 +237,7 @@ lacks.
 | --- | --- |
 | `make ci` | the test command: the reference model's tests, sign-off lock, design, bench, coverage and mutant checks, and, side by side with them, synthesis and placement with the flow gates, `signoff run --early` and the floorplan and chain check |
 | `make bench` | the bench runs in Verilator, a few seconds each |
-| `make bench-bubbles` | the sustained workload for seeds 1 to 8 with a probe that counts the bubbles of its window by cause (write-back table full, lookup backlog, fill, pin, batch numbers, supply) |
+| `make bench-bubbles` | the sustained workload for seeds 1 to 8 with a probe that counts, in each phase's window, the bubbles by cause (write-back table full, lookup backlog, fill, pin, batch numbers, supply), the tag pipeline's cycles by use and idle cause, and the waits of victim reads and fill requests |
 | `make synth-units` | synthesis with each unit kept as a module, for the cell count of each unit |
 | `make enable-timing` | the latest clock-gate enables of the synthesized netlist at SS with ideal clocks and no wires |
 | `make enable-depth` | the depth of every clock gate's enable in two-input gate levels, from the RTL |
@@ -226,7 +256,7 @@ lacks.
 | `make views` | hand-off views of both revisions into `build/views/`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF of each corner and the SDC of each mode (`views-base`, `views-eco` for one) |
 | `make pin-table` | `doc/pins_base.txt` and `doc/pins_eco.txt` from the final databases |
 | `make sim-checks`, `phys-checks` | the own checks; `sim-selftest` and `phys-selftest` plant a fault for each, `no-loss-selftest` damages a copy of the runs in `tests/cases/no_loss/` |
-| `make shift-coverage` | the scan-input pins that sign-off timed in shift mode, flops behind gates and ungated flops counted apart |
+| `make shift-coverage` | the scan-input and scan-enable pins that sign-off timed in shift mode (flops behind gates and ungated flops counted apart, and the clock gates' test enables); `make own-checks` runs it |
 | `make timing-reports` | constraint, annotation and path reports of each mode at each corner, one session each |
 | `make flow-images`, `layout-image`, `ir-map` | pictures of the placement, the final layout and the drop map; `SIGNOFF_OUT` names the sign-off run that `ir-map`, `timing-excerpts`, `timing-reports` and `own-checks` read (default `build/signoff/txs`) |
 | `make timing-excerpts` | the worst setup and hold path of each mode at SS and FF, copied from the last sign-off run into `runs/signoff_paths/` |
