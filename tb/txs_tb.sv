@@ -2266,6 +2266,139 @@ module txs_tb;
     end
   endtask
 
+  // A dirty line evicted by another connection's allocation, its context changed in context memory, and the connection
+  // refilled into the same way. Ways 0, 1 and 3 of set 37 hold pinned lines throughout, so way 2 is the only
+  // replaceable way, and X, then Y, then X again take it. X comes back one edge behind Y, at its own writeback request,
+  // or 0 to 3,000 cycles after its writeback has reached context memory. Except in the first case, Y follows X's batch
+  // at once and takes the way when X's pin is back. The first round answers fills and releases at once, so that X is
+  // refilled as soon as Y's pin is back. The second answers fills after 10 cycles and releases after 5.
+  task automatic refill_after_eviction();
+    int holders[3];
+    int gaps[6];
+    logic [31:0] lengths[3];
+    int x;
+    int y;
+    int trial;
+    int cycles;
+    int base;
+    logic [127:0] evictor;
+    logic [127:0] returned[3];
+    logic [127:0] changed;
+    logic [127:0] expected;
+    holders[0] = connection(8'h37, 32'h40);
+    holders[1] = connection(8'h37, 32'h41);
+    holders[2] = connection(8'h37, 32'h43);
+    // -2 sends X one edge behind Y, -1 at X's writeback request; the others count from the writeback's arrival
+    gaps = '{-2, -1, 0, 8, 100, 3000};
+    lengths = '{32'd100, 32'd2048, 32'd4097};
+
+    phase = "fills: refill after an eviction, setup";
+    pin_lines(holders[0], holders[1], holders[2]);
+    expect_way(holders[0], 0, "pinned line");
+    expect_way(holders[1], 1, "pinned line");
+    expect_way(holders[2], 3, "pinned line");
+
+    trial = 0;
+    for (int round = 0; round < 2; round++) begin
+      configure_memory(10 * round, 10 * round, 5 * round, 5 * round, 0);
+      foreach (gaps[g]) begin
+        x = connection(8'h37, 32'h52 + 4 * trial);
+        y = connection(8'h37, 32'h80 + 4 * trial);
+        if (gaps[g] == -2)
+          phase = "fills: refill after an eviction, X one edge behind Y";
+        else if (gaps[g] == -1)
+          phase = "fills: refill after an eviction, X at its writeback request";
+        else
+          phase = $sformatf("fills: refill after an eviction, X %0d cycles after its writeback", gaps[g]);
+        if (round == 1)
+          phase = {phase, ", fills after 10 cycles"};
+        changed = {16'h4E00 + 16'(trial), 64'h5555_6666_7777_3333, 24'h00_0200 + 24'(trial), 24'h00_0100 + 24'(trial)};
+        // every third trial starts from the last sequence numbers before the wrap
+        if (trial % 3 == 2)
+          changed[47:0] = {24'hFF_FFFF, 24'hFF_FFFF};
+        evictor = make_desc(y, 32'd1024);
+        foreach (returned[i])
+          returned[i] = make_desc(x, lengths[i]);
+
+        // X dirty in way 2, then evicted by Y
+        send(make_desc(x, 32'd1024));
+        send(make_desc(x, 32'd1024));
+        if (gaps[g] == -2) begin
+          wait_quiet();
+          base = edge_count + 2;
+          send_at(evictor, base);
+          send_at(returned[0], base + 1);
+          send(returned[1]);
+          send(returned[2]);
+        end else begin
+          send(evictor);
+        end
+
+        cycles = 0;
+        while (!(resident.exists(x) && !resident[x]) && cycles < 400) begin
+          tick();
+          cycles++;
+        end
+        expect_way(x, 2, "X before its eviction");
+        if (gaps[g] == -1)
+          foreach (returned[i])
+            send(returned[i]);
+
+        // the context memory changes X once its writeback has landed
+        while (!last_wb.exists(x) && cycles < 400) begin
+          tick();
+          cycles++;
+        end
+        if (!last_wb.exists(x))
+          fail($sformatf("scenario setup: qpn %06h not written back after Y's allocation", x));
+        if (resident.exists(x) && resident[x])
+          fail($sformatf("scenario setup: fill of qpn %06h requested before its context was changed", x));
+        memory[x] = changed;
+        ctx_expected[x] = changed;
+        last_wb.delete(x);
+        if (gaps[g] >= 0) begin
+          tick(gaps[g]);
+          foreach (returned[i])
+            send(returned[i]);
+        end
+        wait_quiet();
+
+        if (gaps[g] == -2) begin
+          check_accepted(evictor, base, "Y");
+          check_accepted(returned[0], base + 1, "X");
+        end
+        expect_way(y, 2, "Y");
+        expect_way(x, 2, "X refilled");
+        if (!was_issued(returned[0]))
+          fail("refill after an eviction: first beat of X missing");
+        else if (issue_ctx[handle_of(returned[0])] != changed)
+          fail($sformatf("refill after an eviction: first beat of X carries psn %06h msn %06h, expected psn %06h msn %06h",
+                         issue_ctx[handle_of(returned[0])][23:0], issue_ctx[handle_of(returned[0])][47:24],
+                         changed[23:0], changed[47:24]));
+        check_follows(returned[1], returned[0], "refill after an eviction: second beat of X");
+        check_follows(returned[2], returned[1], "refill after an eviction: third beat of X");
+
+        // Y evicts X again, and X's writeback must carry the changed context advanced by its three beats
+        expected = changed;
+        foreach (lengths[i])
+          expected = ctx_advance(expected, lengths[i], mtu_shift);
+        send(make_desc(y, 32'd1024));
+        wait_quiet();
+        expect_way(y, 2, "Y back");
+        if (!last_wb.exists(x))
+          fail($sformatf("scenario setup: qpn %06h not written back after its refill", x));
+        else if (last_wb[x] != expected)
+          fail($sformatf("writeback of qpn %06h after its refill carries psn %06h msn %06h rest %020h, expected psn %06h msn %06h rest %020h",
+                         x, last_wb[x][23:0], last_wb[x][47:24], last_wb[x][127:48], expected[23:0], expected[47:24],
+                         expected[127:48]));
+        trial++;
+      end
+    end
+
+    phase = "fills: refill after an eviction, drain";
+    clear_set(8'h37);
+  endtask
+
   // fills into sets whose victims hold other connections, and evictions that race with waiting descriptors
   task automatic test_fills();
     int latencies[3];
@@ -2277,6 +2410,7 @@ module txs_tb;
     latencies = '{0, 1, 35};
 
     refill_after_flush();
+    refill_after_eviction();
 
     for (int l = 0; l < 3; l++) begin
       phase = $sformatf("fills: victim replaced, fill after %0d cycles", latencies[l]);
