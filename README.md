@@ -195,8 +195,12 @@ Open, each with its figure in `signoff/pending`:
   then all wait for fills; the rest are cycles with the allocation buffer full (161) or an operation or lookup held
   for a fill completion that lost its tag macro to the read-modify-write (144 and 115). The tag read port is fully
   used at batches of two. The goal row of `signoff/pending` gives the figure.
-- The refill test covers a flush and refill into the same way. A line evicted and filled again with no batch between,
-  which only erroneous releases allow, is not tested.
+- The fills run refills a line into the same way after a flush (four trials) and after an eviction by another
+  connection's allocation (twelve trials, from one edge behind the evicting allocation to 3,000 cycles after the
+  writeback). The eviction trials pass on the RTL before the refill mend as well, because the evicting connection's
+  batch always stands between the two batches of the evicted line. A line evicted and filled again with no batch
+  between, which only erroneous releases allow, is not tested. A probe of the fills run (internal signals, not
+  committed) saw no fill remove a write-back table entry; the other runs were not probed for it.
 - `bench_batch_x100` reads exactly 200, the goal, because the workload offers pairs; one split pair would fail it.
 - The cell count: 77,233 after synthesis against about 50,000 first planned; the planned size is now the
   synthesized count, derived unit by unit in the specification.
