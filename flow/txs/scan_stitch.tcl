@@ -106,8 +106,17 @@ proc order_by_gate {members} {
     lappend keyed [list [expr {$sum / [llength $group]}] [lsort -integer -index 0 $group]]
   }
   set ordered {}
+  set previous_x {}
   foreach entry [lsort -integer -index 0 $keyed] {
-    lappend ordered {*}[lindex $entry 1]
+    set group [lindex $entry 1]
+    # Each group starts at its end nearer the flop before it. Groups that span the band otherwise leave a link back
+    # across it at each boundary, and repair_design buffers those links at the same midpoints (rel7's detailed-routing
+    # hotspot).
+    if {$previous_x ne "" && abs($previous_x - [lindex $group end 0]) < abs($previous_x - [lindex $group 0 0])} {
+      set group [lreverse $group]
+    }
+    lappend ordered {*}$group
+    set previous_x [lindex $group end 0]
   }
   return $ordered
 }
