@@ -210,6 +210,7 @@ module txs_tb;
   int fill_hold_qpn = -1;
   int fill_release_edge = -1;
   int fill_edge = -1;
+  int fill_taken_at[int];
 
   function automatic logic [127:0] memory_read(int qpn);
     if (memory.exists(qpn))
@@ -940,6 +941,8 @@ module txs_tb;
       fill_presenting = 0;
       if (!fill_injected && fill_current_qpn == fill_hold_qpn)
         fill_edge = edge_count;
+      if (!fill_injected)
+        fill_taken_at[fill_current_qpn] = edge_count;
       if (fill_injected && !discard)
         totals[EV_FILL_UNEXPECTED]++;
     end
@@ -2399,6 +2402,118 @@ module txs_tb;
     clear_set(8'h37);
   endtask
 
+  // A dirty line of set 05 evicted while its final state still waits in the write-back table, and the new line's fill
+  // written before that entry has left the table. Sixteen fills into way 1 of other sets are held back and then return
+  // on consecutive edges from just after A1's acceptance. Fill writes go ahead of write-backs, so A's entry stays in
+  // the table, E's allocation takes A's state from it, and E's fill comes in right behind the held ones. The fill
+  // write must remove A's entry, or A's state lands on E's line.
+  task automatic fill_over_table_entry();
+    int newcomers[16];
+    logic [127:0] a1;
+    logic [127:0] e1;
+    logic [127:0] e2;
+    logic [127:0] e3;
+    logic [127:0] filled;
+    logic [127:0] expected;
+    logic [127:0] seen;
+    int base;
+    int trial;
+    int behind;
+    phase = "fills: fill over a table entry, setup";
+    clear_set(8'h05);
+    pin_lines(CONN_B, CONN_C, CONN_D);
+    trial = 0;
+    for (int latency = 0; latency <= 2; latency += 2) begin
+      for (int release_at = 1; release_at <= 4; release_at++) begin
+        phase = $sformatf("fills: fill over a table entry, held fills from edge %0d, latency %0d", release_at, latency);
+        configure_memory(latency, latency, 0, 0, 0);
+        warm(CONN_A);
+        expect_way(CONN_A, 1, "A");
+        set_context(CONN_E, 32'h50_0000 + 32'h111 * trial, 32'h30_0000 + 32'h7 * trial);
+        filled = ctx_of(CONN_E);
+        foreach (newcomers[i])
+          newcomers[i] = connection(8'h70 + i, 32'h5 + 4 * i + 64 * trial);
+        trial++;
+
+        // held fills
+        fill_hold_qpn = newcomers[0];
+        fill_release_edge = -1;
+        foreach (newcomers[i])
+          send(make_desc(newcomers[i], 32'd1024));
+        wait_requested(newcomers[15]);
+        tick(4);
+
+        // A1, then E1 and E2
+        a1 = make_desc(CONN_A, 32'd3000);
+        e1 = make_desc(CONN_E, 32'd1024);
+        e2 = make_desc(CONN_E, 32'd4097);
+        last_wb.delete(CONN_A);
+        last_wb.delete(CONN_E);
+        fill_taken_at.delete(CONN_E);
+        base = edge_count + 2;
+        fill_release_edge = base + release_at;
+        send_at(a1, base);
+        send_at(e1, base + 2);
+        send(e2);
+        wait_quiet();
+        fill_hold_qpn = -1;
+        check_accepted(a1, base, "A1");
+        check_accepted(e1, base + 2, "E1");
+        expect_way(CONN_E, 1, "E");
+        foreach (newcomers[i])
+          expect_way(newcomers[i], 1, "held fill");
+        behind = fill_taken_at.exists(CONN_E) ? fill_taken_at[CONN_E] - fill_taken_at[newcomers[15]] : -1;
+        if (behind < 1 || behind > 2)
+          fail($sformatf("scenario setup: E's fill taken %0d edges after the last held fill, meant 1 or 2", behind));
+
+        // A's writeback and E's first batch
+        if (!last_wb.exists(CONN_A)) begin
+          fail("fill over a table entry: A was not written back");
+        end else if (was_issued(a1)) begin
+          seen = last_wb[CONN_A];
+          expected = ctx_advance(issue_ctx[handle_of(a1)], 32'd3000, mtu_shift);
+          if (seen != expected)
+            fail($sformatf("fill over a table entry: writeback of A carries psn %06h msn %06h, expected psn %06h msn %06h",
+                           seen[23:0], seen[47:24], expected[23:0], expected[47:24]));
+        end
+        if (!was_issued(e1)) begin
+          fail("fill over a table entry: E1 missing");
+        end else begin
+          seen = issue_ctx[handle_of(e1)];
+          if (seen != filled)
+            fail($sformatf("fill over a table entry: E1 carries psn %06h msn %06h rest %020h, expected the fill with psn %06h msn %06h rest %020h",
+                           seen[23:0], seen[47:24], seen[127:48], filled[23:0], filled[47:24], filled[127:48]));
+        end
+        check_follows(e2, e1, "fill over a table entry: E2");
+
+        // E's next batch from the macro
+        e3 = make_desc(CONN_E, 32'd2048);
+        send(e3);
+        wait_quiet();
+        check_follows(e3, e2, "fill over a table entry: E3");
+
+        // E's writeback, the fill advanced by three beats
+        expected = ctx_advance(filled, 32'd1024, mtu_shift);
+        expected = ctx_advance(expected, 32'd4097, mtu_shift);
+        expected = ctx_advance(expected, 32'd2048, mtu_shift);
+        send_flush(CONN_E);
+        wait_quiet();
+        if (!last_wb.exists(CONN_E)) begin
+          fail("fill over a table entry: E was not written back");
+        end else begin
+          seen = last_wb[CONN_E];
+          if (seen != expected)
+            fail($sformatf("fill over a table entry: writeback of E carries psn %06h msn %06h rest %020h, expected psn %06h msn %06h rest %020h",
+                           seen[23:0], seen[47:24], seen[127:48], expected[23:0], expected[47:24], expected[127:48]));
+        end
+        foreach (newcomers[i])
+          send_flush(newcomers[i]);
+      end
+    end
+    release_hold.delete();
+    wait_quiet();
+  endtask
+
   // fills into sets whose victims hold other connections, and evictions that race with waiting descriptors
   task automatic test_fills();
     int latencies[3];
@@ -2482,6 +2597,7 @@ module txs_tb;
     scenario_evict_from_table();
     scenario_evict_behind_fills();
     fills_behind_reads();
+    fill_over_table_entry();
   endtask
 
   // releases of one line that meet in the tag queue behind the pin operations of other connections
