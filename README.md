@@ -199,8 +199,11 @@ Open, each with its figure in `signoff/pending`:
   connection's allocation (twelve trials, from one edge behind the evicting allocation to 3,000 cycles after the
   writeback). The eviction trials pass on the RTL before the refill mend as well, because the evicting connection's
   batch always stands between the two batches of the evicted line. A line evicted and filled again with no batch
-  between, which only erroneous releases allow, is not tested. A probe of the fills run (internal signals, not
-  committed) saw no fill remove a write-back table entry; the other runs were not probed for it.
+  between, which only erroneous releases allow, is not tested. A fill that lands while the write-back table still
+  holds an entry of its set and way (the entry must be dropped) is reached only by the fills run's eight trials for
+  it, which hold back sixteen fills so that the table cannot drain. A probe of internal signals (not committed) saw
+  that case in those eight trials and in no other run. With the drop disabled in a scratch copy of the RTL, the fills
+  run failed with 48 errors and the other eleven runs passed.
 - `bench_batch_x100` reads exactly 200, the goal, because the workload offers pairs; one split pair would fail it.
 - The cell count: 77,233 after synthesis against about 50,000 first planned; the planned size is now the
   synthesized count, derived unit by unit in the specification.
