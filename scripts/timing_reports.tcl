@@ -29,3 +29,13 @@ set pins [lmap point [get_property $worst points] {get_property $point pin}]
 if {[llength $pins] >= 3} {
   report_dcalc -from [lindex $pins end-2] -to [lindex $pins end-1] -max > $out/dcalc_worst_setup.txt
 }
+
+# scan-enable network, timed in shift mode only: the worst path each way, and every SE pin's arrival
+if {[string match *shift.sdc $::env(MODE_SDC)]} {
+  report_checks -from [get_ports scan_en] -path_delay max -digits 1 > $out/scan_en_setup.txt
+  report_checks -from [get_ports scan_en] -path_delay min -digits 1 > $out/scan_en_hold.txt
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 40000 -endpoint_path_count 1 -format end \
+    > $out/scan_en_pins_max.txt
+  report_checks -from [get_ports scan_en] -path_delay min -group_path_count 40000 -endpoint_path_count 1 -format end \
+    > $out/scan_en_pins_min.txt
+}
