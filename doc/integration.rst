@@ -90,25 +90,24 @@ generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree 
 by the insertion delay below, so that the block's registers are clocked with the top's own. Both revisions
 have the same tree.
 
-Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run rel2 (the variant vt,
-commit bb37590), whose tree is r18c's: the Vt-swap repair leaves clock nets alone, and every figure below is the
-same on r18c. The mean arrival is sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which the port
-budgets count. The range comes from the project's clock check on the same database with sign-off's extracted
+Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run rel7b (the variant fix,
+sources at commit cb0e11b). The mean arrival is sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which
+the port budgets count. The range comes from the project's clock check on the same database with sign-off's extracted
 parasitics (``make clock-tree-slow clock-tree-fast``), which runs at the slow and fast corners only.
 
 =========== ============ ============ ================ ========================================================
 corner      earliest     latest       mean (sign-off)  macro clock pins
 =========== ============ ============ ================ ========================================================
-SS          396.6 ps     668.4 ps     422.5 ps         438.5 ps to 471.3 ps
-TT          not measured not measured 325.9 ps         not measured
-FF          248.0 ps     492.5 ps     274.3 ps         278.0 ps to 301.5 ps
+SS          352.3 ps     501.5 ps     376.8 ps         398.9 ps to 433.2 ps
+TT          not measured not measured 288.2 ps         not measured
+FF          221.2 ps     342.0 ps     240.4 ps         250.7 ps to 276.5 ps
 =========== ============ ============ ================ ========================================================
 
 The port budgets count from the mean, so a top-level tree that balances ``clk`` at the block's pin against its own
 registers should aim at the mean of the corner it is built for. The spread between the earliest and the latest
-register (271.8 ps at SS, from the wide clock gates' driver nets) and the latest insertion (668.4 ps against 600 ps)
-are over the specification's limits and stand on the block's pending list. Paths that go through a macro rest on its
-typical-only timing view and are estimates.
+register is 149.2 ps at SS, within the specification's 150 ps. Two port registers, the first flops of scan chains 5
+and 6, are clocked 72.7 ps after the mean at SS, over the 53.3 ps that the port budgets allow, and stand on the
+block's pending list. Paths that go through a macro rest on its typical-only timing view and are estimates.
 
 The ECO revision, made on vt by run rel2 (``runs/repair_20_vt_signoff.rst``; on r18c, release 1.0's eco18 gave the
 same figures within 0.1 ps), keeps the base's tree in place (the ``[frozen]`` clock-tree check of ``signoff/txs_eco.toml`` passes): its sign-off means are
@@ -128,15 +127,17 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge, with 996 or 997 flops each
-(15,946 flops). ``scan_en`` high selects shift, and every clock gate then passes the clock. Each chain's flop order is
+(15,943 flops in rel7b). ``scan_en`` high selects shift, and every clock gate then passes the clock. Each chain's flop order is
 written by the flow into ``scan_chains.txt`` beside the final database. Every flop is an ``SDFH`` cell, whose only output is
 inverted, so the shifted value inverts at each flop along a chain. The order is the same in both revisions.
 
 ``scan_en`` must be held low in functional mode. In shift mode it is timed like the other scan inputs: it may change up
-to 4 ns (40% of the shift period) after a rising edge of ``clk`` at the block's pin, and its buffer tree to the 15,941
+to 4 ns (40% of the shift period) after a rising edge of ``clk`` at the block's pin, and its buffer tree to the 15,943
 flops' SE pins and the clock gates' test enables is timed for setup and hold at every corner in sign-off's shift mode,
-so that a change settles before the next edge, whether that edge shifts or captures. No sign-off run has yet timed it
-on a layout, so the network's settle time is not given here.
+so that a change settles before the next edge, whether that edge shifts or captures. In the base revision's layout
+(run rel7b) a change at the pin reaches the last of the 16,536 enable pins 493 ps later at SS, and the first
+100 ps later, with sign-off's extraction. Shift-mode setup at those pins has 5.32 ns of slack at SS, and hold at
+least 3.6 ps at FF.
 
 Power
 -----

@@ -98,7 +98,7 @@ synthesis                  77,033 cells                        77,233 (sign-off'
 after global routing       87,010 cells besides taps, 62%      89,542 placed, 62.44%
 clock tree                 -20.7 ps                            -20.6 ps
 global-route repair        -8.95 ps, hold +9.9 ps (estimate)   -15.6 ps (estimate)
-detailed routing           584 violations after iteration   clean after 17 iterations
+detailed routing           584 violations after iteration      clean after 17 iterations
                            13 (03:23 UTC)
 =========================  ==================================  ==================================
 
@@ -107,6 +107,138 @@ x = 48 to 60 um, y = 40 to 48 um: Lef58 end-of-line spacing (571), shorts (184) 
 That is the hotspot of ``runs/drt_12_hotspot.rst``, just north of the window macros, where r18c's routing ended
 clean after 17 iterations and rel3's after 35. Iterations 11 to 13 took about ten minutes each.
 
-Not reached when the session landed: the end of detailed routing, the final stage and GDS, ``make vt`` and
-``make fix``, the ECO, both sign-off runs and the own checks. The scan-enable timing, the settle time of
-``scan_en`` for the integration notes and the new shift-coverage counts therefore have no figures yet.
+The run was stopped by the session's end in iteration 14. Its global route was kept, and detailed routing was
+started again on it at ``699b5ac`` with the same thread count, in the next session. It repeated the counts exactly (48,792, 15,183, 15,089,
+then 584 after iteration 13), and iterations 12 and 13 took 12.9 and 13.7 minutes of a single worker (cpu time equal
+to elapsed time). It was stopped in iteration 14 as not converging.
+
+Cause of the hotspot
+--------------------
+
+After iteration 10, 778 of the 841 markers lay in one 10 um bin (x = 50 to 60 um, y = 40 to 50 um), nearly all in
+x = 50 to 60 um and y = 41 to 47 um. Placement there is ordinary (51 to 68% of the area, 22 to 27 pins a square
+micron, as around it). Of the 247 cells there in ``5_1_grt.odb``, 120 are OA22x2 of the scan entries' select logic
+and 53 are BUFx6f wire buffers. Every wire buffer sits on a scan link, the net into one flop's SI pin, that runs
+across the band, for example::
+
+  wire26599 BUFx6f @52.7,42.0  A <- wire26600 @94.9,42.0   Y -> SDFHx1 @6.0,42.5
+  wire26615 BUFx6f @57.7,44.7  A <- u_scan.g_entry[38].u_entry.qpn[17] @30.9,45.0   Y -> BUFx6f @101.9,43.6
+
+The stitch (``flow/txs/scan_stitch.tcl``) orders each band's flops by clock gate: a group's flops by x, the groups by
+their mean x. Most groups of the scan entries' data registers span the band's whole width (chain 7 has 79 groups,
+many of 6 to 15 flops over 167 um), so each group boundary left a link back across the band. repair_design then
+buffered those links near the same midpoints, x = 50 to 58 um, in the bands of chains 6 and 7. The stitch has
+ordered by gate since ``f5d4031`` (``runs/cts_07_repair.rst``), so such links were in every later layout; they were
+not counted there.
+
+The fix (``cb0e11b``) starts each group at its end nearer the flop before it, so that the chain snakes through the
+groups and no link runs back at a boundary. A model of both orders on rel7's global placement (15,942 flops):
+
+==============================  ===========  =================  ================================
+order                           chain wire   links over 40 um   links over 40 um across x = 50
+                                                                to 60 um, y = 38 to 50 um
+==============================  ===========  =================  ================================
+groups west to east (rel7)      155.5 mm     726                152
+each group from its nearer end  105.7 mm     320                65
+==============================  ===========  =================  ================================
+
+The links left over 40 um lie inside groups, where the rule that a shift path changes gated branch only between
+groups keeps them. A greedy order by nearest group end gave 98.8 mm, but left chains ending up to 225 um from their
+scan output, so it was not taken.
+
+rel7b: placement to global route again
+--------------------------------------
+
+rel7b runs the stages from global placement again in the same clone at ``cb0e11b`` (``make grt`` then ``make fix``,
+12 threads on CPUs 3 to 14), on rel7's synthesis, floorplan and I/O placement. Global placement ended as rel7's did (iteration 1,012, overflow
+0.0995, HPWL 657,402 um), since the stitch runs after it.
+
+==================================  =====================================  =====================================
+stage                               rel7                                   rel7b
+==================================  =====================================  =====================================
+scan chains, placed                 153.5 mm, 723 links over 40 um         104.5 mm, 318
+wire buffers after placement        1,132 (54 in the hotspot, at global    108 (7 there)
+                                    route)
+clock tree, after its repair        -20.7 ps, hold +9.6 ps                 -15.2 ps (TNS -0.12 ns), hold +9.1 ps
+global route                        1,237 mm, demand 1,793,860, no         1,156 mm, demand 1,665,648, no
+                                    overflow                               overflow
+global-route hook, round 1 start    -96.39 ps, TNS -17.2 ns, hold -31.6    -20.59 ps, TNS -0.60 ns, hold +9.94 ps
+                                    ps (and overflow: every net routed
+                                    again)
+global-route hook, end              -58.30 ps, hold -62.42 ps              +2.44 ps, hold +10.00 ps
+repair session, end (estimate)      -8.95 ps, TNS -76.7 ps, hold +9.89 ps  +2.44 ps, TNS 0, hold +10.00 ps
+cells after global routing          87,010 besides taps                    85,933
+==================================  =====================================  =====================================
+
+Global-route demand fell on every layer (M2 56.0 to 55.4%, M3 52.3 to 51.3%, M4 43.7 to 41.5%, M5 25.5 to 22.5%,
+M6 38.8 to 33.3%). The repair session had nothing left to repair.
+
+Detailed routing was clean after iteration 13 in 35 minutes 39 seconds (peak 18.5 GB):
+
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  ===  ===  ===  ===
+iteration  0       1       2       3      4      5      6      7      8      9      10   11   12   13
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  ===  ===  ===  ===
+rel7b      41,439  10,130  9,739   1,054  349    261    200    163    160    112    25   2    2    0
+rel7       48,792  15,183  15,089  3,479  2,274  1,900  1,595  1,506  1,387  1,284  841  655  619  584
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  ===  ===  ===  ===
+
+Repair on the routed database
+-----------------------------
+
+``make fix`` went on from the routed base without a stop:
+
+- ``make vt``: sign-off's extraction of the routed base read setup -46.13 ps on 214 endpoints (TNS 2.97 ns) and hold
+  -5.71 ps on 8. The Vt-swap session (906 swaps, every wire kept) ended at setup 0.00 ps on no endpoint and hold -0.34
+  ps on 1 (``u_ingress.input_data[113]``). Its slew passes left 61 load pins over the limit.
+- ``fix1`` (dpin): one delay cell at that pin's D input; of its two nets, the first route session stopped on a pin
+  without an access point (``u_scan.u_matrix.g_row[10].g_column[33].age_q/SE``) and the second routed clean.
+- ``fix2`` (unhold, clkclone): sign-off's extraction of fix1 read setup +0.35 ps and hold +0.27 ps with ``scan_en``
+  held low, and hold -11.59 ps with it free. No hold cell stood on a failing setup path and no clock pin was over the
+  step's 65 ps, so nothing changed and no net was routed again.
+- ``fix3`` (dpin) found no data pin under hold and ``fix`` (a Vt-swap round) read setup and hold met by sign-off's
+  extraction of fix3 and made no swap, so ``fix`` is fix1 with three more finishes. ``make fix`` ended at 07:58 UTC,
+  1 hour 48 minutes after the global route; each round that changed nothing still cost about eight minutes of
+  extraction, finish and GDS.
+
+ECO and sign-off
+----------------
+
+The ECO (``make do-eco FINAL_VARIANT=fix NUM_CORES=8 CPUS=7-14``) started on fix at 07:58 UTC beside the base's
+sign-off (``signoff run signoff/txs.toml -D flow_variant=fix --record -j 6`` on CPUs 0 to 6) and took 17 minutes:
+302 context pins on the north edge, 7 cells resized and 1 moved (0.001%), no cell added, no clock net changed, and
+320 nets routed again in one route session. The ECO's sign-off (``signoff/txs_eco.toml -D base_variant=fix --record
+-j 8``) then ran beside the base's own checks. Both sign-off runs used signoff 1.6d.
+
+=======================  ====================================  ====================================
+check                    base (fix)                            ECO
+=======================  ====================================  ====================================
+setup, worst             +0.35 ps at SS (func), +221.0 ps TT,  +0.35 ps at SS, +141.6 ps TT,
+                         +318.1 ps FF                          +204.9 ps FF
+hold, worst              +19.8 ps SS, +11.0 ps TT, +0.72 ps    +21.7 ps SS, +12.4 ps TT, +0.92 ps
+                         FF                                    FF
+shift-mode setup         +5.32 ns at SS (scan_en to a clock    +5.32 ns at SS
+                         gate's test enable)
+port-register skew       72.7 ps at SS on 2 of 746 (fail)      71.4 ps at SS on the same 2 (fail)
+clock-pin slew at TT     42.6 ps                               as the base
+slew over 0.32 ns        52 pins at SS, 18 TT, 37 FF           53, 18, 37
+IR drop, power           2.11% VSS, 1.68% VDD; 105.1 mW        pass
+verdict                  SIGNOFF FAIL, 24 passing              see below
+=======================  ====================================  ====================================
+
+The base's ``slack`` check failed only on its pending row: every one of its 36 timing items passed, and the clone's
+``signoff/pending`` at ``cb0e11b`` still held rel6's setup miss. The row is removed. The two port registers over the
+limit are the first flops of scan chains 5 and 6, reached from ``scan_in[5]`` and ``scan_in[6]``. Both sit behind a
+scan entry's data clock gate, whose branch the tree clocks 72.7 ps after the mean at SS. rel7's stitch started those
+chains with the same flops.
+
+The base's own checks all passed (``make own-checks``): cell mix (SLVT 15.22%, utilization 61.29%), the floorplan
+and chain check, the clock tree (register skew 149.2 ps at SS and 120.8 ps at FF, against 150 ps; rel6 read 271.9
+ps), the scan flush (16 chains, 15,943 flops, 2,058 shift edges), the four-state reset, and ``make
+shift-coverage``, which counts every SI and SE pin of the 15,559 gated and 384 ungated flops and the SE pins of the
+593 clock gates as timed for setup and hold at SS and FF, none negative. Its self-test, one clock gate and one flop
+added to the list, failed with 593 of 594 clock-gate SE pins timed. ``make pin-table`` wrote both pin tables
+unchanged.
+
+``scan_en``, shift mode at SS with sign-off's extraction (``scripts/timing_reports.tcl``'s scan-enable reports):
+16,536 enable pins, reached from 100 ps (``u_ingress.g_buffer[0].data[75]``) to 493 ps
+(``u_scan.g_entry[3].u_entry.qpn[9]``) after a change at the pin.
