@@ -109,10 +109,9 @@ register is 149.2 ps at SS, within the specification's 150 ps. Two port register
 and 6, are clocked 72.7 ps after the mean at SS, over the 53.3 ps that the port budgets allow, and stand on the
 block's pending list. Paths that go through a macro rest on its typical-only timing view and are estimates.
 
-The ECO revision, made on vt by run rel2 (``runs/repair_20_vt_signoff.rst``; on r18c, release 1.0's eco18 gave the
-same figures within 0.1 ps), keeps the base's tree in place (the ``[frozen]`` clock-tree check of ``signoff/txs_eco.toml`` passes): its sign-off means are
-424.0 ps at SS, 327.1 ps at TT and 275.3 ps at FF, and the project's clock check on it reads registers from 398.6 to
-670.1 ps at SS and from 249.3 to 493.6 ps at FF.
+The ECO revision, made on the base's fix by run rel7b, keeps the base's tree in place (the ``[frozen]`` clock-tree
+check of ``signoff/txs_eco.toml`` passes). Its sign-off means are 378.1 ps at SS, 289.2 ps at TT and 241.3 ps at FF,
+and the project's clock check on it reads registers from 355.7 to 501.6 ps at SS and from 222.3 to 342.0 ps at FF.
 
 Reset
 -----
@@ -149,10 +148,9 @@ VDD bumps are centred at x = 13.2 + 50k um (k = 0 to 4) and y = 14.7, 64.7 and 1
 50k um and y = 39.7, 89.7 and 139.7 um (the easternmost VSS column sits on one strap, at x = 234.9 um). Both revisions
 have the same grid.
 
-Static drop on run rel2's base revision (vt; r18c's reads the same), from its sign-off run at the typical corner (0.70 V) with the bench's
-sustained workload: 1.67% on VDD (11.7 mV) and 2.10% on VSS (14.7 mV), against the specification's 3% for each rail
-(r15: 1.67% and 2.08%). The ECO revision changes no supply wiring and adds one buffer; its own sign-off run (rel2)
-reads 1.67% on VDD and 2.10% on VSS.
+Static drop on run rel7b's base revision (fix), from its sign-off run at the typical corner (0.70 V) with the bench's
+sustained workload: 1.68% on VDD (11.7 mV) and 2.11% on VSS (14.8 mV), against the specification's 3% for each rail.
+The ECO revision changes no supply wiring and adds no cell; its own sign-off run reads 1.68% on VDD and 2.11% on VSS.
 
 Static drop is computed with 1.5 mW added to each of the twelve SRAM macros, the specification's assumption, because
 their Liberty views give no realistic power. The block's limit is its own share: the chip's drop from the bumps to the

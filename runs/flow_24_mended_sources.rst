@@ -221,8 +221,8 @@ shift-mode setup         +5.32 ns at SS (scan_en to a clock    +5.32 ns at SS
 port-register skew       72.7 ps at SS on 2 of 746 (fail)      71.4 ps at SS on the same 2 (fail)
 clock-pin slew at TT     42.6 ps                               as the base
 slew over 0.32 ns        52 pins at SS, 18 TT, 37 FF           53, 18, 37
-IR drop, power           2.11% VSS, 1.68% VDD; 105.1 mW        pass
-verdict                  SIGNOFF FAIL, 24 passing              see below
+IR drop, power           2.11% VSS, 1.68% VDD; 105.1 mW        2.11% VSS, 1.68% VDD; 105.3 mW
+verdict                  SIGNOFF FAIL, 24 passing              SIGNOFF FAIL, 25 passing
 =======================  ====================================  ====================================
 
 The base's ``slack`` check failed only on its pending row: every one of its 36 timing items passed, and the clone's
@@ -242,3 +242,18 @@ unchanged.
 ``scan_en``, shift mode at SS with sign-off's extraction (``scripts/timing_reports.tcl``'s scan-enable reports):
 16,536 enable pins, reached from 100 ps (``u_ingress.g_buffer[0].data[75]``) to 493 ps
 (``u_scan.g_entry[3].u_entry.qpn[9]``) after a change at the pin.
+
+The ECO's own checks (``make own-checks-eco``) passed but for the no-loss comparison: cell mix, floorplan with the
+context pins north, clock tree (145.9 ps at SS, 119.7 ps at FF), scan flush and reset all passed, and ``make
+no-loss`` failed on shift-mode setup, 1.1 ps below the base at SS (5,317.0 against 5,318.1 ps) and 2.5 ps at FF.
+Every functional figure and shift-mode hold was equal or better. Its ``slack`` check, like the base's, failed only on
+its stale pending row.
+
+Self-tests on rel7b's fix (final netlist, final database and base sign-off run): the four netlist tests, the seven
+database tests and the shift-coverage test failed on their planted faults as they should, and ``make
+no-loss-selftest`` passed. The ideal-clock test on the routed database missed, because the clock check stopped for
+a missing SPEF before it looked at the tree; on rel7b's placed database (``3_place.odb``) it failed as it should. The
+proof's self-test was not run.
+
+Not done in rel7b: ``make views``, a second sign-off of either revision with the pending list brought up to date,
+and a trace of the ECO's shift-mode loss path by path.

@@ -7,107 +7,87 @@ sends one 256-bit descriptor-plus-context beat per cycle to the packet builder. 
 SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C). It comes in two revisions: the base, and
 the ECO revision, which moves the context-memory interface to the north edge with tighter port budgets.
 
-![routed layout of the base revision (run rel6, the variant vucdv), M2 to M7](runs/final_rel6_layout.png)
+![routed layout of the base revision (run rel7b, the variant fix), M2 to M7](runs/final_rel7b_layout.png)
 
-The design is **not signed off**, and the sources at the head are not laid out yet. Since run rel6, whose layout
-and sign-off give the figures below, four faults have been mended in the sources, each with a test that fails before
-the mend and passes after it:
+The design is **not signed off**. The sources at `cb0e11b` are laid out, repaired, given the ECO and run through
+sign-off as run rel7b (`runs/flow_24_mended_sources.rst`), and the figures in this README come from that run unless
+they name another. Setup and hold are met at every corner in both modes, on both revisions. What stays open is the
+port-register skew of two scan-chain heads, slew on 52 pins, the ECO's 1.1 ps loss of shift-mode setup, and the
+sustained rate goal. The head differs from `cb0e11b` in the bench's new fill trials, the scan-enable reports of
+`make timing-reports`, the records and the documents. Four faults were mended in the sources since rel6, each with
+a test that fails before the mend and passes after it:
 
 | fault | mend | test |
 | --- | --- | --- |
 | a refill after a flush carried the flushed line's state, and the memory's change to the context was lost | the issue unit's running state serves only a batch whose first member read comes right after the last member read of its line | four trials in the bench's `fills` run (D2 0 to 3,000 cycles after the writeback); eight errors on rel6's RTL |
 | the sustained rate fell to 659 descriptors per 1,000 cycles when nearly every lookup misses | four changes in the context data unit and the tag pipeline (see "Closed and open"); 872 at the head, still under the goal | the workload run measures three phases at the requirement's edge |
 | the 34 release pins stood on neighbouring tracks, out of order (an integer pitch of 0) | floating-point pitch; the pins spread from x = 4.33 to 27.66 um | the floorplan check judges each pin group's order and spacing; `selftest-pin-groups` places the pins as before and the check fails |
-| `scan_en` was timed in no sign-off mode | shift mode leaves it free, with the 40% tester budget | `make shift-coverage` counts the SE pins that sign-off timed; it has not yet run on a layout of the mended sources |
+| `scan_en` was timed in no sign-off mode | shift mode leaves it free, with the 40% tester budget | `make shift-coverage` counts the SE pins that sign-off timed: all 15,943 flops' and 593 clock gates' SE pins at SS and FF in rel7b |
 
-Run rel7 lays the base revision out again from these sources (`runs/flow_24_mended_sources.rst`): `make signoff
-NUM_CORES=12 CPUS=3-14 SIGNOFF_FLAGS=--record` in a clean clone, started at `99486f2` with an empty build folder. Its
-global-route stage stopped when the hook's first repair round left overflow after its incremental route (GRT-0116);
-commits `06d59cf` and `699b5ac` route every net again in that case, and the run was started again at `699b5ac` on the
-stages it had built. Synthesis gave 77,033 cells, the tree -20.7 ps, and the global-route repair -8.95 ps with hold
-+9.9 ps by its estimate, with no overflow. When this commit was made (03:23 UTC), detailed routing stood at 584
-violations after iteration 13. No routed database, sign-off run or ECO of the mended sources exists yet, so both
-revisions' layout and sign-off of these sources, and the ECO made again on the new base, are open.
+rel7b is run rel7's clone (a clean clone of `99486f2`, built from an empty build folder with `make signoff
+NUM_CORES=12 CPUS=3-14`), brought to `cb0e11b` and built again from global placement. rel7's detailed routing
+stalled in one spot north of the window macros, where the scan stitch's links back across each band met in
+repair_design's wire buffers. `cb0e11b` stitches each gate's group of flops from its nearer end, which took the
+placed chains from 155 to 105 mm and the wire buffers from 1,132 to 108. Global routing then read +2.44 ps of setup
+with no overflow, and detailed routing was clean after 14 iterations in 36 minutes. Run at 12 threads on CPUs 3 to
+14: `make grt`, `make fix` (the Vt-swap repair and the four repair rounds, of which only the first changed
+anything: one delay cell), then the ECO on `fix` (`make do-eco FINAL_VARIANT=fix NUM_CORES=8 CPUS=7-14`) beside
+the base's `signoff run signoff/txs.toml -D flow_variant=fix --record -j 6`, and the ECO's sign-off
+(`signoff/txs_eco.toml -D base_variant=fix --record -j 8`) beside the base's own checks. These are `make
+signoff`'s steps, run by hand so that the ECO and the base's sign-off could share the machine.
 
-The figures below come from run rel6 on this machine (`runs/repair_23_rounds.rst`), of the sources at `0992a86`:
-`make signoff`'s steps run one by one in the clone of rel4 at commit `0992a86`, whose base stages (synthesis to the
-routed database) are those of rel3, a clean clone of `main` at `69d52e5` built from an empty build folder, and whose
-`vt` is rel4's. rel6 signs off the variant `vucdv`: rel4's `vt` after the four rounds that `make fix` now runs
-(`FIX_ROUNDS = dpin unhold+clkclone dpin vt`: delay cells at the hold misses; the flow's hold cells on failing setup
-paths taken out; the two slow clock pins moved to a copy of their leaf buffer; delay cells again; a Vt-swap round),
-made one round at a time as the runs vtd, vuc, vucd and vucdv with the same scripts and settings. No `make fix` has
-run at the head, and no clean-clone `make signoff` has finished at the head. The base ends **SIGNOFF OPEN** (25
-checks passing): open are setup, slew and the rate goal; hold and the clocks check pass. **Release 1.0 is commit
-`c1b2b7c`** (branch `release-1.0`, merged into `main`), with r18c as its base. See "Closed and open" for each miss;
-parts of the sections below still give rel5's figures (the variant vtd), and say so.
-
-- Base revision (rel6): setup misses by 14.6 ps at SS on 4 endpoints (rel5: 20.3 ps on 6; r18c: 73.9 ps on 735);
-  hold is met at every corner (+0.11 ps at FF). The clocks check passes (clock-pin slew 54.6 ps at TT, against 61.2
-  ps on 2 pins in rel5). Slew is over 0.32 ns on 200 pins at SS (60 of them leaf-buffer inputs on the wide clock
-  gates' driver nets). The register skew of the own check is 271.9 ps against 150, and the sustained rate read 999
-  against 1,000 on the earlier, easier workload (659 on the present one). Port budgets, routing, DRC, LVS, IR drop (1.67/2.10%), power (106.97 mW), coverage, mutants,
-  equivalence and the gate-level runs pass.
-- ECO revision (on the rel6 base): 302 context pins on the north edge, every frozen check passing; **SIGNOFF OPEN**
-  with 26 checks passing. Setup -12.5 ps at SS (7 endpoints, the base's path), and hold -0.9 ps at FF on 3
-  scan-input pins that meet hold on the base: the ECO's loss outside its interfaces (no-loss check fails), with 1.2
-  to 2.0 ps of shift-mode setup.
-- The repair stage's other steps (`runs/repair_22_fix.rst`), run together as the variant fix, met setup by
-  sign-off's parasitics and passed the clocks check at sign-off, but their 342 rerouted nets lost 205 ps of setup
-  to detours, so fix is not taken.
+- Base revision (rel7b, the variant fix): **SIGNOFF FAIL** with 24 checks passing. Setup +0.35 ps at SS and hold
+  +0.72 ps at FF at worst, both modes at every corner. The `slack` check failed only because `signoff/pending` at
+  `cb0e11b` still held its row, which is removed since. `clocks` fails on port-register skew: 72.7 ps at SS against
+  53.3 ps on the first flops of scan chains 5 and 6, both behind scan-entry clock gates; clock-pin slew passes (42.6
+  ps at TT). Slew is over 0.32 ns on 52 pins at SS, at most 19.5 ps over. The rate goal reads 872. Routing, DRC,
+  LVS, IR drop (2.11% VSS, 1.68% VDD), power (105.1 mW), coverage, mutants, equivalence and the gate-level runs
+  pass. The own checks all pass, the clock tree's register skew among them (149.2 ps at SS, 120.8 ps at FF, against
+  150 ps).
+- ECO revision (on rel7b's fix): 302 context pins on the north edge, 7 cells resized and 1 moved (0.001%), every
+  frozen check passing; **SIGNOFF FAIL** with 25 checks passing. Setup +0.35 ps at SS and hold +0.92 ps at FF at
+  worst; `slack` failed only on its stale pending row, as on the base. `clocks` fails on the base's two port
+  registers (71.4 ps at SS), slew is over on 53 pins at SS, and the rate goal reads 872.
+- No ECO script or metal patch of the earlier layouts was dropped from the build for rel7b: the I/O ECO
+  (`eco/`) ran again unchanged, and `make fix` ran all four of its rounds, of which only the first changed anything.
 
 ## Targets and results
 
-Figures name their run and commit. rel6 (`runs/repair_23_rounds.rst`) gives the headline figures above, from commit `0992a86`; the table below still gives rel5's. rel5 ran in rel4's clone, whose build folder holds rel3's base stages and rel4's
-`vt` (`make vt` at `5915b44`): the repair session `REPAIR_STEPS=dpin make do-repair REPAIR_VARIANT=vtd
-REPAIR_FROM_VARIANT=vt` with sign-off's extraction of vt, at `6aa0745` (run vtd, 8 threads), then at `44317b3` the
-ECO on vtd (`make do-eco FINAL_VARIANT=vtd`; its first route session was killed by the kernel for memory while two
-sign-off runs shared the machine, and the second ran alone beside one), `signoff run` on both revisions with
-`--record` (which wrote `runs/signoff.csv`), and the own checks. Those are the steps of `make signoff` with
-`FINAL_VARIANT=vtd`; the clone's scripts were at `44317b3`, whose flow differs from the head's only in
-`make fix`'s settings. rel4 is `make signoff NUM_CORES=8 CPUS=7-14 SIGNOFF_FLAGS=--record` at `5915b44` on rel3's
-base stages; rel3 is `make signoff NUM_CORES=8 CPUS=0-7` in a clean clone at `69d52e5` with an empty build
-folder, whose base flow and `make vt` ran and whose ECO route session was killed by the kernel for memory. Records:
-`runs/repair_22_fix.rst` (vtd, vtf, fix and rel5), `runs/repair_21_clock_passes.rst` (rel3, rel4 and vtr),
-`runs/repair_20_vt_signoff.rst` (vt and rel2), `runs/repair_19_routed.rst`, `runs/grt_18_calibration.rst` (r18c),
-`runs/eco_18_north_pins.rst` (eco18, release 1.0's ECO), `runs/runs.csv`, and the worst paths of rel5's base
-sign-off in `runs/signoff_paths/`. The column r18c gives release 1.0's base figures where they differ.
+Figures name their run. The base and ECO columns come from run rel7b (`runs/flow_24_mended_sources.rst`): the layout
+of the sources at `cb0e11b`, signed off with `signoff` 1.6d, whose figures `runs/signoff.csv` records, and the worst
+paths of its base sign-off in `runs/signoff_paths/`. The column r18c gives release 1.0's base. Earlier runs' records
+are listed in `runs/runs.csv`.
 
-| target | requirement | base revision (vtd, rel5) | ECO revision (on vtd, rel5) | r18c (release 1.0) |
+| target | requirement | base revision (rel7b, fix) | ECO revision (on rel7b's fix) | r18c (release 1.0) |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 937.5 MHz (1066.6 ps) at SS | -20.3 ps at SS (6 endpoints, 0.068 ns), +188.9 ps at TT, +298.5 ps at FF | -21.8 ps at SS (11 endpoints, 0.082 ns, the base's path), +109.5 ps at TT, +180.0 ps at FF | -73.9 ps at SS (735 endpoints, 13.2 ns) |
-| hold | met at every corner | met: +18.9 ps (SS), +9.8 ps (TT), +0.012 ps (FF) | +18.9, +9.8, -0.9 ps (FF, 4 scan-input pins) | -15.8 ps at FF, 30 endpoints |
-| shift mode | 100 MHz | setup +5.45 ns at SS; hold as in func mode | setup +5.46 ns at SS; hold as in func mode | setup +5.45 ns |
-| port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path | met (the `sdc` check of `txs_eco` holds the ECO's budgets); `scripts/interface_slack.py` was not run on rel5 (rel2: context inputs +26.7 ps at SS) | met |
-| no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: the base's negative setup remains; setup at SS 1.5 ps, hold at FF 0.9 ps (now negative) and shift setup 0.6 to 1.5 ps below the base (`make no-loss`) | |
-| frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 1 cell added, 4 moved, 67 resized: 0.006%; 401 nets routed again | |
-| sustained issue rate | 1,000 descriptors per 1,000 cycles, batches of two, fills and pins answered within 40 cycles | the head's RTL: 872 in `test=workload`'s phase of 16,384 connections (nearly every lookup misses), 979 with 2,048 and 1,000 with 256 (sign-off's bench at `99486f2`); rel6's RTL read 659 in that phase | the base's RTL | 999 on the earlier workload (1,536 connections, batches of 2.20, answers within 20 cycles) |
+| core clock, setup | 937.5 MHz (1066.6 ps) at SS | met: +0.35 ps at SS, +221.0 ps at TT, +318.1 ps at FF | met: +0.35 ps at SS (the base's path), +141.6 ps at TT, +204.9 ps at FF | -73.9 ps at SS (735 endpoints, 13.2 ns) |
+| hold | met at every corner | met: +19.8 ps (SS), +11.0 ps (TT), +0.72 ps (FF) | met: +21.7 ps (SS), +12.4 ps (TT), +0.92 ps (FF) | -15.8 ps at FF, 30 endpoints |
+| shift mode | 100 MHz | setup +5.32 ns at SS (`scan_en` to a clock gate's test enable); hold as in func mode | setup +5.32 ns at SS; hold as in func mode | setup +5.45 ns |
+| port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path (`sdc`, `slack`) | met (the `sdc` check of `txs_eco` holds the ECO's budgets) | met |
+| no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: shift-mode setup 1.1 ps below the base at SS and 2.5 ps at FF (still +5.32 and +5.48 ns); every functional figure and shift hold equal or better (`make no-loss`) | |
+| frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 0 cells added, 1 moved, 7 resized: 0.001%; 320 nets routed again in one route session; no clock net changed | |
+| sustained issue rate | 1,000 descriptors per 1,000 cycles, batches of two, fills and pins answered within 40 cycles | 872 in `test=workload`'s phase of 16,384 connections (nearly every lookup misses), 979 with 2,048 and 1,000 with 256 | the base's RTL | 999 on the earlier workload (1,536 connections, batches of 2.20, answers within 20 cycles) |
 | average batch, hit latency | 2.00 or more; at most 8 edges | 2.00 (the workload offers pairs); 7 | the base's RTL | 2.20; 7 |
-| cells | about 50,000; the planned size is the synthesized count | 77,233 after synthesis (sign-off), 89,546 placed in the final layout (vt's and 4 delay cells) | 89,547 placed | 89,542 |
-| SLVT share | at most 25% of cells | 15.79% | 15.86% | 14.85% |
-| utilization | 56% at the start | 62.44% in the final layout | 62.44% | 62.44% |
+| cells | about 50,000; the planned size is the synthesized count | 77,021 after synthesis, 70,522 in the final layout without buffers and ties (sign-off's counts) | the base's cells, 7 resized | 77,233 after synthesis |
+| SLVT share | at most 25% of cells | 15.22% | as the base | 14.85% |
+| utilization | 56% at the start | 61.29% in the final layout | as the base | 62.44% |
 | outline | about 1.6:1, die area at most 36,600 um2 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um (36,578 um2) | same | same |
-| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | r18c's tree with 11 clock cells at slower Vts: register skew 271.8 ps SS, 244.6 ps FF, insertion up to 668.4 ps (600); port registers 44.8 ps (pass); clock-pin slew 61.2 ps on 2 pins | the base's frozen tree: 271.5 ps SS; port registers 43.5 ps (pass); 61.2 ps on 2 pins | r18c's tree |
-| slew | Liberty limit 0.32 ns | 200 pins over at SS, 132 at TT, 131 at FF | 204, 132, 131 | 411, 135, 131 |
-| routing layers | signals M1 to M7, power M8 and M9 | kept; rel3's wires, and the delay cells' 8 nets routed again; routing, DRC and LVS pass | kept; routing, DRC and LVS pass | clean detailed route (17 iterations) |
-| static IR drop | within 3% per rail | 2.10% on VSS, 1.67% on VDD, with 1.5 mW for each macro (estimate: typical-only SRAM models) | 2.10% on VSS, 1.67% on VDD | the same |
-| power | reported | 107.0 mW at TT on the workload | 107.1 mW | 106.9 mW |
-| pins | base: context south; ECO: context north, the rest in place | `doc/pins_base.txt` (`make pin-table` on rel2's vt wrote it unchanged; not run on rel5) | `doc/pins_eco.txt` (`make pin-table` on rel2's ECO wrote it unchanged; not run on rel5) | |
+| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | register skew 149.2 ps SS, 120.8 ps FF, insertion up to 501.5 ps (pass); port registers 72.7 ps at SS on 2 of 746 (fail); clock-pin slew 42.6 ps | the base's frozen tree; port registers 71.4 ps at SS on the same 2 (fail) | register skew 271.8 ps; port registers 44.8 ps; clock-pin slew 61.2 ps |
+| slew | Liberty limit 0.32 ns | 52 pins over at SS, 18 at TT, 37 at FF, at most 19.5 ps over | 53, 18, 37 | 411, 135, 131 |
+| routing layers | signals M1 to M7, power M8 and M9 | kept; routing, DRC and LVS pass | kept; routing, DRC and LVS pass | clean detailed route (17 iterations) |
+| static IR drop | within 3% per rail | 2.11% on VSS, 1.68% on VDD, with 1.5 mW for each macro (estimate: typical-only SRAM models) | 2.11% on VSS, 1.68% on VDD | 2.10%, 1.67% |
+| power | reported | 105.1 mW at TT on the workload | 105.3 mW | 106.9 mW |
+| pins | base: context south; ECO: context north, the rest in place | `doc/pins_base.txt` (`make pin-table` on rel7b wrote it unchanged) | `doc/pins_eco.txt` (unchanged, likewise) | |
 
-Coverage and mutants: rel5's, rel4's, rel2's and r18c's whole sign-off runs gave the same figures and the same survivors as the run below: lines
-99.43%, branches 99.10%, mutants 28 of 30 and 16 of 20, the twelve bench runs and 24 gate-level runs passing (12 on
-the synthesized and 12 on the final netlist). Coverage and mutants (`signoff run signoff/txs.toml --only
-lock,design,bench,coverage,mutants --out build/signoff/ver2 -j 2` at commit `6daed8b`, 20 minutes on two cores of a loaded machine): lines 99.43% (1,042 of 1,048), branches
-99.10% (438 of 442), mutants 93.3% (28 of 30) of the general draw and 80% (16 of 20) in control logic; the bars are
-90%, 90%, 26 of 30 and 14 of 20. Sign-off simulated the twelve bench runs in 6.4 s. Every caught mutant's last run
-ends on a BENCH FAIL line, so none was counted as caught for a run that only ran long. Before the clock-gate enable
-change the figures were 99.81%, 99.31%, 29 of 30 and 17 of 20 (run at `faceca8`). The four branches not reached are
-listed in the run's `coverage/uncovered.txt` (`txs_ctx_tags.sv` line 564, `txs_ctx_tags_queue.sv` 129,
-`txs_ingress.sv` 283, and `txs_scan_entry.sv` 254, a `LIMIT` pin result). Mutant 26, the issue engine's way register
-loaded in idle drain cycles, survived the runs at `8240074` and `0b3d820`. It changes a beat only when a connection's
-next batch follows its own last batch in another way and context memory changed the context in between, because
-otherwise the running state equals the refilled one. Since `6daed8b` the order run does this and catches it. The
-holder of the new way first takes all four batch numbers there, because the stale batch number that the mutant reads
-depends on the registers' start. The survivors and their reasons are listed under "Closed and open".
+Coverage and mutants: rel7b's base sign-off (sources at `cb0e11b`) and `signoff run signoff/txs.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/fn2 -j 3` at `a2015b3` (the bench with the eviction and
+table trials) gave the same figures: lines 99.81% (1,054 of 1,056), branches 99.33% (446 of 449), mutants 28 of 30
+of the general draw and 16 of 20 in control logic, against bars of 90%, 90%, 26 of 30 and 14 of 20, with the
+same six survivors as the sign-off runs before it. rel7b's sign-off also passed the twelve bench runs and the 24 gate-level
+runs (12 on the synthesized and 12 on the final netlist). The three branches not reached are `txs_ctx_tags.sv` line
+571, `txs_ingress.sv` 283 and `txs_scan_entry.sv` 254 (a `LIMIT` pin result), listed in the run's
+`coverage/uncovered.txt`. Mutant 26, the issue engine's way register loaded in idle drain cycles, is caught by the
+order run since `6daed8b`. The survivors and their reasons are listed under "Closed and open".
 
 ## Release 1.0
 
@@ -136,24 +116,24 @@ Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), integra
 (`doc/integration.rst`), review table (`doc/design_review.rst`, R1 to R17), the two Murphi models and the Python
 reference model, the RTL of every unit, the top-level bench (twelve runs), constraints for both modes and the ECO's
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the Vt-swap repair on the routed
-database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel5), the hand-off views (`make views`), whole sign-off runs of both revisions and their records, the project's
-own checks with their self-tests, release 1.0, and CI. The layout, sign-off and ECO of the mended sources are open
-(run rel7 above). CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at commit `5915b44`
-in 923 seconds, at `44317b3` in 660 seconds, at `e12ca10` (`make fix`'s settings, the records and documents of rel5)
-in 679 seconds and at `2dffa23` (`make fix`'s four rounds, the records of rel6) in about 640 seconds, on 7 cores
-(`CPUS=8-14 NUM_CORES=7 BENCH_CPUS=11-14`) beside the flow runs, and at `99486f2` (the mended sources) in 11 minutes
-50 seconds on 3 cores (`CPUS=0-2 NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside rel7.
+database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel7b), the hand-off
+views (`make views`), whole sign-off runs of both revisions and their records, the project's own checks with their
+self-tests, release 1.0, and CI. The layout, ECO and sign-off of the mended sources are done (rel7b); the items
+below stay open. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at `99486f2` (the
+mended sources) in 11 minutes 50 seconds and at `98db3f6` (the eviction trials) in 10 minutes 39 seconds, both on 3
+cores (`CPUS=0-2 NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside the layout runs, and at earlier commits in 640 to
+923 seconds on 7 cores.
 
 | check | command | result | on |
 | --- | --- | --- | --- |
-| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 2,058 shift edges | final netlists of vtd and its ECO, rel5 |
-| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of vtd and its ECO, rel5 |
-| SLVT share and utilization | `make cell-mix` | pass: 15.79% and 62.44% (vtd), 15.86% and 62.44% (ECO) | final databases, rel5 |
-| floorplan, pins, macros, chains and scan enables traced in the database | `make floorplan-check` | pass on vtd, and on its ECO with the context pins north | final databases, rel5, CI |
-| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | fail: register skew 271.8 ps (SS) and 244.6 ps (FF) over 150 ps, insertion 668.4 ps over 600 ps at SS; the ECO, the same frozen tree, 271.5 ps | vtd and its ECO, rel5 |
-| shift-mode timing of the scan inputs, gated and ungated flops | `make shift-coverage` | all 15,559 gated and 382 ungated flops timed for setup and hold at SS and FF, none negative (worst SI hold at FF +0.2 ps) | vtd's final database and sign-off run, rel5 (as part of `make shift-coverage-selftest`) |
-| ECO's loss outside the moved interfaces | `make no-loss` | fail (see the table above) | vtd against its ECO, rel5 |
-| self-tests (each check on a planted fault, rel5) | `make sim-selftest phys-selftest no-loss-selftest shift-coverage-selftest proof-entry-gate-selftest` | every check fails as it should | sim, phys and shift-coverage self-tests on vtd's final netlist, database and sign-off run (rel5; the ideal-clock test first on the routed database, where the check fails for the tree's skew and the test so missed, then on rel3's placement, where it failed as it should); no-loss on `tests/cases/no_loss`; the proof on the head's RTL |
+| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 15,943 flops, 2,058 shift edges | final netlists of rel7b's fix and its ECO |
+| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of rel7b's fix and its ECO |
+| SLVT share and utilization | `make cell-mix` | pass: 15.22% and 61.29% (fix), the same on the ECO | final databases, rel7b |
+| floorplan, pins, macros, chains and scan enables traced in the database | `make floorplan-check` | pass on fix, and on its ECO with the context pins north | final databases, rel7b; CI |
+| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | pass: register skew 149.2 ps (SS) and 120.8 ps (FF) against 150 ps, insertion up to 501.5 ps at SS; the ECO 145.9 ps and 119.7 ps | rel7b's fix and its ECO |
+| shift-mode timing of the scan inputs and scan enables, gated and ungated flops, clock-gate test enables | `make shift-coverage` | pass: every SI and SE pin of the 15,559 gated and 384 ungated flops and the SE pins of the 593 clock gates timed for setup and hold at SS and FF, none negative (worst SI hold at FF +0.7 ps, SE +3.6 ps) | rel7b's fix and its sign-off run |
+| ECO's loss outside the moved interfaces | `make no-loss` | fail: shift-mode setup 1.1 ps lower at SS and 2.5 ps at FF; the rest equal or better | rel7b's fix against its ECO |
+| self-tests (each check on a planted fault) | `make sim-selftest phys-selftest no-loss-selftest shift-coverage-selftest proof-entry-gate-selftest` | every check fails as it should, but for the ideal-clock test on the routed database, which missed: the check stopped there for a missing SPEF before it reached the tree, so the test was run again on rel7b's placed database, where it failed as it should; `proof-entry-gate-selftest` was not run on rel7b | the sim, phys and shift-coverage self-tests on rel7b's fix (final netlist, final database and base sign-off run); no-loss on `tests/cases/no_loss` |
 
 The netlist simulations could not run in a fresh build folder at `248ab7e`: their targets did not make the clock-gate
 wrappers (`asap7_icg.v`) that they load, which an earlier build folder had left in place. eco18's own checks showed it,
@@ -161,30 +141,15 @@ and `e1d4b2f` adds the dependency, in release 1.0.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing on the base (rel6): setup -14.6 ps at SS (4 endpoints, 0.028 ns in all); hold is met (+0.11 ps at FF).
-  - `make fix`'s rounds (`runs/repair_23_rounds.rst`): `dpin` met hold on rel4's vt; `unhold` took out the flow's
-    hold cells on failing setup paths (-20.3 to -18.8 ps); the Vt-swap round after it reached -14.6 ps, the same
-    figure in its session and at sign-off, with every cell on the worst path SLVT.
-  - The worst path, from `u_ingress.buffer_count[0]` to `u_scan.g_entry[11].u_entry.lookup_due`, runs through weak
-    drivers on long wires. The `sizes` step mends it by sign-off's parasitics, but with its 40 resized cells and 190
-    nets routed again (run vucs) setup read -16.3 ps on 17 endpoints and hold -15.1 ps, so it is not taken; judging
-    sizes on routed wires, or with fewer nets routed again, is what is left to try.
-- Clock tree: the wide clock gates drive their leaves through BUFx24 driver nets that their global routes make far
-  longer than placement's estimate (one net of 13 leaves over 166 um: 63.8 fF to 110.1 fF), so the register skew of
-  r18c's tree (unchanged in rel6 but for one leaf copy) is 271.9 ps at SS (own check, rel6), and 60 leaf inputs are
-  over 0.32 ns at SS. The clock-pin slew is closed in rel6: the repair stage's `clkclone` step gave the two flops
-  that were 1.2 ps over the limit at TT a copy of their leaf buffer, and the clocks check passes (54.6 ps at worst). The branch `r19` copies each wide gate by region: at global route it read 167.4 ps
-  of skew but lost setup (-49.9 ps against -15.6 ps by the same estimate), and it is not finished.
-- Slew over 0.32 ns on 200 pins at SS (r18c: 411): besides the leaf inputs on the clock tree, scan-enable,
-  scan-input and data pins and flop outputs behind weak drivers. The `slews` step (55 drivers one size up) took
-  the count to 153 on fix, but that variant's rerouted nets made a new worst of 0.908 ns.
-- The ECO revision (on the rel6 base): its setup miss is the base's; the no-loss check fails by 1.0 ps of hold at FF
-  (three scan-input pins, now negative) and 1.2 to 2.0 ps of shift-mode setup on paths that the ECO did not change
-  (rel5: also 1.5 ps of setup at SS). On eco18 (on r18c) the same kind of loss was traced on the worst hold path: the capture clock
-  comes 1.2 ps later, because the frozen clock nets it passes load more in the ECO's extraction (10.88 to 12.01 fF on
-  `clkbuf_1_1_0_clk`), where the rerouted context nets cross them. On rel5 the paths were not traced one by one.
-  Moving each context port's cell under its north pin (branch `eco-port-cells`, run eco18b) read 30.5 ps better by
-  the ECO's estimate but 16.6 ps worse at sign-off, and is not taken.
+- Port-register skew on the base (rel7b): the first flops of scan chains 5 and 6 (`u_scan.g_entry[6].u_entry.qpn[13]`
+  and `u_scan.g_entry[38].u_entry.qpn[14]`, which `scan_in[5]` and `scan_in[6]` reach) are clocked 72.7 ps after the
+  mean at SS, against 53.3 ps; both sit behind a scan entry's data clock gate. The other 744 port registers are
+  within the limit. Starting each chain on an ungated flop, or balancing those two branches, is what is left to try.
+- Slew over 0.32 ns on 52 pins at SS (rel6: 200), at most 19.5 ps over: inputs of data gates, scan-input pins, and
+  the SE pins of flops and clock gates on the scan-enable tree, which shift mode now times. No clock pin is over.
+- The ECO revision's loss outside the moved interfaces: shift-mode setup 1.1 ps below the base at SS and 2.5 ps at
+  FF (own check `make no-loss`), on the scan-enable paths, with over 5.3 ns of slack left. The paths were not traced
+  one by one on rel7b. Its port-register skew and slew stand as on the base.
 - The sustained rate: 872 descriptors per 1,000 cycles at the head, in the workload's phase in which nearly every
   lookup misses (16,384 connections, batches of 2.00, fills and pins answered at 36 to 40 cycles), against 1,000.
   Four changes, each from bubbles counted by `make bench-bubbles`, raised that phase from 659: eviction reads start
@@ -205,9 +170,9 @@ Open, each with its figure in `signoff/pending`:
   that case in those eight trials and in no other run. With the drop disabled in a scratch copy of the RTL, the fills
   run failed with 48 errors and the other eleven runs passed.
 - `bench_batch_x100` reads exactly 200, the goal, because the workload offers pairs; one split pair would fail it.
-- The cell count: 77,233 after synthesis against about 50,000 first planned; the planned size is now the
+- The cell count: 77,021 after synthesis (rel7b) against about 50,000 first planned; the planned size is now the
   synthesized count, derived unit by unit in the specification.
-- Mutants that survive (the run at `6daed8b` above): mutants 1 and 11 of the general draw and mutants 91, 101, 104
+- Mutants that survive (rel7b's sign-off and the runs since `6daed8b`): mutants 1 and 11 of the general draw and mutants 91, 101, 104
   and 109 of the control draw. No test at the ports can tell any of them from the design, for these reasons:
   - Mutants 1, 11 and 109 open a scan entry's control clock gate on more cycles: 1 on every fill event (entry 4),
     11 in every cycle (the SE pin of entry 20's gate inverted), 109 on every pin result (entry 2). When no event
