@@ -255,5 +255,9 @@ no-loss-selftest`` passed. The ideal-clock test on the routed database missed, b
 a missing SPEF before it looked at the tree; on rel7b's placed database (``3_place.odb``) it failed as it should. The
 proof's self-test was not run.
 
-Not done in rel7b: ``make views``, a second sign-off of either revision with the pending list brought up to date,
-and a trace of the ECO's shift-mode loss path by path.
+With the pending list brought up to date (``835d7e6``), ``signoff run signoff/txs.toml -D flow_variant=fix --only
+slack --out build/signoff/slack2`` passed the slack check, 36 of 36 items, and the same run of ``txs_eco`` (``--out
+build/signoff/slack2_eco``) as well.
+
+Not done in rel7b: ``make views``, a whole sign-off of either revision with the updated pending list, and a trace of
+the ECO's shift-mode loss path by path.

@@ -38,7 +38,8 @@ signoff`'s steps, run by hand so that the ECO and the base's sign-off could shar
 
 - Base revision (rel7b, the variant fix): **SIGNOFF FAIL** with 24 checks passing. Setup +0.35 ps at SS and hold
   +0.72 ps at FF at worst, both modes at every corner. The `slack` check failed only because `signoff/pending` at
-  `cb0e11b` still held its row, which is removed since. `clocks` fails on port-register skew: 72.7 ps at SS against
+  `cb0e11b` still held its row. With the row removed, `signoff run signoff/txs.toml -D flow_variant=fix --only slack
+  --out build/signoff/slack2` at `835d7e6` passes it (36 of 36 items), and the same run of `txs_eco` as well. `clocks` fails on port-register skew: 72.7 ps at SS against
   53.3 ps on the first flops of scan chains 5 and 6, both behind scan-entry clock gates; clock-pin slew passes (42.6
   ps at TT). Slew is over 0.32 ns on 52 pins at SS, at most 19.5 ps over. The rate goal reads 872. Routing, DRC,
   LVS, IR drop (2.11% VSS, 1.68% VDD), power (105.1 mW), coverage, mutants, equivalence and the gate-level runs
