@@ -121,8 +121,8 @@ database (`make vt`), the repair stage on it (`make fix`), the ECO revision on t
 views (`make views`), whole sign-off runs of both revisions and their records, the project's own checks with their
 self-tests, release 1.0, and CI. The layout, ECO and sign-off of the mended sources are done (rel7b); the items
 below stay open. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at `99486f2` (the
-mended sources) in 11 minutes 50 seconds and at `98db3f6` (the eviction trials) in 10 minutes 39 seconds, both on 3
-cores (`CPUS=0-2 NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside the layout runs, and at earlier commits in 640 to
+mended sources) in 11 minutes 50 seconds, at `98db3f6` (the eviction trials) in 10 minutes 39 seconds and at `835d7e6` (the new
+scan stitch and the records of rel7b) in 12 minutes 12 seconds, all on 3 cores (`CPUS=0-2 NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside the layout runs, and at earlier commits in 640 to
 923 seconds on 7 cores.
 
 | check | command | result | on |
