@@ -62,21 +62,23 @@ the same context group, in the same order           north       x = 127.93 to 22
 Port budgets
 ------------
 
-Every input goes straight into a register and every output comes straight from one, except ``iss_ready``,
-``ctx_req_ready`` and ``ctx_wb_ready``, which drive clock-gate enables and skid-buffer control. A budget is the part of
-the cycle that the top level may use outside the block, counted from the mean clock arrival at the block's registers.
-Each ready signal takes its interface's budget in its own direction.
+Every output comes straight from a register. Every input goes straight into one, except ``iss_ready``,
+``ctx_req_ready`` and ``ctx_wb_ready``, which drive clock-gate enables and skid-buffer control, ``desc_valid``, which
+drives the input register's clock-gate enable and the ``desc_ready`` logic, and ``desc_data[31:28]``, which drives the
+``desc_ready`` logic. A budget is the part of the cycle that the top level may use outside the block, counted from the
+mean clock arrival at the block's registers. Each ready signal takes its interface's budget in its own direction.
 
-=================== ============================ ============================ ============================
-interface           base revision (in, out)      ECO revision (in, out)       constraint files
-=================== ============================ ============================ ============================
-ingress             480 ps, 480 ps               480 ps, 480 ps
-release             480 ps, 480 ps               480 ps, 480 ps
-issue               400 ps, 400 ps               500 ps, 500 ps
-context memory      450 ps, 420 ps               560 ps, 530 ps
-``rst_n``           400 ps                       400 ps
-scan ports          400 ps in functional mode, 40% of 10 ns in shift mode, both revisions
-=================== ============================ ============================ ============================
+=================== ====================================== ======================================
+interface           base revision (in, out)                ECO revision (in, out)
+=================== ====================================== ======================================
+ingress             480 ps, 480 ps                         480 ps, 480 ps
+release             480 ps, 480 ps                         480 ps, 480 ps
+issue               400 ps, 400 ps                         500 ps, 500 ps
+context memory      450 ps, 420 ps                         560 ps, 530 ps
+``rst_n``           400 ps                                 400 ps
+scan ports          400 ps in functional mode, 40% of      400 ps in functional mode, 40% of
+                    10 ns in shift mode                    10 ns in shift mode
+=================== ====================================== ======================================
 
 The base revision's modes are ``constraints/func.sdc`` and ``constraints/shift.sdc``, and the ECO revision's are
 ``eco/func.sdc`` and ``eco/shift.sdc``. The NIC drives each input with a cell no stronger than ``BUFx2_ASAP7_75t_L``
@@ -162,6 +164,7 @@ Obligations of the peers
 * The context memory serves fill and writeback requests in order and returns fill data in request order. A fill that
   follows a writeback of the same connection returns the written data.
 * The completion engine returns one pin for each batch, naming the batch's ``qpn`` and ``iss_way``, after the batch's
-  last beat. Pins that are never returned stop the line from being replaced and, at ``PIN_LIMIT``, stop its connection.
+  last beat. Pins that are never returned stop the line from being replaced and, at ``PIN_LIMIT``, stop its
+  connection. Once the scan set's ``SCAN_DEPTH`` oldest descriptors all wait on such lines, they stop every connection.
 * The packet builder may hold ``iss_ready`` low at any time. Response beats of configuration packets are recognized by
   their opcode (0xF0 to 0xFF in the descriptor field).

@@ -10,8 +10,10 @@ Python reference model.
 Ports
 -----
 
-Every port is synchronous to the rising edge of ``clk``. Every input goes straight into a register and every output
-comes straight from a register.
+Every port is synchronous to the rising edge of ``clk``. Every output comes straight from a register. Every input goes
+straight into a register, except ``iss_ready``, ``ctx_req_ready`` and ``ctx_wb_ready``, which drive clock-gate enables and
+skid-buffer control, ``desc_valid``, which drives the input register's clock-gate enable and the ``desc_ready`` logic,
+and ``desc_data[31:28]``, which drives the ``desc_ready`` logic.
 
 ================== ===== ====== ==============================================================
 port               dir   width  meaning
@@ -46,7 +48,7 @@ port               dir   width  meaning
 Every interface uses valid/ready. A transfer takes place on a rising edge of ``clk`` at which valid and ready are both
 high. A valid output, once high, stays high with its data unchanged until the transfer. Ready outputs may rise and
 fall at any time, independently of valid. The block accepts a beat on an input port in any cycle in which its ready is
-high, and never needs valid to be high before it raises ready.
+high, and never needs valid to be high before it raises ready. An input's valid may fall before its transfer.
 
 Formats
 -------
@@ -101,7 +103,9 @@ descriptor whose context is ready, so in practice descriptors leave close to arr
 
 A batch is one to eight descriptors of one connection, issued on consecutive issue transfers with no other beat
 between them. ``iss_last`` marks the batch's last beat. A batch takes the oldest waiting descriptors of its connection,
-up to eight, that are present when it is formed. A connection can have several batches in flight.
+up to eight, that are in the scan set when it is formed, which holds the ``SCAN_DEPTH`` oldest descriptors not yet
+issued (``SCAN_DEPTH`` is 48 as delivered; the design takes 48 to 96 in steps of 8). A connection can have several
+batches in flight.
 
 Each beat carries the context as it stood before that descriptor. After each descriptor the block updates the
 connection's context:
@@ -166,9 +170,9 @@ Configuration packets
 ---------------------
 
 A configuration packet is an ingress beat with opcode 0xF0 to 0xFF. It is executed once every descriptor accepted
-before it has been issued and the block is idle. Beats behind it wait in the ingress buffer, which can take up to two of
-them, and none is passed on before the packet has been executed. Each
-packet is answered by exactly one beat on the issue port, after the beats of every earlier descriptor. The response
+before it has been issued and the block is idle. ``desc_ready`` falls at the edge that takes the packet and stays low
+until the packet has been executed, so no beat is accepted behind it. Each packet is answered by exactly one beat on
+the issue port, after the beats of every earlier descriptor and before the beat of any later descriptor. The response
 beat carries the packet in its descriptor field and a response word in its context field.
 
 ======== ============ ====================================================================================
@@ -223,50 +227,51 @@ Registers
      - 0x0001
      - RW
      - 64
-     - pins per line at which new batches stop; bits 7:0; a write of 0 stores 1
+     - pins per line at which new batches stop; bits 7:0; a write whose bits 7:0 are 0 stores 1; bits 31:8 are ignored
    * - ``DESC_ACCEPTED``
      - 0x0010
-     - RC
+     - R/WC
      - 0
      - descriptors accepted (configuration packets not counted)
    * - ``DESC_ISSUED``
      - 0x0011
-     - RC
+     - R/WC
      - 0
      - descriptor beats transferred on the issue port
    * - ``LOOKUP_HIT``
      - 0x0012
-     - RC
+     - R/WC
      - 0
      - context lookups that found the line
    * - ``LOOKUP_MISS``
      - 0x0013
-     - RC
+     - R/WC
      - 0
      - context lookups that requested a fill
    * - ``WRITEBACKS``
      - 0x0014
-     - RC
+     - R/WC
      - 0
      - writeback requests made
    * - ``REL_UNKNOWN``
      - 0x0015
-     - RC
+     - R/WC
      - 0
      - releases dropped because the line does not hold the connection
    * - ``REL_OVERCOUNT``
      - 0x0016
-     - RC
+     - R/WC
      - 0
      - releases that returned more pins than the line held
    * - ``FILL_UNEXPECTED``
      - 0x0017
-     - RC
+     - R/WC
      - 0
      - fill beats dropped because no fill was outstanding
 
-RC registers are 32-bit counters that wrap. A write of any value clears an RC register, and its response value is 0.
-A read returns the count of every event before the read packet's execution.
+Each R/WC register (read, cleared by a write) is a 32-bit counter that wraps. A read returns the count of every event
+before the read packet's execution. A read does not clear it. A write of any value clears it, and its response value
+is 0.
 
 Where requests meet
 -------------------
@@ -289,8 +294,15 @@ release errors                                      dropped or clamped and count
 fill with no fill outstanding                       dropped and counted in ``FILL_UNEXPECTED``
 set with every way pinned or filling                descriptors that need a line there wait until a release frees a way
 line at ``PIN_LIMIT``                               its descriptors wait until a release brings the pins below the limit
+release or fill beat and a configuration packet     order free when accepted from eight cycles before the packet's
+                                                    transfer until its response: a flush may find the pins before or
+                                                    after the release, and a read or clear may count the event or leave
+                                                    it to the next read
 line replaced while later descriptors wait          the waiting descriptors request the context again
 =================================================== ====================================================================
+
+While the scan set's ``SCAN_DEPTH`` descriptors all wait for a line at ``PIN_LIMIT`` or for a way in a set with every
+way pinned or filling, later descriptors of every connection wait too.
 
 Performance
 -----------

@@ -232,15 +232,16 @@ recent, filling, dirty, valid, pins[7:0], tag[15:0]}`` from bit 31 down.
 Lookups read all four ways. On a hit the line's pins increase by one if below ``PIN_LIMIT``, ``dirty`` is set and
 ``recent`` is set. On a miss, the way is taken from the invalid ways, else from valid ways with no pins that are not
 filling, searching from way ``qpn[9:8]`` upwards and preferring a way whose ``recent`` bit is clear. The new line is
-written valid, filling, dirty, with one pin. A dirty victim is written back before the fill is requested. With no such
-way the result is ``BLOCKED``.
+written valid, filling, dirty and recent, with one pin. A dirty victim is written back before the fill is requested.
+With no such way the result is ``BLOCKED``.
 
 Single-way operations (pins of later batches, releases) wait in a queue of four that merges operations on the same line.
 They have priority over lookups, so ``lookup_ready`` is low in a cycle after which the queue is not empty. A read of a
 word that an earlier operation is still writing takes the written value by forwarding from the write stage. A pin
 succeeds when the way is valid, holds the connection's tag, is not filling and holds fewer than ``PIN_LIMIT`` pins. A
-release follows the release table of the interface document. A release that takes a line's pins to zero sends
-``SET_FREE``. A pin or release that moves the line across ``PIN_LIMIT`` sends ``LIMIT``.
+pin that succeeds also sets ``recent`` and ``dirty``. A release follows the release table of the interface document. A
+release that takes a line's pins to zero sends ``SET_FREE``. A pin or release that moves the line across ``PIN_LIMIT``
+sends ``LIMIT``.
 
 Fill completions are masked writes with no read that clear ``filling``. A fill completion whose write collides with
 the read-modify-write of the same macro waits until that macro has a cycle with no such write, which can take more
