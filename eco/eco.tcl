@@ -152,7 +152,7 @@ set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
 set_false_path -from $registers -to $registers
 set_false_path -from $registers -to $clock_gates
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_iterations 2000 -verbose} message]} {
   utl::warn FLW 978 "setup repair stopped: $message"
 }

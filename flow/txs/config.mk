@@ -51,6 +51,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TXS_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TXS_FLOW)/place_report.tcl
 export SKIP_REPORT_METRICS = 1
+# Every design repair, the platform's and the flow's own, aims 10% under the slew limit (288 ps for 320). rel7b's
+# repairs aimed at the limit itself, and sign-off's extraction read 52 pins over it at SS, by at most 19.5 ps (6%):
+# inputs of data gates, scan inputs, and the SE pins of the scan-enable tree.
+export SLEW_MARGIN = 10
 
 # clock tree; port budgets are set again from the built tree before repair
 export TXS_SDC = $(TXS_ROOT)/constraints/flow.sdc

@@ -23,7 +23,7 @@ for {set round 1} {$round <= $::env(TXS_GRT_ROUNDS)} {incr round} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min]]
   global_route -start_incremental
-  repair_design -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(TXS_SETUP_ITERATIONS) -verbose
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {

@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 txs_reading "loaded"
 
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 # the stronger scan flops have the same pins and function as SDFHx1
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(TXS_SETUP_ITERATIONS) -verbose

@@ -1,6 +1,6 @@
 # design rules first: the scan-input links and the scan-enable net are made after placement's repair, and on r12b
 # 731 of their pins were over the 0.32 ns slew limit at sign-off
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # SDF* is barred to keep scan flops out of synthesis, which also left every flop at x1; the stronger scan flops have
 # the same pins and function
@@ -54,4 +54,4 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $:
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # hold buffers drive scan-input links that cross gate groups, so design rules are checked again after them
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose

@@ -67,7 +67,7 @@ set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] && $::env(REPAIR_
 
 # slew and capacitance first: on r12b's extraction 731 pins at SS stood over the Liberty's 0.32 ns (scan-input pins
 # behind long chain links, and scan-enable pins), which the repair after global routing had not seen
-if { "design" in $steps && [catch { repair_design -verbose } message] } {
+if { "design" in $steps && [catch { repair_design -slew_margin $::env(SLEW_MARGIN) -verbose } message] } {
   utl::warn FLW 948 "design repair stopped: $message"
 }
 

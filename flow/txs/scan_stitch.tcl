@@ -126,14 +126,51 @@ if {$total < $chain_count} {
   utl::error FLW 932 "only $total scan flops"
 }
 
+# A chain's first flop (reached from scan_in) and its last (driving scan_out) are port registers, which the port
+# budgets hold within 53.3 ps of the mean clock arrival. On rel7b the clock gates of 64 flops or more (the scan entries'
+# data gates) clocked their flops up to 501.5 ps at SS, against a mean of 376.8 ps, and the first flops of chains 5 and
+# 6 were two of them; the ungated flops (352.3 to 411.3 ps) and those of every smaller gate (at most 412.3 ps) stayed
+# within the budget. Each chain therefore starts on its band's westernmost such flop, nearest the scan inputs, and ends
+# on the easternmost, nearest the scan outputs; a band without two of them takes the flops of its smallest gates.
+set clock_port_net [[[$block findBTerm clk] getNet] getName]
+set gate_size {}
+foreach flop $flops {
+  dict incr gate_size [lindex $flop 3]
+}
+proc end_rank {member} {
+  global clock_port_net gate_size
+  set clock_net [lindex $member 3]
+  set size [dict get $gate_size $clock_net]
+  if {$clock_net eq $clock_port_net || $size < 64} { return 0 }
+  return $size
+}
+proc chain_ends {members} {
+  set ranked [lsort -integer -index 0 [lmap member $members { list [end_rank $member] $member }]]
+  set bound [lindex $ranked 1 0]
+  set candidates [lsort -integer -index 0 [lmap entry $ranked {
+    if {[lindex $entry 0] > $bound} continue
+    lindex $entry 1
+  }]]
+  return [list [lindex $candidates 0] [lindex $candidates end]]
+}
+
 set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order "# chain position instance"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lrange $flops $first $last]
+  lassign [chain_ends $members] head tail
+  set inner [lmap member $members {
+    if {$member eq $head || $member eq $tail} continue
+    set member
+  }]
+  utl::info FLW 940 [format "chain %d starts on %s (%s, %d flops) and ends on %s (%s, %d flops)" $chain \
+    [[lindex $head 2] getName] [lindex $head 3] [dict get $gate_size [lindex $head 3]] \
+    [[lindex $tail 2] getName] [lindex $tail 3] [dict get $gate_size [lindex $tail 3]]]
   set previous [scan_input_net $chain]
   set position 0
-  foreach member [order_by_gate [lrange $flops $first $last]] {
+  foreach member [list $head {*}[order_by_gate $inner] $tail] {
     set inst [lindex $member 2]
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
