@@ -132,16 +132,16 @@ if {$total < $chain_count} {
 # 6 were two of them; the ungated flops (352.3 to 411.3 ps) and those of every smaller gate (at most 412.3 ps) stayed
 # within the budget. Each chain therefore starts on its band's westernmost such flop, nearest the scan inputs, and ends
 # on the easternmost, nearest the scan outputs; a band without two of them takes the flops of its smallest gates.
-set clock_port_net [[[$block findBTerm clk] getNet] getName]
-set gate_size {}
+# The hook is sourced inside a proc, so the procs' shared variables are global by name.
+set ::txs_clock_port_net [[[$block findBTerm clk] getNet] getName]
+set ::txs_gate_size {}
 foreach flop $flops {
-  dict incr gate_size [lindex $flop 3]
+  dict incr ::txs_gate_size [lindex $flop 3]
 }
 proc end_rank {member} {
-  global clock_port_net gate_size
   set clock_net [lindex $member 3]
-  set size [dict get $gate_size $clock_net]
-  if {$clock_net eq $clock_port_net || $size < 64} { return 0 }
+  set size [dict get $::txs_gate_size $clock_net]
+  if {$clock_net eq $::txs_clock_port_net || $size < 64} { return 0 }
   return $size
 }
 proc chain_ends {members} {
@@ -166,8 +166,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set member
   }]
   utl::info FLW 940 [format "chain %d starts on %s (%s, %d flops) and ends on %s (%s, %d flops)" $chain \
-    [[lindex $head 2] getName] [lindex $head 3] [dict get $gate_size [lindex $head 3]] \
-    [[lindex $tail 2] getName] [lindex $tail 3] [dict get $gate_size [lindex $tail 3]]]
+    [[lindex $head 2] getName] [lindex $head 3] [dict get $::txs_gate_size [lindex $head 3]] \
+    [[lindex $tail 2] getName] [lindex $tail 3] [dict get $::txs_gate_size [lindex $tail 3]]]
   set previous [scan_input_net $chain]
   set position 0
   foreach member [list $head {*}[order_by_gate $inner] $tail] {
