@@ -174,11 +174,14 @@ do-vt:
 #   that gate's other leaves earlier and took hold at FF to -12.2 ps on 14 endpoints (run vuc)
 # - dpin again for those: hold met, +0.11 ps at FF (run vucd)
 # - vt: a Vt-swap round on that, 40 swaps (setup -14.62 ps by sign-off's extraction; run vucdv)
+# - dpin last: on rel8 the rounds kept finding hold misses at FF on ingress input registers, whose branch the tree
+#   clocks 34 ps after the port budgets' reference (fix1 mended 8, fix3 2 more, and the Vt-swap round left
+#   u_ingress.input_data[121] at -3.78 ps)
 # FIX_CLOCK_PIN_SLEW (ps at SS) picks the clock pins: sign-off's limit is 60 ps at TT, and on vtd those two pins read
 # 66.6 and 66.2 ps at SS against 61.2 at TT, while a third (61.4 ps at SS) passes at TT. With all five steps in one
 # round (unhold sizes slews clkpins dpin; runs/repair_22_fix.rst) setup read -204.8 ps at sign-off: 342 nets routed
 # again, among them the output net of a flop that the slews step had resized, which came out at 64.4 fF.
-FIX_ROUNDS ?= dpin unhold+clkclone dpin vt
+FIX_ROUNDS ?= dpin unhold+clkclone dpin vt dpin
 FIX_HOLD_GUARD ?= 0
 FIX_CLOCK_PIN_SLEW ?= 65
 fix: vt
