@@ -92,28 +92,29 @@ generation. Its tree starts at the ``clk`` pin on the west edge. The top's tree 
 by the insertion delay below, so that the block's registers are clocked with the top's own. Both revisions
 have the same tree.
 
-Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run rel7b (the variant fix,
-sources at commit cb0e11b). The mean arrival is sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which
+Insertion delay from the ``clk`` pin to the register clock pins on the base revision of run rel8 (the variant fix,
+sources at commit 56c8282). The mean arrival is sign-off's figure ``clock_arrival_clk_func_CORNER_ns``, against which
 the port budgets count. The range comes from the project's clock check on the same database with sign-off's extracted
 parasitics (``make clock-tree-slow clock-tree-fast``), which runs at the slow and fast corners only.
 
 =========== ============ ============ ================ ========================================================
 corner      earliest     latest       mean (sign-off)  macro clock pins
 =========== ============ ============ ================ ========================================================
-SS          352.3 ps     501.5 ps     376.8 ps         398.9 ps to 433.2 ps
-TT          not measured not measured 288.2 ps         not measured
-FF          221.2 ps     342.0 ps     240.4 ps         250.7 ps to 276.5 ps
+SS          379.7 ps     530.4 ps     401.2 ps         415.1 ps to 463.9 ps
+TT          not measured not measured 304.9 ps         not measured
+FF          234.5 ps     355.1 ps     254.0 ps         262.5 ps to 294.4 ps
 =========== ============ ============ ================ ========================================================
 
 The port budgets count from the mean, so a top-level tree that balances ``clk`` at the block's pin against its own
-registers should aim at the mean of the corner it is built for. The spread between the earliest and the latest
-register is 149.2 ps at SS, within the specification's 150 ps. Two port registers, the first flops of scan chains 5
-and 6, are clocked 72.7 ps after the mean at SS, over the 53.3 ps that the port budgets allow, and stand on the
-block's pending list. Paths that go through a macro rest on its typical-only timing view and are estimates.
+registers should aim at the mean of the corner it is built for. Every one of the 760 port registers is clocked within
+44.2 ps of the mean at SS, inside the 53.3 ps that the port budgets allow. The spread between the earliest and the
+latest register is 150.7 ps at SS, over the specification's 150 ps, and stands on the block's pending list. The
+latest register, ``u_scan.g_entry[45].u_entry.qpn[1]``, has one of the two slow clock pins of that list. Paths that go
+through a macro rest on its typical-only timing view and are estimates.
 
-The ECO revision, made on the base's fix by run rel7b, keeps the base's tree in place (the ``[frozen]`` clock-tree
-check of ``signoff/txs_eco.toml`` passes). Its sign-off means are 378.1 ps at SS, 289.2 ps at TT and 241.3 ps at FF,
-and the project's clock check on it reads registers from 355.7 to 501.6 ps at SS and from 222.3 to 342.0 ps at FF.
+The ECO revision, made on the base's fix by run rel8, keeps the base's tree in place (the ``[frozen]`` clock-tree
+check of ``signoff/txs_eco.toml`` passes). Its sign-off means are 402.1 ps at SS, 305.6 ps at TT and 254.6 ps at FF,
+and the project's clock check on it reads registers from 379.8 to 530.4 ps at SS and from 234.5 to 355.2 ps at FF.
 
 Reset
 -----
@@ -128,17 +129,19 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge, with 996 or 997 flops each
-(15,943 flops in rel7b). ``scan_en`` high selects shift, and every clock gate then passes the clock. Each chain's flop order is
-written by the flow into ``scan_chains.txt`` beside the final database. Every flop is an ``SDFH`` cell, whose only output is
+(15,943 flops in rel8). ``scan_en`` high selects shift, and every clock gate then passes the clock. Each chain's flop order is
+written by the flow into ``scan_chains.txt`` beside the final database. A chain's first and last flops are port
+registers, so each is an ungated flop or one behind a clock gate of fewer than 64 flops, whose branches the tree
+clocks near the mean. Every flop is an ``SDFH`` cell, whose only output is
 inverted, so the shifted value inverts at each flop along a chain. The order is the same in both revisions.
 
 ``scan_en`` must be held low in functional mode. In shift mode it is timed like the other scan inputs: it may change up
 to 4 ns (40% of the shift period) after a rising edge of ``clk`` at the block's pin, and its buffer tree to the 15,943
 flops' SE pins and the clock gates' test enables is timed for setup and hold at every corner in sign-off's shift mode,
-so that a change settles before the next edge, whether that edge shifts or captures. In the base revision's layout
-(run rel7b) a change at the pin reaches the last of the 16,536 enable pins 493 ps later at SS, and the first
-100 ps later, with sign-off's extraction. Shift-mode setup at those pins has 5.32 ns of slack at SS, and hold at
-least 3.6 ps at FF.
+so that a change settles before the next edge, whether that edge shifts or captures. In run rel7b's layout a change at
+the pin reached the last of the 16,536 enable pins 493 ps later at SS, and the first 100 ps later, with sign-off's
+extraction; this was not measured again on rel8. On rel8's base revision, shift-mode setup at those pins has 5.31 ns
+of slack at SS, and hold at least 2.4 ps at FF.
 
 Power
 -----
@@ -150,9 +153,9 @@ VDD bumps are centred at x = 13.2 + 50k um (k = 0 to 4) and y = 14.7, 64.7 and 1
 50k um and y = 39.7, 89.7 and 139.7 um (the easternmost VSS column sits on one strap, at x = 234.9 um). Both revisions
 have the same grid.
 
-Static drop on run rel7b's base revision (fix), from its sign-off run at the typical corner (0.70 V) with the bench's
-sustained workload: 1.68% on VDD (11.7 mV) and 2.11% on VSS (14.8 mV), against the specification's 3% for each rail.
-The ECO revision changes no supply wiring and adds no cell; its own sign-off run reads 1.68% on VDD and 2.11% on VSS.
+Static drop on run rel8's base revision (fix), from its sign-off run at the typical corner (0.70 V) with the bench's
+sustained workload: 1.71% on VDD (12.0 mV) and 2.11% on VSS (14.8 mV), against the specification's 3% for each rail.
+The ECO revision changes no supply wiring; its own sign-off run reads 1.71% on VDD and 2.11% on VSS.
 
 Static drop is computed with 1.5 mW added to each of the twelve SRAM macros, the specification's assumption, because
 their Liberty views give no realistic power. The block's limit is its own share: the chip's drop from the bumps to the

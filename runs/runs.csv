@@ -81,3 +81,4 @@ vucd,vuc with its extraction through REPAIR_STEPS=dpin REPAIR_HOLD_GUARD=0 make 
 vucs,vtd with its extraction through REPAIR_STEPS="unhold sizes clkclone" REPAIR_CLOCK_PIN_SLEW=65 make do-repair REPAIR_VARIANT=vucs (8 threads),unhold; 40 cells one size up; the clock-pin copy; 190 nets routed again; clean; sign-off of parasitics slack clocks electrical routing: clocks pass every item; setup -16.3 ps on 17 (new worst from u_scan.g_entry[43].u_entry.qpn[7] to u_scan.leader_q[41]); hold -15.1 ps at FF on 16; not taken,,,-16.3 (sign-off SS),-0.060 (sign-off SS),-15.1 (sign-off FF),,0,,repair_23_rounds.rst
 rel7,make signoff NUM_CORES=12 CPUS=3-14 SIGNOFF_FLAGS=--record in a clean clone of 99486f2 (the mended sources) started again at 699b5ac after its global-route stage stopped on overflow,"synthesis (77033 cells); clock tree (-20.7 ps); global route with no overflow and the hook (round 1 left overflow after its incremental route and every net was routed again; -58.3 ps and hold -62.4 ps at its end); repair session (-8.95 ps and hold +9.9 ps by estimate); detailed routing at 584 violations after iteration 13 when the session landed; started again on the same global route in the next session, the same counts, iterations 12 and 13 taking 12.9 and 13.7 minutes of one worker; stopped in iteration 14 as not converging (the hotspot traced to scan links buffered at the same midpoints)",87010,62,-8.95 (GRT estimate SS),-0.077 (GRT estimate SS),+9.9 (flow),0,,21540,flow_24_mended_sources.rst
 rel7b,"rel7's clone at cb0e11b (each gate group stitched from its nearer end) from global placement: make grt then make fix (12 threads on CPUs 3-14); then make do-eco FINAL_VARIANT=fix (8 threads) beside signoff run signoff/txs.toml -D flow_variant=fix --record -j 6, and signoff/txs_eco.toml --record -j 8 beside make own-checks","placed chains 104.5 mm (rel7 153.5 mm) and 108 wire buffers (1,132); clock tree -15.2 ps, hold +9.1 ps; global route 1,156 mm, no overflow, +2.44 ps and hold +10.00 ps after the hook; detailed routing clean after 14 iterations in 36 minutes; vt: 906 swaps (sign-off's extraction of the routed base -46.13 ps on 214, hold -5.71 ps on 8); fix1: one delay cell; fix2, fix3 and fix changed nothing; base sign-off SIGNOFF FAIL, 24 passing: setup and hold met everywhere (slack failed only on its stale pending row), clocks fail on port-register skew 72.7 ps at SS on 2 of 746, 52 slew pins at SS, rate 872; own checks pass (register skew 149.2 ps SS, 120.8 ps FF)",70522,61.29,+0.35 (sign-off SS),0,+0.72 (sign-off FF),0,0,13347,flow_24_mended_sources.rst
+rel8,"clean clone of 5074963 brought to 9004197 before placement and to 56c8282 before the last repair round: make grt and make signoff NUM_CORES=12 CPUS=3-14 SIGNOFF_FLAGS=--record up to make fix's fourth round, its fifth round (dpin) by hand as do-fix runs it; then make do-eco FINAL_VARIANT=fix (8 threads) beside signoff run signoff/txs.toml -D flow_variant=fix --record -j 6, and signoff/txs_eco.toml --record -j 8 beside make own-checks","chains start and end on ungated flops or flops of gates under 64 flops, every design repair aims at 288 ps (SLEW_MARGIN 10); placement: 232 buffers in 94 nets for slew; clock tree -22.9 ps, hold +9.84 ps; global route 1,160 mm, no overflow, +0.21 ps and hold +10.01 ps after the hook; detailed routing clean after 15 iterations in 73 minutes (iterations 8 to 10 of one worker on a spot north of the window's bank-0 handle macro); vt: 676 swaps (extraction of the routed base -55.82 ps on 152, hold -15.43 ps on 37); fix1 8 delay cells, fix2 nothing, fix3 2, fix4 (Vt) left hold -3.78 ps, fix 1 delay cell; base sign-off SIGNOFF OPEN, 25 passing: setup and hold met everywhere, port-register skew 44.2 ps (pass), clock-pin slew 64.8 ps at TT on 2 pins, 14 slew pins at SS, rate 872; own checks pass but the clock tree (150.7 ps at SS); ECO SIGNOFF FAIL on setup -0.11 ps at SS on 1 endpoint",70522,61.36,+0.11 (sign-off SS),0,+0.77 (sign-off FF),0,0,13370,flow_25_chain_ends.rst

@@ -7,84 +7,73 @@ sends one 256-bit descriptor-plus-context beat per cycle to the packet builder. 
 SRAM macros, clocked at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C). It comes in two revisions: the base, and
 the ECO revision, which moves the context-memory interface to the north edge with tighter port budgets.
 
-![routed layout of the base revision (run rel7b, the variant fix), M2 to M7](runs/final_rel7b_layout.png)
+![routed layout of the base revision (run rel8, the variant fix), M2 to M7](runs/final_rel8_layout.png)
 
-The design is **not signed off**. The sources at `cb0e11b` are laid out, repaired, given the ECO and run through
-sign-off as run rel7b (`runs/flow_24_mended_sources.rst`), and the figures in this README come from that run unless
-they name another. Setup and hold are met at every corner in both modes, on both revisions. What stays open is the
-port-register skew of two scan-chain heads, slew on 52 pins, the ECO's 1.1 ps loss of shift-mode setup, and the
-sustained rate goal. The head differs from `cb0e11b` in the bench's new fill trials, the scan-enable reports of
-`make timing-reports`, the records and the documents. Four faults were mended in the sources since rel6, each with
-a test that fails before the mend and passes after it:
+The design is **not signed off**. The figures in this README come from run rel8 (`runs/flow_25_chain_ends.rst`)
+unless they name another: the RTL of `cb0e11b` laid out again with two changes to the flow, the ECO made on it, and
+both revisions run through sign-off. Each scan chain now starts and ends on a flop of a small clock gate or of the
+ungated tree, which closed the port-register skew (44.2 ps at SS against 53.3 ps; rel7b 72.7 ps). Every design repair
+now aims 10% under the slew limit, which took the slew misses from 52 to 14 pins at SS. On the base, setup and hold
+are met at every corner in both modes. What stays open is the clock-pin slew of two registers, slew on 14 pins, the
+project's clock-tree skew (150.7 ps against 150 ps, from the same two clock pins), the ECO's setup of -0.11 ps on one
+path, and the sustained rate goal. The head differs from the sources of rel8 (`56c8282`) in the documents and the
+records only.
 
-| fault | mend | test |
-| --- | --- | --- |
-| a refill after a flush carried the flushed line's state, and the memory's change to the context was lost | the issue unit's running state serves only a batch whose first member read comes right after the last member read of its line | four trials in the bench's `fills` run (D2 0 to 3,000 cycles after the writeback); eight errors on rel6's RTL |
-| the sustained rate fell to 659 descriptors per 1,000 cycles when nearly every lookup misses | four changes in the context data unit and the tag pipeline (see "Closed and open"); 872 at the head, still under the goal | the workload run measures three phases at the requirement's edge |
-| the 34 release pins stood on neighbouring tracks, out of order (an integer pitch of 0) | floating-point pitch; the pins spread from x = 4.33 to 27.66 um | the floorplan check judges each pin group's order and spacing; `selftest-pin-groups` places the pins as before and the check fails |
-| `scan_en` was timed in no sign-off mode | shift mode leaves it free, with the 40% tester budget | `make shift-coverage` counts the SE pins that sign-off timed: all 15,943 flops' and 593 clock gates' SE pins at SS and FF in rel7b |
+rel8 is a clean clone of `5074963` with an empty build folder, brought to `9004197` before placement and to `56c8282`
+before the last repair round, built with `make grt` and `make signoff NUM_CORES=12 CPUS=3-14 SIGNOFF_FLAGS=--record`
+up to the fourth round of `make fix`. That round left hold -3.78 ps at FF on one ingress input register, so
+`56c8282` adds a fifth round (`dpin`), and it was run by hand as `do-fix` runs it. The ECO (`make do-eco
+FINAL_VARIANT=fix`, 8 threads) then ran beside the base's `signoff run signoff/txs.toml -D flow_variant=fix --record -j
+6`, and the ECO's sign-off (`--record -j 8`) beside the base's own checks. These are `make signoff`'s steps, run by hand
+so that the ECO and the base's sign-off could share the machine.
 
-rel7b is run rel7's clone (a clean clone of `99486f2`, built from an empty build folder with `make signoff
-NUM_CORES=12 CPUS=3-14`), brought to `cb0e11b` and built again from global placement. rel7's detailed routing
-stalled in one spot north of the window macros, where the scan stitch's links back across each band met in
-repair_design's wire buffers. `cb0e11b` stitches each gate's group of flops from its nearer end, which took the
-placed chains from 155 to 105 mm and the wire buffers from 1,132 to 108. Global routing then read +2.44 ps of setup
-with no overflow, and detailed routing was clean after 14 iterations in 36 minutes. Run at 12 threads on CPUs 3 to
-14: `make grt`, `make fix` (the Vt-swap repair and the four repair rounds, of which only the first changed
-anything: one delay cell), then the ECO on `fix` (`make do-eco FINAL_VARIANT=fix NUM_CORES=8 CPUS=7-14`) beside
-the base's `signoff run signoff/txs.toml -D flow_variant=fix --record -j 6`, and the ECO's sign-off
-(`signoff/txs_eco.toml -D base_variant=fix --record -j 8`) beside the base's own checks. These are `make
-signoff`'s steps, run by hand so that the ECO and the base's sign-off could share the machine.
-
-- Base revision (rel7b, the variant fix): **SIGNOFF FAIL** with 24 checks passing. Setup +0.35 ps at SS and hold
-  +0.72 ps at FF at worst, both modes at every corner. The `slack` check failed only because `signoff/pending` at
-  `cb0e11b` still held its row. With the row removed, `signoff run signoff/txs.toml -D flow_variant=fix --only slack
-  --out build/signoff/slack2` at `835d7e6` passes it (36 of 36 items), and the same run of `txs_eco` as well. `clocks` fails on port-register skew: 72.7 ps at SS against
-  53.3 ps on the first flops of scan chains 5 and 6, both behind scan-entry clock gates; clock-pin slew passes (42.6
-  ps at TT). Slew is over 0.32 ns on 52 pins at SS, at most 19.5 ps over. The rate goal reads 872. Routing, DRC,
-  LVS, IR drop (2.11% VSS, 1.68% VDD), power (105.1 mW), coverage, mutants, equivalence and the gate-level runs
-  pass. The own checks all pass, the clock tree's register skew among them (149.2 ps at SS, 120.8 ps at FF, against
-  150 ps).
-- ECO revision (on rel7b's fix): 302 context pins on the north edge, 7 cells resized and 1 moved (0.001%), every
-  frozen check passing; **SIGNOFF FAIL** with 25 checks passing. Setup +0.35 ps at SS and hold +0.92 ps at FF at
-  worst; `slack` failed only on its stale pending row, as on the base. `clocks` fails on the base's two port
-  registers (71.4 ps at SS), slew is over on 53 pins at SS, and the rate goal reads 872.
-- No ECO script or metal patch of the earlier layouts was dropped from the build for rel7b: the I/O ECO
-  (`eco/`) ran again unchanged, and `make fix` ran all four of its rounds, of which only the first changed anything.
+- Base revision (rel8, the variant fix): **SIGNOFF OPEN** with 25 checks passing; `clocks`, `electrical` and `goals`
+  are open on their rows of `signoff/pending`. Setup +0.11 ps at SS and hold +0.77 ps at FF at worst, both modes at
+  every corner. Port-register skew passes at every corner. The clock pins of `u_scan.g_entry[14].u_entry.qpn[9]` and
+  `u_scan.g_entry[45].u_entry.qpn[1]` read 64.8 ps of slew at TT against 60 ps; the repair stage's `clkclone` step
+  tried a copy of each leaf buffer and kept neither, because hold from the moved flop fell below its guard. Slew is
+  over 0.32 ns on 14 pins at SS and 17 at FF, at most 23.5 ps over. The rate goal reads 872. Routing, DRC, LVS, IR
+  drop (2.11% VSS, 1.71% VDD), power (104.9 mW), coverage, mutants, equivalence and the gate-level runs pass. Of the
+  own checks, only the clock tree fails: register skew 150.7 ps at SS against 150 ps (120.6 ps at FF).
+- ECO revision (on rel8's fix): context pins on the north edge, 48 cells added, 6 resized and 2 moved (0.058%),
+  every frozen check passing; **SIGNOFF FAIL** with 25 checks passing. Setup fails at SS by 0.11 ps on one endpoint,
+  the base's worst path (`u_scan.copy_match_q[34]` to `u_scan.leader_q[13]`, +0.11 ps on the base), which the ECO
+  moved by 0.21 ps; the path was not traced to tell which of the ECO's changes moved it. Hold +1.16 ps at FF at worst.
+  `clocks`, `electrical` and `goals` are open as on the base, on the same two clock pins and 14 slew pins.
+- No ECO script or metal patch of the earlier layouts was dropped from the build for rel8: the I/O ECO (`eco/`) ran
+  again unchanged but for its design repair's slew margin, and `make fix` ran all five of its rounds.
 
 ## Targets and results
 
-Figures name their run. The base and ECO columns come from run rel7b (`runs/flow_24_mended_sources.rst`): the layout
-of the sources at `cb0e11b`, signed off with `signoff` 1.6d, whose figures `runs/signoff.csv` records, and the worst
-paths of its base sign-off in `runs/signoff_paths/`. The column r18c gives release 1.0's base. Earlier runs' records
-are listed in `runs/runs.csv`.
+Figures name their run. The base and ECO columns come from run rel8 (`runs/flow_25_chain_ends.rst`): the layout of
+the RTL of `cb0e11b` with the flow of `56c8282`, signed off with `signoff` 1.6d, whose figures `runs/signoff.csv`
+records, and the worst paths of its base sign-off in `runs/signoff_paths/`. The column r18c gives release 1.0's base.
+Earlier runs' records are listed in `runs/runs.csv`.
 
-| target | requirement | base revision (rel7b, fix) | ECO revision (on rel7b's fix) | r18c (release 1.0) |
+| target | requirement | base revision (rel8, fix) | ECO revision (on rel8's fix) | r18c (release 1.0) |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 937.5 MHz (1066.6 ps) at SS | met: +0.35 ps at SS, +221.0 ps at TT, +318.1 ps at FF | met: +0.35 ps at SS (the base's path), +141.6 ps at TT, +204.9 ps at FF | -73.9 ps at SS (735 endpoints, 13.2 ns) |
-| hold | met at every corner | met: +19.8 ps (SS), +11.0 ps (TT), +0.72 ps (FF) | met: +21.7 ps (SS), +12.4 ps (TT), +0.92 ps (FF) | -15.8 ps at FF, 30 endpoints |
-| shift mode | 100 MHz | setup +5.32 ns at SS (`scan_en` to a clock gate's test enable); hold as in func mode | setup +5.32 ns at SS; hold as in func mode | setup +5.45 ns |
+| core clock, setup | 937.5 MHz (1066.6 ps) at SS | met: +0.11 ps at SS, +207.3 ps at TT, +303.6 ps at FF | fails at SS: -0.11 ps on 1 of 33,927 endpoints (the base's worst path); +161.1 ps at TT, +219.6 ps at FF | -73.9 ps at SS (735 endpoints, 13.2 ns) |
+| hold | met at every corner | met: +22.8 ps (SS), +12.0 ps (TT), +0.77 ps (FF) | met: +22.8 ps (SS), +12.0 ps (TT), +1.16 ps (FF) | -15.8 ps at FF, 30 endpoints |
+| shift mode | 100 MHz | setup +5.31 ns at SS (`scan_en` to a clock gate's test enable); hold as in func mode | setup +5.31 ns at SS; hold as in func mode | setup +5.45 ns |
 | port budgets | base: in 480/450/400 ps, out 480/420/400 ps; ECO: context 560/530 ps, issue 500 ps | met on every port path (`sdc`, `slack`) | met (the `sdc` check of `txs_eco` holds the ECO's budgets) | met |
-| no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: shift-mode setup 1.1 ps below the base at SS and 2.5 ps at FF (still +5.32 and +5.48 ns); every functional figure and shift hold equal or better (`make no-loss`) | |
-| frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 0 cells added, 1 moved, 7 resized: 0.001%; 320 nets routed again in one route session; no clock net changed | |
+| no loss outside the moved interfaces | ECO no worse than the base, never negative | | fails: func setup at SS 0.21 ps below the base (-0.11 ps), shift-mode setup 2.4 ps below at SS, 0.3 at TT, 0.6 at FF (still over +5.3 ns); hold everywhere and func setup at TT and FF equal or better (`make no-loss`) | |
+| frozen clock network, flops, macros; at most 3% changed | ECO | | frozen checks pass; 48 cells added, 2 moved, 6 resized: 0.058%; 365 nets routed again; no clock net changed | |
 | sustained issue rate | 1,000 descriptors per 1,000 cycles, batches of two, fills and pins answered within 40 cycles | 872 in `test=workload`'s phase of 16,384 connections (nearly every lookup misses), 979 with 2,048 and 1,000 with 256 | the base's RTL | 999 on the earlier workload (1,536 connections, batches of 2.20, answers within 20 cycles) |
 | average batch, hit latency | 2.00 or more; at most 8 edges | 2.00 (the workload offers pairs); 7 | the base's RTL | 2.20; 7 |
-| cells | about 50,000; the planned size is the synthesized count | 77,021 after synthesis, 70,522 in the final layout without buffers and ties (sign-off's counts) | the base's cells, 7 resized | 77,233 after synthesis |
-| SLVT share | at most 25% of cells | 15.22% | as the base | 14.85% |
-| utilization | 56% at the start | 61.29% in the final layout | as the base | 62.44% |
+| cells | about 50,000; the planned size is the synthesized count | 77,021 after synthesis, 70,522 in the final layout without buffers and ties (sign-off's counts) | the base's cells and the ECO's buffers | 77,233 after synthesis |
+| SLVT share | at most 25% of cells | 14.90% | 14.90% | 14.85% |
+| utilization | 56% at the start | 61.36% in the final layout | 61.40% | 62.44% |
 | outline | about 1.6:1, die area at most 36,600 um2 | core 237.6 x 146.88 um (1.62:1), die 241.92 x 151.2 um (36,578 um2) | same | same |
-| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | register skew 149.2 ps SS, 120.8 ps FF, insertion up to 501.5 ps (pass); port registers 72.7 ps at SS on 2 of 746 (fail); clock-pin slew 42.6 ps | the base's frozen tree; port registers 71.4 ps at SS on the same 2 (fail) | register skew 271.8 ps; port registers 44.8 ps; clock-pin slew 61.2 ps |
-| slew | Liberty limit 0.32 ns | 52 pins over at SS, 18 at TT, 37 at FF, at most 19.5 ps over | 53, 18, 37 | 411, 135, 131 |
+| clock tree | register skew 150 ps (own check), port registers within 53.3 ps, clock-pin slew 60 ps at TT | register skew 150.7 ps SS (fail), 120.6 ps FF, insertion up to 530.4 ps; port registers 44.2 ps at SS (pass); clock-pin slew 64.8 ps at TT on 2 pins (fail) | the base's frozen tree; port registers 43.0 ps; clock-pin slew 64.9 ps on the same 2 pins (fail); register skew 150.7 ps at SS (fail), 120.6 ps at FF | register skew 271.8 ps; port registers 44.8 ps; clock-pin slew 61.2 ps |
+| slew | Liberty limit 0.32 ns | 14 pins over at SS, 0 at TT, 17 at FF, at most 23.5 ps over | 14, 0, 17 | 411, 135, 131 |
 | routing layers | signals M1 to M7, power M8 and M9 | kept; routing, DRC and LVS pass | kept; routing, DRC and LVS pass | clean detailed route (17 iterations) |
-| static IR drop | within 3% per rail | 2.11% on VSS, 1.68% on VDD, with 1.5 mW for each macro (estimate: typical-only SRAM models) | 2.11% on VSS, 1.68% on VDD | 2.10%, 1.67% |
-| power | reported | 105.1 mW at TT on the workload | 105.3 mW | 106.9 mW |
-| pins | base: context south; ECO: context north, the rest in place | `doc/pins_base.txt` (`make pin-table` on rel7b wrote it unchanged) | `doc/pins_eco.txt` (unchanged, likewise) | |
+| static IR drop | within 3% per rail | 2.11% on VSS, 1.71% on VDD, with 1.5 mW for each macro (estimate: typical-only SRAM models) | 2.11% on VSS, 1.71% on VDD | 2.10%, 1.67% |
+| power | reported | 104.9 mW at TT on the workload | 105.1 mW | 106.9 mW |
+| pins | base: context south; ECO: context north, the rest in place | `doc/pins_base.txt` (`make pin-table` on rel8 wrote it unchanged) | `doc/pins_eco.txt` (unchanged, likewise) | |
 
-Coverage and mutants: rel7b's base sign-off (sources at `cb0e11b`) and `signoff run signoff/txs.toml --only
-lock,design,bench,coverage,mutants --out build/signoff/fn2 -j 3` at `a2015b3` (the bench with the eviction and
-table trials) gave the same figures: lines 99.81% (1,054 of 1,056), branches 99.33% (446 of 449), mutants 28 of 30
+Coverage and mutants: rel8's base sign-off (the bench of `56c8282`, with the eviction and table trials) gave: lines 99.81% (1,054 of 1,056), branches 99.33% (446 of 449), mutants 28 of 30
 of the general draw and 16 of 20 in control logic, against bars of 90%, 90%, 26 of 30 and 14 of 20, with the
-same six survivors as the sign-off runs before it. rel7b's sign-off also passed the twelve bench runs and the 24 gate-level
+same six survivors as the sign-off runs before it. rel8's sign-off also passed the twelve bench runs and the 24 gate-level
 runs (12 on the synthesized and 12 on the final netlist). The three branches not reached are `txs_ctx_tags.sv` line
 571, `txs_ingress.sv` 283 and `txs_scan_entry.sv` 254 (a `LIMIT` pin result), listed in the run's
 `coverage/uncovered.txt`. Mutant 26, the issue engine's way register loaded in idle drain cycles, is caught by the
@@ -117,24 +106,25 @@ Closed: specification (`doc/spec.rst`), interface (`doc/interface.rst`), integra
 (`doc/integration.rst`), review table (`doc/design_review.rst`, R1 to R17), the two Murphi models and the Python
 reference model, the RTL of every unit, the top-level bench (twelve runs), constraints for both modes and the ECO's
 own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, the Vt-swap repair on the routed
-database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel7b), the hand-off
-views (`make views`), whole sign-off runs of both revisions and their records, the project's own checks with their
-self-tests, release 1.0, and CI. The layout, ECO and sign-off of the mended sources are done (rel7b); the items
-below stay open. CI (`.ci/run`, which calls `make ci`) passed in a clean clone with an empty HOME at `99486f2` (the
-mended sources) in 11 minutes 50 seconds, at `98db3f6` (the eviction trials) in 10 minutes 39 seconds and at `835d7e6` (the new
-scan stitch and the records of rel7b) in 12 minutes 12 seconds, all on 3 cores (`CPUS=0-2 NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside the layout runs, and at earlier commits in 640 to
-923 seconds on 7 cores.
+database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel8), the hand-off
+views (`make views`, last run on release 1.0), whole sign-off runs of both revisions and their records, the project's
+own checks with their self-tests, release 1.0, and CI. The items below stay open. CI (`.ci/run`, which calls `make
+ci`) passed in a clean clone with an empty HOME at `9004197` (the chain ends and the slew margin) in 12 minutes 36
+seconds, at `835d7e6` in 12 minutes 12 seconds and at `99486f2` in 11 minutes 50 seconds, all on 3 cores (`CPUS=0-2
+NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside the layout runs, and at earlier commits in 640 to 923 seconds on 7
+cores. At `5074963` it stopped in placement (the stitch's tables, fixed in `9004197`).
 
 | check | command | result | on |
 | --- | --- | --- | --- |
-| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 15,943 flops, 2,058 shift edges | final netlists of rel7b's fix and its ECO |
-| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of rel7b's fix and its ECO |
-| SLVT share and utilization | `make cell-mix` | pass: 15.22% and 61.29% (fix), the same on the ECO | final databases, rel7b |
-| floorplan, pins, macros, chains and scan enables traced in the database | `make floorplan-check` | pass on fix, and on its ECO with the context pins north | final databases, rel7b; CI |
-| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | pass: register skew 149.2 ps (SS) and 120.8 ps (FF) against 150 ps, insertion up to 501.5 ps at SS; the ECO 145.9 ps and 119.7 ps | rel7b's fix and its ECO |
-| shift-mode timing of the scan inputs and scan enables, gated and ungated flops, clock-gate test enables | `make shift-coverage` | pass: every SI and SE pin of the 15,559 gated and 384 ungated flops and the SE pins of the 593 clock gates timed for setup and hold at SS and FF, none negative (worst SI hold at FF +0.7 ps, SE +3.6 ps) | rel7b's fix and its sign-off run |
-| ECO's loss outside the moved interfaces | `make no-loss` | fail: shift-mode setup 1.1 ps lower at SS and 2.5 ps at FF; the rest equal or better | rel7b's fix against its ECO |
-| self-tests (each check on a planted fault) | `make sim-selftest phys-selftest no-loss-selftest shift-coverage-selftest proof-entry-gate-selftest` | every check fails as it should, but for the ideal-clock test on the routed database, which missed: the check stopped there for a missing SPEF before it reached the tree, so the test was run again on rel7b's placed database, where it failed as it should; `proof-entry-gate-selftest` was not run on rel7b | the sim, phys and shift-coverage self-tests on rel7b's fix (final netlist, final database and base sign-off run); no-loss on `tests/cases/no_loss` |
+| scan flush through all 16 chains (Icarus) | `make sim-checks` | pass: 996 or 997 flops a chain, 15,943 flops, 2,058 shift edges | final netlists of rel8's fix and its ECO |
+| four-state reset (Icarus), control outputs known | `make sim-checks` | pass | final netlists of rel8's fix and its ECO |
+| SLVT share and utilization | `make cell-mix` | pass: 14.90% and 61.36% (fix), 14.90% and 61.40% (ECO) | final databases, rel8 |
+| floorplan, pins, macros, chains and scan enables traced in the database | `make floorplan-check` | pass on fix, and on its ECO with the context pins north | final databases, rel8; CI |
+| clock insertion and skew, each corner alone | `make clock-tree-slow clock-tree-fast` | fail at SS: register skew 150.7 ps against 150 ps (379.7 to 530.4 ps); pass at FF (120.6 ps); the ECO the same | rel8's fix and its ECO |
+| shift-mode timing of the scan inputs and scan enables, gated and ungated flops, clock-gate test enables | `make shift-coverage` | pass: every SI and SE pin of the 15,559 gated and 384 ungated flops and the SE pins of the 593 clock gates timed for setup and hold at SS and FF, none negative (worst SI hold at FF +0.8 ps, SE +2.4 ps) | rel8's fix and its sign-off run |
+| ECO's loss outside the moved interfaces | `make no-loss` | fail: func setup at SS 0.21 ps lower (-0.11 ps), shift-mode setup 2.4 ps lower at SS, 0.3 at TT, 0.6 at FF; the rest equal or better | rel8's fix against its ECO |
+| self-tests (each check on a planted fault) | `make phys-selftest shift-coverage-selftest no-loss-selftest sim-selftest proof-entry-gate-selftest` | every check fails as it should, the ideal-clock test among them, and the proof fails on each of its three planted faults | phys and shift-coverage on rel8's fix (final database and base sign-off run); sim on its final netlist; no-loss on `tests/cases/no_loss`; the proof at `9004197` |
+| model of a scan entry's control clock gate | `make proof-entry-gate` | pass (k-induction at depth 8) at `9004197` | RTL |
 
 The netlist simulations could not run in a fresh build folder at `248ab7e`: their targets did not make the clock-gate
 wrappers (`asap7_icg.v`) that they load, which an earlier build folder had left in place. eco18's own checks showed it,
@@ -142,15 +132,18 @@ and `e1d4b2f` adds the dependency, in release 1.0.
 
 Open, each with its figure in `signoff/pending`:
 
-- Port-register skew on the base (rel7b): the first flops of scan chains 5 and 6 (`u_scan.g_entry[6].u_entry.qpn[13]`
-  and `u_scan.g_entry[38].u_entry.qpn[14]`, which `scan_in[5]` and `scan_in[6]` reach) are clocked 72.7 ps after the
-  mean at SS, against 53.3 ps; both sit behind a scan entry's data clock gate. The other 744 port registers are
-  within the limit. Starting each chain on an ungated flop, or balancing those two branches, is what is left to try.
-- Slew over 0.32 ns on 52 pins at SS (rel6: 200), at most 19.5 ps over: inputs of data gates, scan-input pins, and
-  the SE pins of flops and clock gates on the scan-enable tree, which shift mode now times. No clock pin is over.
-- The ECO revision's loss outside the moved interfaces: shift-mode setup 1.1 ps below the base at SS and 2.5 ps at
-  FF (own check `make no-loss`), on the scan-enable paths, with over 5.3 ns of slack left. The paths were not traced
-  one by one on rel7b. Its port-register skew and slew stand as on the base.
+- Clock-pin slew at TT on two registers of the base (rel8): `u_scan.g_entry[14].u_entry.qpn[9]` and
+  `u_scan.g_entry[45].u_entry.qpn[1]` read 64.8 ps against 60 ps. The repair stage's `clkclone` step tried a copy of
+  each one's leaf buffer, and kept neither because hold from the moved flop fell to -6.9 and -4.8 ps by its reading.
+  On rel6 a kept copy cost hold at FF elsewhere, which the following `dpin` round mended; keeping the copies here and
+  leaving their hold to that round is what is left to try. The same late edge sets the latest register arrival, so the project's clock check reads 150.7
+  ps of register skew at SS against 150 ps. The ECO revision, on the base's frozen tree, reads the same.
+- Slew over 0.32 ns on 14 pins at SS and 17 at FF (rel7b: 52 and 37), at most 23.5 ps over: the SE pins of scan-entry
+  data clock gates on the scan-enable tree, and inputs of data gates. No clock-tree pin is over.
+- The ECO revision's setup at SS: -0.11 ps on one endpoint, the base's worst path (+0.11 ps there). With it the ECO's
+  own check `make no-loss` fails on func setup at SS and on shift-mode setup (2.4 ps below the base at SS, with over
+  5.3 ns of slack left). The paths were not traced one by one. A Vt-swap round on the ECO database, which changes no
+  wire, was not tried.
 - The sustained rate: 872 descriptors per 1,000 cycles at the head, in the workload's phase in which nearly every
   lookup misses (16,384 connections, batches of 2.00, fills and pins answered at 36 to 40 cycles), against 1,000.
   Four changes, each from bubbles counted by `make bench-bubbles`, raised that phase from 659: eviction reads start
@@ -171,9 +164,9 @@ Open, each with its figure in `signoff/pending`:
   that case in those eight trials and in no other run. With the drop disabled in a scratch copy of the RTL, the fills
   run failed with 48 errors and the other eleven runs passed.
 - `bench_batch_x100` reads exactly 200, the goal, because the workload offers pairs; one split pair would fail it.
-- The cell count: 77,021 after synthesis (rel7b) against about 50,000 first planned; the planned size is now the
+- The cell count: 77,021 after synthesis (rel8) against about 50,000 first planned; the planned size is now the
   synthesized count, derived unit by unit in the specification.
-- Mutants that survive (rel7b's sign-off and the runs since `6daed8b`): mutants 1 and 11 of the general draw and mutants 91, 101, 104
+- Mutants that survive (rel8's sign-off and the runs since `6daed8b`): mutants 1 and 11 of the general draw and mutants 91, 101, 104
   and 109 of the control draw. No test at the ports can tell any of them from the design, for these reasons:
   - Mutants 1, 11 and 109 open a scan entry's control clock gate on more cycles: 1 on every fill event (entry 4),
     11 in every cycle (the SE pin of entry 20's gate inverted), 109 on every pin result (entry 2). When no event
