@@ -109,8 +109,8 @@ own SDCs, the flow to GDS with scan, clock gates, the tree and the power grid, t
 database (`make vt`), the repair stage on it (`make fix`), the ECO revision on the final base (rel8), the hand-off
 views (`make views`, last run on release 1.0), whole sign-off runs of both revisions and their records, the project's
 own checks with their self-tests, release 1.0, and CI. The items below stay open. CI (`.ci/run`, which calls `make
-ci`) passed in a clean clone with an empty HOME at `9004197` (the chain ends and the slew margin) in 12 minutes 36
-seconds, at `835d7e6` in 12 minutes 12 seconds and at `99486f2` in 11 minutes 50 seconds, all on 3 cores (`CPUS=0-2
+ci`) passed in a clean clone with an empty HOME at `1397ae7` (rel8's records) in 11 minutes 59 seconds, at `9004197`
+(the chain ends and the slew margin) in 12 minutes 36 seconds, at `835d7e6` in 12 minutes 12 seconds and at `99486f2` in 11 minutes 50 seconds, all on 3 cores (`CPUS=0-2
 NUM_CORES=3 BENCH_CPUS=0-2 BENCH_THREADS=3`) beside the layout runs, and at earlier commits in 640 to 923 seconds on 7
 cores. At `5074963` it stopped in placement (the stitch's tables, fixed in `9004197`).
 
